@@ -1,0 +1,305 @@
+Verification of tlsrx
+=====================
+
+We verify ``tlsrx`` at its ports against the interface note (doc/interface.rst). A reference model in
+Python describes what every flow does with its segments and the host's commands, and writes the
+stimulus and the expected output of each testbench run into a case file. The top-level testbench in
+``tb/`` drives those files into the RTL (and into the netlists at sign-off) and checks every egress
+beat, status beat, resync request and register read against them. The model and the testbench are
+written from the interface note, not from the RTL.
+
+Reference model
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``model/aes.py``
+     - AES-128 and AES-256 block encryption after FIPS 197, sections 5.1 and 5.2.
+   * - ``model/gcm.py``
+     - GF(2^128) multiplication, GHASH, GCTR and AES-GCM after NIST SP 800-38D, sections 6.3 to 7.2,
+       and the fragment join G * H^n xor G'.
+   * - ``model/tls.py``
+     - TLS 1.3 record layer after RFC 8446, sections 5.2 and 5.3: record header, nonce (static IV xor
+       the padded record number), the header as additional data.
+   * - ``model/engine.py``
+     - The engine at its ports: flow contexts and states, framing, the split at the expected sequence
+       number, fragments, notices, status beats, resync, commands and registers.
+   * - ``model/gen_cases.py``
+     - Writes ``tests/cases/<run>.txt`` and checks each file before writing it.
+   * - ``model/test_model.py``
+     - pytest: known answers, join identity, TLS round trip, model behaviour, case files.
+
+The engine model keeps one context for each flow and takes the segments of a lane one at a time in
+file order. A host command takes effect between two segments of its flow. The model assumes that a
+lane's notice reaches the flow's context before the next segment of that lane is framed, which the
+hold rule of the interface note guarantees, so the expected sequence number that frames a segment
+always includes the fragments linked by the segment before.
+
+Two things depend on timing that the model does not see, and the generator keeps both out of the
+cases:
+
+- A join is outstanding until the combine unit answers, and its two fragments hold two slots until
+  then. When a new fragment is needed and the count would reach five only if some join were still
+  outstanding, the model refuses the case. The generator then separates the segments by ``B`` and a
+  wait, after which every join has returned.
+- Resync requests queue while ``rsync_ready`` is low. The model counts them from the point where a
+  case sets ``P rsync_ready_pct 0``. A later ``P rsync_ready_pct 100`` is followed by a wait, after
+  which the model takes the queue as empty. Requests of different lanes that could meet at a full
+  queue are separated by ``F`` and a wait.
+
+Bytes that the model writes out as plaintext are ``ciphertext xor keystream`` of the record they belong
+to, and each verdict is the GCM tag check over the record as first received. Duplicate bytes (also
+forged ones) never enter a record.
+
+Checks of the model
+~~~~~~~~~~~~~~~~~~~
+
+The generator replays every case it writes with the functions of ``aes.py``, ``gcm.py`` and ``tls.py``
+alone, without the engine model's state, and refuses to write a file that fails:
+
+- every byte that is not marked plain leaves unchanged, and framing and sequence numbers follow the
+  segment;
+- every plain byte is its ingress byte xor the keystream of its record, no position is decrypted twice,
+  and every plain byte belongs to a record that has a status beat;
+- a record with code 1 or 2 was wholly decrypted, and its code agrees with the tag over the record as
+  first received;
+- a record with code 3 has at least one plain byte;
+- every resync candidate points at a header of type 23, version 0x0303 and a plausible length.
+
+``python3 -m pytest -q model/`` runs the known answers, the join identity (whole blocks, a shared
+boundary block folded in with n + 1, and a wrong n that must fail), a TLS round trip, behaviour checks
+of the model (in-order records, retransmission and straddle, swaps, a forged duplicate, a fifth
+fragment, a gap beyond the record end with resync and confirm, an ignored confirm, an implausible
+header, ``ARMED`` with a segment beyond, ``PASS`` mid-record, the deferred request, register errors, a
+core reset, a header split over three segments across the sequence wrap), 60 random arrival orders of
+one flow replayed as above, the replay of every case file, and a check that every file matches what
+the generator writes now. Three tests alter a case file (a plaintext byte, a code, a passed byte) and
+expect the replay to fail.
+
+Known-answer vectors
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Source
+   * - ``tests/fixtures/fips197_aes.txt``
+     - FIPS 197, Advanced Encryption Standard, Appendix C.1 (AES-128) and C.3 (AES-256).
+   * - ``tests/fixtures/gcm_mcgrew_viega.txt``
+     - The Galois/Counter Mode of Operation (GCM), McGrew and Viega, test cases 2, 3, 4, 14, 15 and 16
+       (key, IV, additional data, plaintext, H, ciphertext, tag).
+
+Rules the model applies where the interface note is open
+---------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Topic
+     - Rule in the model
+   * - ``out_dup`` outside ``OFFLOAD``
+     - Only a flow in ``OFFLOAD`` marks bytes behind the expected sequence number as duplicates. Every
+       byte of a flow in any other state has ``out_dup`` and ``out_plain`` low.
+   * - Expected sequence number
+     - Linked fragments count as contiguous whether or not their join has returned. In ``IDLE`` and
+       ``ARMED`` the expected sequence number is the end of the flow's last segment.
+   * - Gap in a pass-through state
+     - In ``SEARCH``, ``CANDIDATE`` and ``CONFIRMED`` a segment that starts beyond the expected
+       sequence number sends the flow to ``SEARCH``, and the search starts afresh with that segment.
+       Bytes behind the expected sequence number are not searched.
+   * - ``OFFLOAD`` with a header not yet parsed
+     - A segment ahead of the expected sequence number while the current record's header is
+       incomplete cannot be framed: ``SEARCH`` with reason 1.
+   * - Search after an implausible header
+     - The search covers the implausible header's bytes, so a header that starts inside it is found.
+   * - Walked boundaries
+     - In ``CANDIDATE`` a walked header is plausible by the ``OFFLOAD`` rule (type 20 to 23). The
+       record count of a ``CONFIRM`` rises at the first byte of each walked header. ``CONFIRMED``
+       becomes ``OFFLOAD`` at the first byte of the next header that arrives after the command.
+   * - Reason of a later request
+     - A request keeps the reason with which the flow left ``OFFLOAD`` or ``ARMED``. Reason 4 is never
+       sent, because ``PASS`` leads to ``IDLE``, which does not search.
+   * - Code 3
+     - A record gets code 3 when the flow leaves ``OFFLOAD`` (gap, full table, ``PASS``, ``ARM``,
+       ``SET_KEY``) after at least one of its ciphertext bytes was decrypted and before all of it
+       arrived. After a command, the status beat comes with the flow's next segment, before that
+       segment's data beats. A record with no decrypted byte gets no status beat.
+   * - Fifth fragment
+     - The range that needs the fifth fragment, and the rest of its segment, pass unchanged with
+       ``out_plain`` and ``out_dup`` low. The flow goes to ``SEARCH`` with reason 2 at its next segment.
+   * - Deferred request
+     - ``RESYNC_DEFERRED`` counts a flow once when its request becomes pending, not again while it
+       waits. The pending candidate follows the walk, and the request leaves at the first plausible
+       walked header (or found candidate) with room in the queue.
+   * - Writes to read-only registers
+     - OKAY, and ignored. Reads of ``COMMAND`` and ``STATUS_CLEAR`` return 0 with OKAY.
+   * - Core reset
+     - Clears ``STATUS`` and ``RESYNC_DEFERRED``. ``CTX0`` of an invalid context reads 0 in the valid
+       bit and the state; its other fields are not checked.
+   * - Fabric reset
+     - Clears ``CTX0`` to ``CTX3`` with the staging registers.
+   * - ``CTX`` fields
+     - ``CTX2`` holds the armed sequence number in ``ARMED``. ``CTX1`` in ``IDLE`` and ``ARMED``,
+       ``CTX2`` in ``SEARCH``, ``CONFIRMED`` and while a request is pending, and ``CTX3`` outside
+       ``ARMED``, ``OFFLOAD`` and ``CONFIRMED`` are masked in the cases.
+
+Case files
+----------
+
+A case file holds one item a line, tokens separated by single spaces. Numbers are hexadecimal without
+``0x`` where the table says hex and decimal otherwise. Lines starting with ``#`` are comments, and the
+first line says that the file is generated by ``model/gen_cases.py``. The testbench reads the file
+with ``$fopen``, ``$fgets`` and ``$sscanf``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``P name value``
+     - Run parameter, applied when reached: ``out_ready_pct`` and ``rsync_ready_pct`` (chance in
+       percent that the ready is high in a cycle, default 100), ``measure`` (1 when the run measures
+       throughput), ``timeout`` (watchdog in core cycles).
+   * - ``W addr data``
+     - AHB-Lite write (hex) that must get OKAY. The testbench waits until it completes.
+   * - ``WE addr data [size]``
+     - Write that must get ERROR. ``size`` is ``hsize`` in decimal, 2 (word) when absent.
+   * - ``R addr data mask``
+     - Read (hex) that must get OKAY with ``hrdata & mask`` equal to ``data``.
+   * - ``RE addr [size]``
+     - Read that must get ERROR.
+   * - ``S flow seq len``
+     - Segment of flow ``flow`` (decimal), first byte at ``seq`` (hex), ``len`` bytes (decimal),
+       followed by one ``D`` line a beat.
+   * - ``D data``
+     - One beat, byte 0 first, 32 hex digits. Bytes past the segment's end are 00.
+   * - ``F``
+     - Fence: every segment before it has been accepted.
+   * - ``B``
+     - Barrier: as ``F``, and every data beat, status beat and request expected before it has been
+       received.
+   * - ``C n``
+     - Wait ``n`` core cycles.
+   * - ``K name``, ``M 1``, ``M 0``
+     - Name of the next figure, start and stop of its window. At ``M 0`` the testbench prints
+       ``FIGURE name value``, the payload bits of data beats leaving in the window over its core cycles.
+   * - ``X flow seq bytes sop eop plain dup data``
+     - Expected data beat, in flow order: ``seq`` hex, ``bytes`` decimal as ``out_bytes``, ``sop`` and
+       ``eop`` 0 or 1, ``plain`` and ``dup`` as 4 hex digits (bit i is byte i), ``data`` 32 hex digits.
+       Only the valid bytes are compared.
+   * - ``T flow record length code record_seq``
+     - Expected status beat: ``record`` 16 hex digits, ``length`` and ``code`` decimal, ``record_seq``
+       hex. It must arrive exactly once, after every ``X`` line of its flow that stands before it.
+   * - ``Q flow seq reason``
+     - Expected resync request, in order for each flow.
+   * - ``Z kind``
+     - Reset point (``core``, ``fabric`` or ``both``): the testbench waits as at ``B``, asserts the
+       reset for 20 ns and releases it. Expectations after it cover only what follows.
+   * - ``E``
+     - End of the case.
+
+Segments of one lane (``flow & 3``) are driven in file order, and the testbench interleaves the lanes
+beat by beat at random among those whose ``in_lane_ready`` bit is high. ``W`` and ``R`` wait until
+every segment before them has been accepted. ``W!`` and ``R!`` go out as soon as they are reached, and
+appear only where no flow they affect has traffic in flight. A ``T`` line stands right after the
+``X`` line of the beat that completes its record, or, for code 3, before the data beats of the segment
+that carried the abandon. A ``Q`` line stands after the beat in which its candidate header completed.
+Every ``READ`` command follows a ``B`` (or an ``F`` while requests are held) and a wait, so that the
+last notice has reached the context. After a core reset the first accesses are to fabric-side
+registers, and core-side accesses follow a wait, because the fabric sees the end of the reset only
+through its synchronizer.
+
+Runs
+----
+
+Every record of every run is checked byte for byte and by its status beat. The testbench adds the
+mid-traffic resets and the accesses in the first cycle after each reset to the three reset runs
+itself. The last column names the rows of the design review (doc/design_review.rst) that a run
+covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Checks
+     - Design review
+   * - ``workload``
+     - 16 AES-128 flows, then 16 AES-256 flows, four a lane, one 16 KB record a flow (length 16401) in
+       1,448 and 8,948-byte segments. Two flows wrap their sequence numbers. 525 KB of payload.
+     - Every record passes. ``FIGURE aes128_bits_per_cycle`` and ``FIGURE aes256_bits_per_cycle`` over
+       the middle of each phase, against 46.0 and 34.0. Activity for power.
+     - R1, R7
+   * - ``single_lane``
+     - One AES-128 flow, three 16 KB records in order in 1,448-byte segments.
+     - ``FIGURE single_lane_bits_per_cycle`` against one lane's rate (below).
+     - R1, R7
+   * - ``tagfail``
+     - Corrupted tags and ciphertext, in order on one flow and out of order on an AES-256 flow (an
+       error inside a segment ahead of a gap, a tag error in a tag-region segment ahead).
+       ``out_ready`` high 70% of cycles.
+     - Code 2 for each corrupted record, code 1 for the others, plaintext of the corrupted ciphertext.
+     -
+   * - ``ahb``
+     - Every register, unmapped, unaligned, byte and halfword accesses, ``STATUS_CLEAR``, ``READ`` in
+       ``IDLE``, ``ARMED`` and ``OFFLOAD`` with a fragment open and closed.
+     - Read values, write-only registers reading 0, ERROR responses, ``CTX0`` to ``CTX3``.
+     -
+   * - ``reorder``
+     - Eight flows on four lanes, ``out_ready`` high 50%: adjacent swaps, go-back-N after a loss,
+       straddling resends, a forged copy of a range held ahead of a gap, joins whose successor keeps
+       growing (in order and ahead), a fifth fragment, an abandoned record with an open fragment
+       followed by the same positions out of order in a later record after ``CONFIRM``, a tag-region
+       segment ahead inside its record and one reaching past the record's end.
+     - Duplicates marked and unchanged, every tag passes where the record arrived whole, code 3 and
+       requests with reasons 1 and 2, offload again after ``CONFIRM``.
+     - R2, R5, R8
+   * - ``resync``
+     - ``rsync_ready`` held low while nine flows lose a record header, then released. A lost header with
+       the host's answer two records late under traffic on three other flows. A planted false
+       candidate whose walk fails, with the answer for it arriving after the new candidate. An
+       implausible header in ``OFFLOAD``. A gap while a candidate is walked.
+     - Eight requests queued, the ninth deferred (``STATUS[0]``, ``RESYNC_DEFERRED``, ``CTX0[5]``) and
+       sent at a later header, ignored answers setting ``STATUS[1]``, the record number after
+       ``CONFIRM`` with walked records, offload again at the next boundary.
+     - R4
+   * - ``rearm``
+     - A KeyUpdate on one flow (a record under the new key fails), ``PASS`` mid-record, ``SET_KEY`` and
+       ``ARM`` at a later boundary. ``ARM`` without ``PASS`` at a boundary and mid-record on another
+       flow. A flow programmed with ``W!`` while other flows' segments are in flight.
+     - Records between ``PASS`` and the armed record pass unchanged without status, code 3 for the
+       records cut short, record numbers after the re-arm.
+     - R3
+   * - ``short_segments``
+     - Segments of 1 to 16 bytes rotating over 32 flows on four lanes, of one flow back to back, of
+       three flows sharing a lane, and one-beat swaps, then a 1,500-byte record on each flow.
+     - Every record passes, so no context update was lost in the update queue.
+     - R2, R3
+   * - ``reset_core``, ``reset_fabric``, ``reset_both``
+     - Offload on four flows, a reset at a quiet point, traffic before and after re-programming two of
+       the flows with ``SET_KEY`` and ``ARM``.
+     - Which registers keep their values, contexts invalid after a core reset (traffic passes
+       unchanged), offload kept after a fabric reset, offload again after re-programming.
+     - R6
+
+Rows R9 and R10 concern synthesis and the clock tree and have no run. The AES block count per record
+(R7) and the header-to-dispatch latency (R11) are not visible at the ports, so the case files carry
+no expectation for them.
+
+One lane takes one AES block every 11 cycles with AES-128 (15 with AES-256), and a 16 KB record costs
+1,026 blocks (1,025 counter blocks and J0) for 16,406 bytes of payload. One lane's rate is therefore at
+most 16,406 * 8 / (1,026 * 11) = 11.6 bits per cycle, a quarter of the 46.5 bits per cycle of four
+busy lanes.
+
+Regenerating the cases
+----------------------
+
+``python3 model/gen_cases.py`` writes every case, ``python3 model/gen_cases.py reorder resync`` only the
+runs named. The generator is deterministic: every run draws from its own generator seeded with a fixed
+number and the run's name, so one run can be regenerated without changing the others. The workload's
+size follows ``--flows-per-lane`` (4) and ``--records-per-flow`` (1), and ``--out`` writes the files
+elsewhere.
