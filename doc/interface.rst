@@ -191,7 +191,8 @@ Resync requests
    * - ``rsync_data[23:16]``
      - out
      - Reason the flow left offload: 1 gap beyond a record boundary, 2 fragment table full,
-       3 implausible record header, 4 host command.
+       3 implausible record header. A request keeps the reason with which the flow left
+       ``OFFLOAD``.
    * - ``rsync_data[15:0]``
      - out
      - 0.
@@ -318,7 +319,12 @@ Commands
 ``CTX0``: [2:0] state (0 ``IDLE``, 1 ``ARMED``, 2 ``OFFLOAD``, 3 ``SEARCH``, 4 ``CANDIDATE``,
 5 ``CONFIRMED``), [3] AES-256, [4] fragments open, [5] resync request pending, [31] context valid.
 ``CTX1``: expected sequence number. ``CTX2``: sequence number of the current record's header (or of
-the candidate). ``CTX3``: low 32 bits of the current record number.
+the candidate). ``CTX3``: low 32 bits of the current record number. For an invalid context only
+the valid bit and the state are defined.
+
+Writes to read-only registers get OKAY and are ignored. Reads of ``COMMAND`` and ``STATUS_CLEAR``
+return 0. A core reset clears ``STATUS`` and ``RESYNC_DEFERRED``, and a fabric reset clears ``CTX0``
+to ``CTX3``.
 
 A key change is made by ``PASS``, ``SET_KEY`` and ``ARM`` at a later record boundary. Records
 between a TLS KeyUpdate and the new ``ARM`` fail their tag check and are left to the host.
@@ -333,34 +339,48 @@ Each flow has a context: state, expected sequence number, the current record's h
 and length, the record number and the key size. A core reset makes every context invalid, which
 reads as ``IDLE``.
 
-- ``IDLE``: every byte passes unchanged. The expected sequence number follows the flow's segments.
+- ``IDLE``: every byte passes unchanged. The expected sequence number is the end of the flow's
+  last segment.
 - ``ARMED``: as ``IDLE`` until the in-order data reaches the armed sequence number. The record
   there is the armed record, and the flow is ``OFFLOAD`` from its header on. If a segment starts
-  beyond the armed sequence number, the flow goes to ``SEARCH`` (reason 1).
+  beyond the armed sequence number, the flow goes to ``SEARCH`` (reason 1). ``CTX2`` holds the
+  armed sequence number.
 - ``OFFLOAD``: the engine walks the in-order data from record header to record header. Each header
   must be plausible (type 20 to 23, version 0x0303, length 17 to 16640), or the flow goes to
-  ``SEARCH`` at that header (reason 3). The bytes of each record are handled as below.
+  ``SEARCH`` at that header (reason 3), and the search starts with that header's bytes. The bytes
+  of each record are handled as below.
 - ``SEARCH``: pass-through. The engine looks in the in-order data for a header of type 23, version
   0x0303 and length 17 to 16640. The first one found becomes the candidate: the flow goes to
   ``CANDIDATE`` and a resync request is sent with the candidate's sequence number.
 - ``CANDIDATE``: pass-through, following record lengths from the candidate. An implausible header
   at a walked boundary, or a gap, sends the flow back to ``SEARCH``. A ``CONFIRM`` that matches the
   candidate makes it ``CONFIRMED``, with the current record number set to the confirmed number plus
-  the records walked since the candidate.
-- ``CONFIRMED``: pass-through, following record lengths, until the next record header, where the
-  flow returns to ``OFFLOAD``.
+  the records walked since the candidate. A walked header is plausible by the ``OFFLOAD`` rule, and
+  the walked count rises at each header's first byte.
+- ``CONFIRMED``: pass-through, following record lengths, until the first record header whose first
+  byte arrives after the ``CONFIRM``, where the flow returns to ``OFFLOAD``.
+
+A gap in ``SEARCH``, ``CANDIDATE`` or ``CONFIRMED`` sends the flow to ``SEARCH``, which starts again
+at that segment. Retransmitted bytes are not searched.
 
 Segments and the expected sequence number
 -----------------------------------------
 
 The expected sequence number is the end of the contiguous data received, including fragments that
 the lane has joined. A segment is split at the expected sequence number. The part before it is a
-retransmission: it passes unchanged and is marked in ``out_dup``. The part from it on is new.
+retransmission: it passes unchanged, and in ``OFFLOAD`` it is marked in ``out_dup``. The part
+from it on is new. In other states nothing is authenticated, so no byte is marked.
 
 In ``OFFLOAD``, new data inside the current record is decrypted, also when it lies ahead of the
 expected sequence number (out of order). New data that lies ahead of the expected sequence number
 and reaches beyond the current record's end cannot be framed: the flow goes to ``SEARCH``
-(reason 1) at that segment, and the current record is abandoned unless all of it has arrived.
+(reason 1) at that segment, and the current record is abandoned unless all of it has arrived. So
+does new data ahead of the expected sequence number while the current header is incomplete.
+
+A record is abandoned with status code 3 only if at least one of its ciphertext bytes was
+decrypted. After ``PASS``, or after ``ARM`` or ``SET_KEY`` on a flow in ``OFFLOAD``, the record in
+progress is abandoned at the flow's next segment, so a flow with no further traffic gives that
+status beat only when its next segment arrives.
 
 Out-of-order segments
 ---------------------
@@ -378,7 +398,12 @@ the GHASH of its complete 16-byte blocks, its ragged head and tail bytes and its
   when the flow's next new range starts beyond its end, and when it reaches the record's end.
 - Two linked fragments are joined once the second one is closed. The join goes to the shared
   combine unit, and when its result returns the two become one fragment.
-- A flow that would need a fifth fragment goes to ``SEARCH`` (reason 2) at its next segment.
+- A flow that would need a fifth fragment goes to ``SEARCH`` (reason 2) at its next segment. The
+  range that needed it, and the rest of that segment, pass unchanged with neither mask bit set. A
+  fragment that holds only tag bytes takes a slot too. A join holds both its slots until its result
+  returns, so whether a range needs a fifth fragment can depend on the combine unit's queue.
+- Linked fragments count as contiguous for the expected sequence number whether or not their join
+  has returned.
 - When one fragment covers the whole record and no join is outstanding, the lane hashes the length
   block, checks the tag and sends the status beat.
 - After each segment of a flow that has fragments, the lane reports the flow's new contiguous end.
@@ -394,7 +419,9 @@ Resync queue
 Requests wait in a queue of 8 while ``rsync_ready`` is low. A flow whose request finds the queue
 full keeps it pending in its context and sets ``STATUS[0]``, and ``RESYNC_DEFERRED`` counts it. The
 request is then sent at a later walked record header, with that header as the new candidate, once
-there is room.
+there is room. The pending candidate moves along with the walk, and ``RESYNC_DEFERRED`` counts
+each flow once when its request becomes pending. A ``CONFIRM`` that matches a pending candidate is
+applied.
 
 Resets
 ------
