@@ -1,0 +1,3 @@
+export MAX_ROUTING_LAYER = M7
+export MACRO_PLACE_HALO = 2 2
+export SCAN_MAX_CHAIN = 900
