@@ -1,0 +1,165 @@
+PNR_EXE ?= /usr/local/bin/laypnr
+PNR_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PNR_DIR ?= $(CURDIR)/build/pnr
+SIGNOFF_MODE ?= func
+PNR_ABSTRACT_SOURCE ?= 6_final
+
+LANE_NETLIST ?= $(CURDIR)/build/synth/tlsrx_lane/synth.v
+LANE_SDC ?= $(CURDIR)/constraints/tlsrx_lane.sdc
+TOP_NETLIST ?= $(CURDIR)/build/synth/tlsrx/synth.v
+TOP_SDC ?= $(CURDIR)/constraints/tlsrx.sdc
+
+export SIGNOFF_MODE
+
+# LEVELS
+# $(1) level, $(2) design name, $(3) flow folder, $(4) netlist, $(5) SDC, $(6) more variables
+define pnr_level
+$(1)_WORK := $(PNR_DIR)/$(1)
+$(1)_RESULTS := $(PNR_DIR)/$(1)/results/asap7/$(2)/base
+$(1)_LOGS := $(PNR_DIR)/$(1)/logs/asap7/$(2)/base
+$(1)_FLOW := $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(3)/config.mk WORK_HOME=$(PNR_DIR)/$(1) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
+  SYNTH_NETLIST_FILES=$(4) SDC_FILE=$(5) $(6)
+endef
+
+$(eval $(call pnr_level,lane,tlsrx_lane,flow/lane,$(LANE_NETLIST),$(LANE_SDC),))
+$(eval $(call pnr_level,top,tlsrx,flow/top,$(TOP_NETLIST),$(TOP_SDC),LANE_ABSTRACT_DIR=$(lane_RESULTS)))
+
+# CONTENT HASHES
+# laypnr runs the stages of the OpenROAD flow scripts in place of openroad. A stage
+# runs again only when the content of its inputs changes: its hash file is rewritten
+# only when the hash of its inputs and of the stage before differ, and its result
+# depends on that file. The flow's do- targets skip the flow's own timestamp rules.
+# $(1) hash file, $(2) input files, $(3) hash file of the stage before
+define content_hash
+$(1): $(3) FORCE
+	@mkdir -p $$(@D)
+	@cat $(2) $(3) > /dev/null
+	@{ echo "$(2) $(SIGNOFF_MODE)"; cat $(2) $(3) | sha256sum; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(wildcard $(ASAP7_LEF)/fakeram*.lef)
+top_PICTURE_LEFS = $(lane_RESULTS)/tlsrx_lane.lef
+lane_PICTURE_LAYERS = M5 M6
+top_PICTURE_LAYERS = M9
+
+COMMON_HOOKS = $(wildcard flow/common/*.tcl)
+
+# STAGES
+# $(1) level, $(2) design name, $(3) flow folder, $(4) netlist, $(5) SDC
+define pnr_stages
+$(call content_hash,$$($(1)_WORK)/synth.hash,$(4) $(5))
+$(call content_hash,$$($(1)_WORK)/floorplan.hash,$(3)/config.mk $$(wildcard $(3)/*.tcl) $(COMMON_HOOKS),$$($(1)_WORK)/synth.hash)
+$(call content_hash,$$($(1)_WORK)/place.hash,$(3)/config.mk $(COMMON_HOOKS),$$($(1)_WORK)/floorplan.hash)
+$(call content_hash,$$($(1)_WORK)/cts.hash,$(3)/config.mk $(COMMON_HOOKS),$$($(1)_WORK)/place.hash)
+$(call content_hash,$$($(1)_WORK)/route.hash,$(3)/config.mk $(COMMON_HOOKS),$$($(1)_WORK)/cts.hash)
+
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_WORK)/synth.hash
+	mkdir -p $$(@D)
+	cp $(4) $$(@D)/1_2_yosys.v
+	cp $(5) $$(@D)/1_2_yosys.sdc
+	$$($(1)_FLOW) do-1_synth
+
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_WORK)/floorplan.hash $$($(1)_RESULTS)/1_synth.odb
+	$$($(1)_FLOW) do-floorplan
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_WORK)/place.hash $$($(1)_RESULTS)/2_floorplan.odb
+	$$($(1)_FLOW) do-place
+
+$$($(1)_WORK)/place_checks.log: $$($(1)_RESULTS)/3_place.odb flow/common/place_checks.tcl
+	$$($(1)_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/place_checks.tcl \
+	  RUN_LOG_NAME_STEM=place_checks CHECK_SDC=$(5) CHECK_STAGE=3_place
+	cp $$($(1)_LOGS)/place_checks.log $$@
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_WORK)/cts.hash $$($(1)_RESULTS)/3_place.odb
+	$$($(1)_FLOW) do-cts
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_WORK)/route.hash $$($(1)_RESULTS)/4_cts.odb
+	$$($(1)_FLOW) do-route
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
+	$$($(1)_FLOW) do-finish do-gds
+
+$$($(1)_RESULTS)/%.def: $$($(1)_RESULTS)/%.odb
+	echo "read_db $$<; write_def $$@" > $$@.tcl
+	$(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) $$@.tcl
+	rm $$@.tcl
+
+$$($(1)_RESULTS)/%.png: $$($(1)_RESULTS)/%.def
+	PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_VIEW=$$(if $$(findstring floorplan,$$@),floorplan,placement) \
+	  PICTURE_LAYERS="$$($(1)_PICTURE_LAYERS)" PICTURE_LEFS="$(PICTURE_LEFS) $$(wildcard $$($(1)_PICTURE_LEFS))" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(PNR_THREADS) scripts/layout_picture.tcl
+
+# Views for the level above, one session a corner, so that each view keeps its own
+# corner's clock-to-output.
+$$($(1)_RESULTS)/$(2).lef: $$($(1)_RESULTS)/$$(PNR_ABSTRACT_SOURCE).odb
+	$$($(1)_FLOW) do-generate_abstract ABSTRACT_SOURCE=$$(PNR_ABSTRACT_SOURCE) CORNERS=slow
+	$$($(1)_FLOW) do-generate_abstract ABSTRACT_SOURCE=$$(PNR_ABSTRACT_SOURCE) CORNERS=fast
+
+.PHONY: pnr-$(1)-pictures pnr-$(1)-floorplan pnr-$(1)-place pnr-$(1)-checks pnr-$(1)-cts pnr-$(1)-route pnr-$(1)-final
+pnr-$(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
+pnr-$(1)-place: $$($(1)_RESULTS)/3_place.odb
+pnr-$(1)-checks: $$($(1)_WORK)/place_checks.log
+pnr-$(1)-cts: $$($(1)_RESULTS)/4_cts.odb
+pnr-$(1)-route: $$($(1)_RESULTS)/5_route.odb
+pnr-$(1)-final: $$($(1)_RESULTS)/6_final.odb
+pnr-$(1)-abstract: $$($(1)_RESULTS)/$(2).lef
+pnr-$(1)-pictures: $$($(1)_RESULTS)/2_floorplan.png $$($(1)_RESULTS)/3_place.png
+endef
+
+$(eval $(call pnr_stages,lane,tlsrx_lane,flow/lane,$(LANE_NETLIST),$(LANE_SDC)))
+$(eval $(call pnr_stages,top,tlsrx,flow/top,$(TOP_NETLIST),$(TOP_SDC)))
+
+# FLOORPLAN CHECKS
+# $(1) level, $(2) flow folder
+define floorplan_check
+.PHONY: pnr-$(1)-check-floorplan
+pnr-$(1)-check-floorplan: $$($(1)_RESULTS)/3_place.odb
+	CHECK_LEVEL=$(1) CHECK_DB=$$< CHECK_CONFIG=$(2)/config.mk \
+	  $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) scripts/check_floorplan.tcl
+endef
+$(eval $(call floorplan_check,lane,flow/lane))
+$(eval $(call floorplan_check,top,flow/top))
+
+# The bad case must fail, and with each of these findings.
+FLOORPLAN_BAD = tests/cases/floorplan_bad
+FLOORPLAN_BAD_FINDINGS = "MAX_ROUTING_LAYER is M7" "is not 2:1" "placed R90" "in the keep-out" \
+  "lin_x is on the north edge" "lout_y is on the west half" "SCAN_MAX_CHAIN is 900" \
+  "crosses clock domains" "ff_c .* is not scanned" "ends on ff_b, which samples clk_a"
+
+.PHONY: pnr-check-floorplan-test
+pnr-check-floorplan-test:
+	mkdir -p $(PNR_DIR)
+	if CHECK_LEVEL=lane CHECK_DB=$(FLOORPLAN_BAD)/lane.def CHECK_CONFIG=$(FLOORPLAN_BAD)/config.mk \
+	  CHECK_LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(ASAP7_LEF)/fakeram7_256x32.lef" $(PNR_EXE) -exit -no_init -threads 1 scripts/check_floorplan.tcl \
+	  > $(PNR_DIR)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed the bad case"; exit 1; fi
+	for finding in $(FLOORPLAN_BAD_FINDINGS); do \
+	  grep -q "^FAIL .*$$finding" $(PNR_DIR)/check_floorplan_bad.log || \
+	  { echo "check_floorplan missed: $$finding"; exit 1; }; done
+	echo "check_floorplan failed the bad case as expected"
+
+# SUPPLY BUMPS
+# Feed points for the sign-off configuration and the drop analysis, at SS supply.
+$(top_WORK)/power_sources.toml: $(top_RESULTS)/2_floorplan.odb flow/top/bumps.tcl flow/top/power_sources.tcl
+	SOURCES_DB=$< SOURCES_TOML=$@ SOURCES_DIR=$(top_WORK) SUPPLY_VOLTS=0.63 \
+	  $(PNR_EXE) -exit -no_init -threads 1 flow/top/power_sources.tcl
+
+.PHONY: pnr-top-power-sources
+pnr-top-power-sources: $(top_WORK)/power_sources.toml
+
+# CONTINUOUS INTEGRATION
+# The lane up to placement, its checks, and the floorplan check against its bad case.
+.PHONY: pnr-ci
+pnr-ci: pnr-lane-checks pnr-lane-check-floorplan pnr-check-floorplan-test
+
+.PRECIOUS: $(lane_RESULTS)/%.def $(top_RESULTS)/%.def
+
+.PHONY: FORCE
+FORCE:
