@@ -407,8 +407,12 @@ the GHASH of its complete 16-byte blocks, its ragged head and tail bytes and its
 - When one fragment covers the whole record and no join is outstanding, the lane hashes the length
   block, checks the tag and sends the status beat.
 - After each segment of a flow that has fragments, the lane reports the flow's new contiguous end.
-  Until that report has reached the flow's context, the next segment of any flow of that lane is
-  held (``in_lane_ready`` low), so that a segment that starts at the new end is framed correctly.
+  The expected sequence number is the larger of the tracker's own value and that end, so a report
+  never moves it back.
+- ``in_lane_ready[i]`` falls in the cycle after the last beat of a segment of lane ``i`` is
+  accepted. It stays low until that segment has been walked and, if its flow had fragments, until
+  the lane's report has entered the context update queue. So a segment that starts at the new end
+  is framed correctly, at a cost of a few cycles for each segment end on that lane.
 - When a flow leaves ``OFFLOAD``, or is re-armed or confirmed, its fragments are cleared, except
   those of a record that has fully arrived and awaits its verdict. That record still gets its
   status beat.

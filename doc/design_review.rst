@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before design work, twice, by reviewers who were given only the
+requirements and the plan. Each row below is a fault that they showed with a concrete case, the
+fix that the plan now carries, and the bench run, layout check or model run that covers it. No
+requirement was eased. The model runs and their counterexamples are described in the protocol
+models note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - One in-order ingress stream feeds 32-beat lane FIFOs. A full lane FIFO holds the ingress
+       while the other lanes starve, so 1,448-byte segments give 16 to 18 bits per cycle (13 with
+       AES-256) and 8,948-byte segments 12. Full rate holds only for segments of 256 bytes or
+       less.
+     - high
+     - Ingress flow control per lane (``in_lane_ready[3:0]``). The parser, which has the packet
+       buffer, interleaves segments of different lanes beat by beat. The rate of a single flow is
+       stated as one lane's rate.
+     - workload (both throughput figures), single_lane
+   * - Segments s1 s2 s4 s3 s5. Only the lane knows that s3 closed the gap, so the expected
+       sequence number stays at s4's start, later segments count as ahead, the four fragment
+       slots fill and the flow drops to pass-through. A resend of s4 is hashed twice, and a
+       resend that straddles the expected number leaves bytes undecrypted.
+     - high
+     - The lane reports the flow's new contiguous end after each extension or link, through the
+       update queue. The tracker splits a segment at the expected number, and the lane hashes
+       only bytes that no fragment covers.
+     - reorder (adjacent swaps, go-back-N resend, straddling resend), message model
+   * - The tracker writes the whole context word back at segment end, 91 to 650 cycles after
+       reading it, and the SRAM has no write mask. A host re-arm or a lane notice in between is
+       undone, and the flow's next segment holds the stale copy.
+     - high
+     - One ordered update queue for every context write. Each writer owns its fields, every
+       update is applied to the copies held by the flow's segments in flight, and a re-arm is one
+       staged commit at a segment boundary.
+     - pipeline model, rearm
+   * - The host can confirm a resync only at a record start it has already seen. At one lane's
+       rate a 16 KB record lasts 10.7 us, so the answer comes after that point has passed and the
+       flow never returns to offload.
+     - high
+     - In pass-through the tracker finds a plausible record header, follows record lengths from
+       it and asks the host to confirm that candidate with its record number. It adds the records
+       walked since and resumes offload at the next record boundary.
+     - resync (loss, slow host answer), message model
+   * - Fragment valid bits are cleared only by a join, a tag check or a core reset. The slots of
+       an abandoned record leak, and a stale fragment of record N can be joined to record M.
+     - medium
+     - The tracker marks the first beat after pass-through begins, after a re-arm and after a
+       record is abandoned, and the lane clears the flow's fragments there. The offset word holds
+       the two low bits of the record number.
+     - reorder (abandoned record), message model
+   * - A host access during a core-only reset raises a request that no acknowledge answers, so
+       the bus stalls and the write is performed after the reset. After a short fabric-only
+       reset a stale acknowledge completes the first access at once.
+     - high
+     - The core reset is synchronized into the fabric domain, and a core-side access gets the
+       ERROR response while it is asserted. The request and acknowledge handshake is safe against
+       either reset.
+     - reset_core, reset_fabric, reset_both, ahb
+   * - A 16 KB record costs 1,026 AES blocks, which leaves 0.2% margin for AES-256, and one extra
+       AES pass per segment misses both targets. Keeping leftover keystream for 64 flows would
+       take about 7,900 flip-flops.
+     - medium
+     - A fragment's tail word holds its t ragged ciphertext bytes and the 16 - t unused keystream
+       bytes of that block. The round loop never idles at a segment or record boundary.
+     - workload, single_lane
+   * - A filling segment reaches a fragment that is still growing. A join computed with the
+       current n misses the blocks that arrive while the combine unit works, and the tag fails.
+       Waiting for the result instead stalls the lane for 90 cycles or more.
+     - medium
+     - The join is sent only once the successor is closed (its own successor reached, a new range
+       beyond its end, or the record end).
+     - reorder (join while successor grows), message model
+   * - At about 240 bits per FIFO beat, the 32-beat input FIFO alone is about 12,000 cells and
+       3,400 um2, so the lane reaches about 33,000 cells and 214 by 107 um would be at 64%
+       utilization, not 52%.
+     - high
+     - A 16-beat data FIFO with a few framing bits per beat, and a descriptor FIFO for record
+       number and offset. The lane outline follows the unit-by-unit count of the first synthesis,
+       and a count off the estimate corrects the plan. Logic is never added or cut to reach it.
+     - utilization check
+   * - About 416 um of clock trunk with buffers 50 um apart costs about 263 ps, and the 1.113
+       late derate adds about 60 ps over the tree, so the 260, 300 and 30 ps split ends near
+       625 ps against 590.
+     - high
+     - Strong trunk buffers about 100 um apart on M6 and M7 (slew near 35 ps at SS), the split
+       written in derated figures (250, 300 and 40 ps), and a trial top-level tree on an early
+       lane abstract.
+     - insertion-delay and clock-slew scripts
+   * - The stated 780 ps of logic per cycle ignores skew and a scan flip-flop's clock-to-output
+       under derate. The real budget is about 650 ps, and 500 ps after an SRAM read, so the
+       tracker's context stage, which cannot be split within 5 cycles, fails.
+     - medium
+     - The RTL is pipelined for 650 ps after a flip-flop and 500 ps after an SRAM. The record end
+       is stored at write-back, so the lookup stage holds only parallel compares after the
+       bypass.
+     - placed timing at SS, workload (header-to-dispatch latency of every segment)
+   * - A forged copy of bytes that arrived ahead of a gap is decrypted but not hashed, so it
+       leaves as plaintext while the record's tag passes.
+     - high
+     - Every byte range that was not hashed is marked on ``out_dup``, exact to the byte, and the
+       receiver discards it.
+     - reorder (forged duplicate ahead of a gap), message model
+   * - A resync answer arrives after its candidate was dropped and a newer candidate found. It is
+       applied to the newer candidate, and the flow resumes offload under a wrong record number.
+     - high
+     - The answer carries the candidate's sequence number and is ignored unless it matches the
+       current candidate.
+     - resync (late answer for an old candidate), message model
+   * - The lane's contiguous-end notice arrives after the next segment has been framed. A segment
+       that starts at the next record header is taken for data beyond an unseen boundary, the flow
+       leaves offload, and a record that had fully arrived can be abandoned with it.
+     - high
+     - While a flow has open fragments, its lane holds the next segment's first beat at the
+       ingress (``in_lane_ready`` low) until the notice for the previous segment has been applied.
+       The hold starts when the segment end is accepted, before its walk.
+     - short_segments, reorder (adjacent swaps), message model, pipeline model
+   * - Back-to-back short segments take the context SRAM port for a lookup every cycle. Write-backs
+       and notices have no place to wait, so updates are lost or undone.
+     - high
+     - An ordered update queue of 8 entries whose bypass covers every entry, with ``in_ready``
+       falling when 4 are in use so that writes get port cycles.
+     - short_segments, pipeline model
+   * - Entering pass-through clears every fragment of the flow, also those of a record that has
+       fully arrived and still awaits its join result and verdict. That record never gets its
+       verdict.
+     - high
+     - Fragments of a record that has fully arrived are not cleared. Their slots are freed only
+       after the combine result has returned and the verdict has been sent.
+     - resync (loss), reorder (abandoned record), message model
+   * - A resync request that finds the resync queue full is dropped with only a sticky status
+       bit, so its flow stays in pass-through.
+     - medium
+     - The request stays pending in the flow's context and is sent at a later walked record
+       header, with that header's sequence number, once the queue has room.
+     - resync (queue full), message model
