@@ -24,8 +24,13 @@ module tlsrx_aes (
   logic [1:0][3:0]     round;
   logic [1:0]          wide;
   logic [1:0][7:0]     tag;
-  logic [1:0][255:0]   key;
   logic [1:0][127:0]   result;
+
+  // KEY REGISTERS
+  // The keys follow the slots through the stages instead of sitting in one register per slot, so neither
+  // stage selects a key by phase.
+  logic [255:0]        key_one;
+  logic [255:0]        key_two;
 
   // LOOP REGISTERS
   logic [127:0]        state;
@@ -34,11 +39,12 @@ module tlsrx_aes (
 
   // HANDSHAKE
   logic                take;
-  logic [1:0]          free;
   logic                start;
   logic                target;
-  logic                load_one;
   logic                load_two;
+  logic                fill_one;
+  logic                fill_two;
+  logic [255:0]        loaded_key;
   logic                other_stays;
 
   assign done_valid = finished[head];
@@ -46,15 +52,19 @@ module tlsrx_aes (
   assign done_tag = tag[head];
   assign take = done_valid && done_ready;
 
-  // A slot whose result leaves in this cycle can take a new block at once.
-  assign free[0] = !busy[0] || (take && !head);
-  assign free[1] = !busy[1] || (take && head);
-  assign start_ready = |free;
+  // A block goes to an idle slot, the one in stage two first, or else to the head slot, which is free
+  // when its result leaves in the same cycle.
+  assign start_ready = !busy[0] || !busy[1] || take;
   assign start = start_valid && start_ready;
-  assign target = free[!phase] ? !phase : phase;
-  assign load_one = start && target == phase;
+  assign target = !busy[!phase] ? !phase : !busy[phase] ? phase : head;
   assign load_two = start && target != phase;
   assign other_stays = busy[!target] && !(take && head == !target);
+
+  // The wide data registers load whenever the target slot is not running. This keeps done_ready off their
+  // selects, and a load without a start only fills registers that no running slot reads.
+  assign fill_one = start_valid && target == phase && !running[phase];
+  assign fill_two = start_valid && target != phase && !running[!phase];
+  assign loaded_key = start_key256 ? start_key : {start_key[255:128], start_key[255:128]};
 
   // STAGE ONE
   logic [127:0] sbox_out;
@@ -68,7 +78,7 @@ module tlsrx_aes (
     );
   end
 
-  assign last_word = key[phase][31:0];
+  assign last_word = key_one[31:0];
 
   for (genvar i = 0; i < 4; i++) begin : g_key_sbox
     tlsrx_aes_sbox u_sbox (
@@ -78,7 +88,7 @@ module tlsrx_aes (
   end
 
   always_ff @(posedge clk) begin
-    substituted <= load_one ? start_block : sbox_out;
+    substituted <= fill_one ? start_block : sbox_out;
     key_substituted <= key_sbox_out;
   end
 
@@ -100,8 +110,8 @@ module tlsrx_aes (
 
   assign stage_round = round[!phase];
   assign stage_wide = wide[!phase];
-  assign older = key[!phase][255:128];
-  assign newer = key[!phase][127:0];
+  assign older = key_two[255:128];
+  assign newer = key_two[127:0];
   assign first = stage_round == 4'd0;
   assign last = stage_round == (stage_wide ? 4'd14 : 4'd10);
 
@@ -182,22 +192,35 @@ module tlsrx_aes (
   end
 
   always_ff @(posedge clk) begin
-    state <= load_two ? start_block ^ start_key[255:128] : round_out;
+    state <= fill_two ? start_block ^ start_key[255:128] : round_out;
+  end
+
+  // KEY SCHEDULE
+  // The key of the slot in stage two moves to stage one with its next round key, and the other moves on
+  // unchanged. AES-256 keeps its second round key for round 1, and AES-128 holds its round key in both halves.
+  logic [255:0] key_next;
+
+  always_comb begin
+    if (first || (stage_wide && stage_round == 4'd1)) begin
+      key_next = key_two;
+    end else if (stage_wide) begin
+      key_next = {newer, expanded};
+    end else begin
+      key_next = {expanded, expanded};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    key_two <= fill_one ? loaded_key : key_one;
+    key_one <= fill_two ? loaded_key : key_next;
   end
 
   // SLOT DATAPATH
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       if (start && target == 1'(s)) begin
-        key[s] <= start_key256 ? start_key : {start_key[255:128], start_key[255:128]};
         wide[s] <= start_key256;
         tag[s] <= start_tag;
-      end else if (running[s] && 1'(s) != phase && !first) begin
-        if (!stage_wide) begin
-          key[s] <= {expanded, expanded};
-        end else if (stage_round != 4'd1) begin
-          key[s] <= {newer, expanded};
-        end
       end
       if (running[s] && 1'(s) != phase && last) begin
         result[s] <= round_out;

@@ -1,55 +1,103 @@
-// AES S-box as a sum of decoded input values.
+// AES S-box by inversion in the tower field GF((2^4)^2).
 module tlsrx_aes_sbox (
   input  logic [7:0] value,
   output logic [7:0] substituted
 );
 
-  // The output is the OR of the table entries selected by a decoded input. A plain
-  // table lookup is avoided because synthesis would build a ROM and merge the state
-  // register into its read port, which moves the S-box into the second loop stage.
+  // FIELDS
+  // GF(2^4) is reduced by z^4 + z^3 + 1, and GF(2^8) is built over it as polynomials in y reduced by
+  // y^2 + y + 8. A tower element holds the coefficient of y in bits 7:4.
+  localparam logic [4:0] POLYNOMIAL = 5'b11001;
+  localparam logic [3:0] LAMBDA = 4'h8;
 
-  // FIPS 197 FIGURE 7
-  localparam logic [7:0] TABLE [256] = '{
-    8'h63, 8'h7c, 8'h77, 8'h7b, 8'hf2, 8'h6b, 8'h6f, 8'hc5, 8'h30, 8'h01, 8'h67, 8'h2b, 8'hfe, 8'hd7, 8'hab, 8'h76,
-    8'hca, 8'h82, 8'hc9, 8'h7d, 8'hfa, 8'h59, 8'h47, 8'hf0, 8'had, 8'hd4, 8'ha2, 8'haf, 8'h9c, 8'ha4, 8'h72, 8'hc0,
-    8'hb7, 8'hfd, 8'h93, 8'h26, 8'h36, 8'h3f, 8'hf7, 8'hcc, 8'h34, 8'ha5, 8'he5, 8'hf1, 8'h71, 8'hd8, 8'h31, 8'h15,
-    8'h04, 8'hc7, 8'h23, 8'hc3, 8'h18, 8'h96, 8'h05, 8'h9a, 8'h07, 8'h12, 8'h80, 8'he2, 8'heb, 8'h27, 8'hb2, 8'h75,
-    8'h09, 8'h83, 8'h2c, 8'h1a, 8'h1b, 8'h6e, 8'h5a, 8'ha0, 8'h52, 8'h3b, 8'hd6, 8'hb3, 8'h29, 8'he3, 8'h2f, 8'h84,
-    8'h53, 8'hd1, 8'h00, 8'hed, 8'h20, 8'hfc, 8'hb1, 8'h5b, 8'h6a, 8'hcb, 8'hbe, 8'h39, 8'h4a, 8'h4c, 8'h58, 8'hcf,
-    8'hd0, 8'hef, 8'haa, 8'hfb, 8'h43, 8'h4d, 8'h33, 8'h85, 8'h45, 8'hf9, 8'h02, 8'h7f, 8'h50, 8'h3c, 8'h9f, 8'ha8,
-    8'h51, 8'ha3, 8'h40, 8'h8f, 8'h92, 8'h9d, 8'h38, 8'hf5, 8'hbc, 8'hb6, 8'hda, 8'h21, 8'h10, 8'hff, 8'hf3, 8'hd2,
-    8'hcd, 8'h0c, 8'h13, 8'hec, 8'h5f, 8'h97, 8'h44, 8'h17, 8'hc4, 8'ha7, 8'h7e, 8'h3d, 8'h64, 8'h5d, 8'h19, 8'h73,
-    8'h60, 8'h81, 8'h4f, 8'hdc, 8'h22, 8'h2a, 8'h90, 8'h88, 8'h46, 8'hee, 8'hb8, 8'h14, 8'hde, 8'h5e, 8'h0b, 8'hdb,
-    8'he0, 8'h32, 8'h3a, 8'h0a, 8'h49, 8'h06, 8'h24, 8'h5c, 8'hc2, 8'hd3, 8'hac, 8'h62, 8'h91, 8'h95, 8'he4, 8'h79,
-    8'he7, 8'hc8, 8'h37, 8'h6d, 8'h8d, 8'hd5, 8'h4e, 8'ha9, 8'h6c, 8'h56, 8'hf4, 8'hea, 8'h65, 8'h7a, 8'hae, 8'h08,
-    8'hba, 8'h78, 8'h25, 8'h2e, 8'h1c, 8'ha6, 8'hb4, 8'hc6, 8'he8, 8'hdd, 8'h74, 8'h1f, 8'h4b, 8'hbd, 8'h8b, 8'h8a,
-    8'h70, 8'h3e, 8'hb5, 8'h66, 8'h48, 8'h03, 8'hf6, 8'h0e, 8'h61, 8'h35, 8'h57, 8'hb9, 8'h86, 8'hc1, 8'h1d, 8'h9e,
-    8'he1, 8'hf8, 8'h98, 8'h11, 8'h69, 8'hd9, 8'h8e, 8'h94, 8'h9b, 8'h1e, 8'h87, 8'he9, 8'hce, 8'h55, 8'h28, 8'hdf,
-    8'h8c, 8'ha1, 8'h89, 8'h0d, 8'hbf, 8'he6, 8'h42, 8'h68, 8'h41, 8'h99, 8'h2d, 8'h0f, 8'hb0, 8'h54, 8'hbb, 8'h16
+  // BASIS CHANGE
+  // Row i marks the input bits whose sum is output bit i. TO_TOWER sends x^k of the AES field to beta^k,
+  // where beta = 8'hc3 is a root of x^8 + x^4 + x^3 + x + 1 in the tower field. FROM_TOWER is the inverse
+  // map followed by the affine matrix of FIPS 197, section 5.1.1, whose constant 8'h63 is added after it.
+  // Of the roots and field constants that give an isomorphism, these have the fewest ones in both matrices.
+  localparam logic [7:0] TO_TOWER [8] = '{
+    8'b11000111,
+    8'b11100110,
+    8'b00100100,
+    8'b00001000,
+    8'b11010000,
+    8'b00001100,
+    8'b01111110,
+    8'b11010010
   };
+  localparam logic [7:0] FROM_TOWER [8] = '{
+    8'b00010011,
+    8'b00000101,
+    8'b00000001,
+    8'b01010011,
+    8'b00011001,
+    8'b00011010,
+    8'b11010000,
+    8'b00110100
+  };
+  localparam logic [7:0] AFFINE_CONSTANT = 8'h63;
 
-  // INPUT DECODE
-  logic [15:0]  high;
-  logic [15:0]  low;
-  logic [255:0] minterm;
+  // GF(2) MATRIX
+  function automatic logic [7:0] transform(input logic [7:0] matrix [8], input logic [7:0] x);
+    logic [7:0] y;
+    for (int i = 0; i < 8; i++) begin
+      y[i] = ^(matrix[i] & x);
+    end
+    return y;
+  endfunction
 
-  assign high = 16'b1 << value[7:4];
-  assign low = 16'b1 << value[3:0];
+  // GF(2^4) ARITHMETIC
+  function automatic logic [3:0] reduce(input logic [6:0] product);
+    logic [6:0] remainder;
+    remainder = product;
+    for (int i = 6; i >= 4; i--) begin
+      remainder = remainder ^ ((7'(POLYNOMIAL) << (i - 4)) & {7{remainder[i]}});
+    end
+    return remainder[3:0];
+  endfunction
 
-  always_comb begin
-    for (int h = 0; h < 16; h++) begin
-      for (int l = 0; l < 16; l++) begin
-        minterm[16*h+l] = high[h] & low[l];
+  function automatic logic [3:0] multiply(input logic [3:0] a, input logic [3:0] b);
+    logic [6:0] product;
+    product = '0;
+    for (int i = 0; i < 4; i++) begin
+      product = product ^ ((7'(a) << i) & {7{b[i]}});
+    end
+    return reduce(product);
+  endfunction
+
+  function automatic logic [3:0] square(input logic [3:0] a);
+    return reduce({a[3], 1'b0, a[2], 1'b0, a[1], 1'b0, a[0]});
+  endfunction
+
+  // The inverse is found by trying every element, which synthesis folds into four 4-input functions.
+  function automatic logic [3:0] invert(input logic [3:0] a);
+    logic [3:0] inverse;
+    inverse = '0;
+    for (int c = 1; c < 16; c++) begin
+      if (multiply(a, 4'(c)) == 4'd1) begin
+        inverse = 4'(c);
       end
     end
-  end
+    return inverse;
+  endfunction
 
-  // SELECTED ENTRIES
-  always_comb begin
-    substituted = '0;
-    for (int x = 0; x < 256; x++) begin
-      substituted = substituted | (TABLE[x] & {8{minterm[x]}});
-    end
-  end
+  // INVERSION
+  // (h y + l)^-1 = (h y + h + l) / (LAMBDA h^2 + h l + l^2), and zero maps to zero.
+  logic [7:0] tower;
+  logic [3:0] high;
+  logic [3:0] low;
+  logic [3:0] norm;
+  logic [3:0] norm_inverse;
+  logic [7:0] inverse;
+
+  assign tower = transform(TO_TOWER, value);
+  assign high = tower[7:4];
+  assign low = tower[3:0];
+  assign norm = multiply(square(high), LAMBDA) ^ multiply(high, low) ^ square(low);
+  assign norm_inverse = invert(norm);
+  assign inverse = {multiply(high, norm_inverse), multiply(high ^ low, norm_inverse)};
+
+  // AFFINE MAP
+  assign substituted = transform(FROM_TOWER, inverse) ^ AFFINE_CONSTANT;
 
 endmodule

@@ -22,16 +22,11 @@ module tlsrx_combine #(
     WAIT
   } state_t;
 
-  // HOLDING REGISTERS
-  logic [3:0]           held;
-  logic [3:0][127:0]    held_g;
-  logic [3:0][127:0]    held_g2;
-  logic [3:0][127:0]    held_h;
-  logic [3:0][10:0]     held_n;
-  logic [3:0][7:0]      held_id;
-  logic [3:0]           accept;
-
   // ARRIVAL QUEUE
+  // A lane is recorded when its request first shows and stays marked until its response, which keeps one
+  // request per lane in the unit. The lane holds the request in its own registers until it is started.
+  logic [3:0]           waiting;
+  logic [3:0]           arrive;
   logic [3:0][1:0]      queue;
   logic [2:0]           queue_count;
   logic [3:0][1:0]      queue_next;
@@ -40,38 +35,37 @@ module tlsrx_combine #(
 
   // ENGINE
   state_t               state;
+  state_t               state_next;
+  logic [3:0]           starting;
+  logic [3:0]           starting_next;
+  logic [3:0]           ready;
   logic [1:0]           lane;
   logic [127:0]         power;
+  logic [127:0]         power_step;
   logic [127:0]         base;
+  logic [127:0]         base_step;
   logic [127:0]         base_squared;
   logic [10:0]          exponent;
+  logic [10:0]          exponent_step;
+  logic [127:0]         addend;
+  logic [7:0]           id;
   logic                 finish;
   logic                 multiply;
   logic                 multiply_ready;
   logic                 multiply_done;
   logic [127:0]         product;
-  logic [127:0]         result;
-  logic [7:0]           result_id;
 
-  assign req_ready = ~held;
-  assign accept = req_valid & req_ready;
+  // OPERAND SELECT
+  logic [127:0]         selected_g;
+  logic [127:0]         selected_g2;
+  logic [127:0]         selected_h;
+  logic [10:0]          selected_n;
+  logic [7:0]           selected_id;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (accept[i]) begin
-        held_g[i] <= req_g[i];
-        held_g2[i] <= req_g2[i];
-        held_h[i] <= req_h[i];
-        held_n[i] <= req_n[i];
-        held_id[i] <= req_id[i];
-      end
-    end
-  end
+  assign arrive = req_valid & ~waiting;
 
   // QUEUE UPDATE
-  // Lanes accepted in one cycle are appended in lane order behind the pop.
-  assign pop = state == IDLE && queue_count != 0;
-
+  // Lanes arriving in one cycle are appended in lane order behind the pop.
   always_comb begin
     queue_next = queue;
     queue_count_next = queue_count;
@@ -82,10 +76,48 @@ module tlsrx_combine #(
       queue_count_next = queue_count - 1'b1;
     end
     for (int i = 0; i < 4; i++) begin
-      if (accept[i]) begin
+      if (arrive[i]) begin
         queue_next[queue_count_next[1:0]] = 2'(i);
         queue_count_next = queue_count_next + 1'b1;
       end
+    end
+  end
+
+  // START
+  // The lane to start is decided a cycle ahead, so req_ready and the operand selects come straight from
+  // flip-flops and the request registers of the lanes reach the engine through one AND-OR level. The
+  // ready flip-flops copy the selects to keep the selects' fanout off the lanes' input budget.
+  logic       queued;
+  logic [1:0] queue_head;
+  logic [1:0] first_arrival;
+
+  assign pop = |starting;
+  assign req_ready = ready;
+
+  // This is queue_next[0], taken without the chain of appends that follows the lane valids.
+  assign queued = pop ? queue_count > 3'd1 : queue_count != 3'd0;
+  assign queue_head = pop ? queue[1] : queue[0];
+  assign first_arrival = arrive[0] ? 2'd0 : arrive[1] ? 2'd1 : arrive[2] ? 2'd2 : 2'd3;
+
+  always_comb begin
+    starting_next = '0;
+    if (state_next == IDLE && (queued || arrive != '0)) begin
+      starting_next[queued ? queue_head : first_arrival] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    selected_g = '0;
+    selected_g2 = '0;
+    selected_h = '0;
+    selected_n = '0;
+    selected_id = '0;
+    for (int i = 0; i < 4; i++) begin
+      selected_g = selected_g | (req_g[i] & {128{starting[i]}});
+      selected_g2 = selected_g2 | (req_g2[i] & {128{starting[i]}});
+      selected_h = selected_h | (req_h[i] & {128{starting[i]}});
+      selected_n = selected_n | (req_n[i] & {11{starting[i]}});
+      selected_id = selected_id | (req_id[i] & {8{starting[i]}});
     end
   end
 
@@ -113,71 +145,91 @@ module tlsrx_combine #(
     .product     (product)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      held <= '0;
-      queue_count <= '0;
-      state <= IDLE;
-      rsp_valid <= '0;
-    end else begin
-      queue_count <= queue_count_next;
-      rsp_valid <= '0;
-      for (int i = 0; i < 4; i++) begin
-        if (accept[i]) begin
-          held[i] <= 1'b1;
+  // STATE
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (pop) begin
+          state_next = RUN;
         end
       end
-      case (state)
-        IDLE: begin
-          if (pop) begin
-            state <= RUN;
-          end
+      RUN: begin
+        if (finish) begin
+          state_next = IDLE;
+        end else if (multiply) begin
+          state_next = WAIT;
         end
-        RUN: begin
-          if (finish) begin
-            held[lane] <= 1'b0;
-            rsp_valid[lane] <= 1'b1;
-            state <= IDLE;
-          end else if (multiply) begin
-            state <= WAIT;
-          end
+      end
+      default: begin
+        if (multiply_done) begin
+          state_next = RUN;
         end
-        default: begin
-          if (multiply_done) begin
-            state <= RUN;
-          end
-        end
-      endcase
-    end
+      end
+    endcase
   end
 
   always_ff @(posedge clk) begin
-    queue <= queue_next;
-    if (pop) begin
-      lane <= queue[0];
-      power <= held_g[queue[0]];
-      base <= held_h[queue[0]];
-      exponent <= held_n[queue[0]];
+    if (!rst_n) begin
+      waiting <= '0;
+      queue_count <= '0;
+      state <= IDLE;
+      starting <= '0;
+      ready <= '0;
+      rsp_valid <= '0;
+    end else begin
+      queue_count <= queue_count_next;
+      state <= state_next;
+      starting <= starting_next;
+      ready <= starting_next;
+      waiting <= waiting | arrive;
+      rsp_valid <= '0;
+      if (finish) begin
+        waiting[lane] <= 1'b0;
+        rsp_valid[lane] <= 1'b1;
+      end
     end
+  end
+
+  // OPERANDS
+  // A finished request leaves G * H^n xor G2 in the power register, which is the response.
+  always_comb begin
+    power_step = power;
+    base_step = base;
+    exponent_step = exponent;
     if (state == RUN && !finish && (multiply || !exponent[0])) begin
-      base <= base_squared;
-      exponent <= exponent >> 1;
+      base_step = base_squared;
+      exponent_step = exponent >> 1;
     end
     if (state == WAIT && multiply_done) begin
-      power <= product;
+      power_step = product;
     end
     if (finish) begin
-      result <= power ^ held_g2[lane];
-      result_id <= held_id[lane];
+      power_step = power ^ addend;
+    end
+  end
+
+  // The steps are masked rather than muxed during a start, because the selected operands are zero at
+  // every other time.
+  always_ff @(posedge clk) begin
+    queue <= queue_next;
+    power <= selected_g | (power_step & {128{!pop}});
+    base <= selected_h | (base_step & {128{!pop}});
+    exponent <= selected_n | (exponent_step & {11{!pop}});
+    if (pop) begin
+      lane <= queue[0];
+      addend <= selected_g2;
+      id <= selected_id;
     end
   end
 
   // RESPONSE
-  // The lanes share one result register because only the pulsed lane samples it.
+  // The lanes share the power register because only the pulsed lane samples it, in the cycle before the
+  // next start can overwrite it.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      rsp_result[i] = result;
-      rsp_id[i] = result_id;
+      rsp_result[i] = power;
+      rsp_id[i] = id;
     end
   end
 

@@ -62,22 +62,32 @@ module tlsrx_combine_tb #(
   endfunction
 
   // MONITOR
+  // The order and the expected results are taken when a request first shows, and the start is the cycle
+  // with req_valid and req_ready, after which the lane drops its request.
   int           order [$];
   logic [127:0] expected [4];
   logic [7:0]   expected_id [4];
-  int           accept_cycle [4];
+  int           arrival_cycle [4];
   int           response_latency [4];
   int           responses [4] = '{default: 0};
+  logic [3:0]   arrived = '0;
   logic [3:0]   outstanding = '0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     for (int i = 0; i < 4; i++) begin
-      if (req_valid[i] && req_ready[i]) begin
+      if (req_valid[i] && !arrived[i]) begin
         order.push_back(i);
         expected[i] = reference_combine(req_g[i], req_g2[i], req_h[i], int'(req_n[i]));
         expected_id[i] = req_id[i];
-        accept_cycle[i] = cycle;
+        arrival_cycle[i] = cycle;
+        arrived[i] = 1'b1;
+      end
+      if (req_ready[i] && (!req_valid[i] || outstanding[i])) begin
+        errors++;
+        $display("cycle %0d: ready to lane %0d without a waiting request", cycle, i);
+      end
+      if (req_valid[i] && req_ready[i]) begin
         outstanding[i] = 1'b1;
       end
     end
@@ -87,7 +97,7 @@ module tlsrx_combine_tb #(
     end
     for (int i = 0; i < 4; i++) begin
       if (rsp_valid[i]) begin
-        if (!outstanding[i] || order.size() == 0 || order[0] != i) begin
+        if (!arrived[i] || order.size() == 0 || order[0] != i) begin
           errors++;
           $display("cycle %0d: response to lane %0d out of order", cycle, i);
         end else begin
@@ -97,8 +107,13 @@ module tlsrx_combine_tb #(
           errors++;
           $display("cycle %0d: lane %0d got %h id %0d, expected %h id %0d", cycle, i, rsp_result[i], rsp_id[i], expected[i], expected_id[i]);
         end
+        if (!outstanding[i]) begin
+          errors++;
+          $display("cycle %0d: response to lane %0d before its start", cycle, i);
+        end
+        arrived[i] = 1'b0;
         outstanding[i] = 1'b0;
-        response_latency[i] = cycle - accept_cycle[i];
+        response_latency[i] = cycle - arrival_cycle[i];
         responses[i]++;
       end
     end
@@ -115,7 +130,8 @@ module tlsrx_combine_tb #(
   end
 
   // LANE DRIVER
-  // Inputs change on the falling edge, away from the rising edge that samples them.
+  // Inputs change on the falling edge, away from the rising edge that samples them. A lane holds its
+  // request until ready and then turns the operands to X, so a late read of them shows in the results.
   task automatic request(input int lane, input int n);
     int target;
     target = responses[lane] + 1;
@@ -167,7 +183,7 @@ module tlsrx_combine_tb #(
     values = '{0, 1, 600, 2047};
     foreach (values[k]) begin
       request(0, values[k]);
-      $display("digit %0d: n = %0d answered %0d cycles after acceptance", DIGIT, values[k], response_latency[0]);
+      $display("digit %0d: n = %0d answered %0d cycles after the request", DIGIT, values[k], response_latency[0]);
     end
 
     // FOUR REQUESTS OF n = 2047 IN ONE CYCLE
@@ -181,7 +197,7 @@ module tlsrx_combine_tb #(
     for (int i = 0; i < 4; i++) begin
       worst = response_latency[i] > worst ? response_latency[i] : worst;
     end
-    $display("digit %0d: four requests of n = 2047 accepted together, last answered after %0d cycles", DIGIT, worst);
+    $display("digit %0d: four requests of n = 2047 made together, last answered after %0d cycles", DIGIT, worst);
     check("first lane answered first", response_latency[0] < response_latency[1] && response_latency[1] < response_latency[2] && response_latency[2] < response_latency[3]);
 
     // RANDOM TRAFFIC ON FOUR LANES
