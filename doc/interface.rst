@@ -361,13 +361,16 @@ reads as ``IDLE``.
   byte arrives after the ``CONFIRM``, where the flow returns to ``OFFLOAD``.
 
 A gap in ``SEARCH``, ``CANDIDATE`` or ``CONFIRMED`` sends the flow to ``SEARCH``, which starts again
-at that segment. Retransmitted bytes are not searched.
+at that segment, and the expected sequence number moves to the end of that segment. Retransmitted
+bytes are not searched.
 
 Segments and the expected sequence number
 -----------------------------------------
 
-The expected sequence number is the end of the contiguous data received, including fragments that
-the lane has joined. A segment is split at the expected sequence number. The part before it is a
+In ``OFFLOAD`` the expected sequence number is the end of the contiguous data received, including
+fragments that the lane has joined. In the other states it is the end of the flow's newest segment,
+so after a gap a late copy of the missing data lies behind it although the receiver never had it.
+That is why such bytes are not marked. A segment is split at the expected sequence number. The part before it is a
 retransmission: it passes unchanged, and in ``OFFLOAD`` it is marked in ``out_dup``. The part
 from it on is new. In other states nothing is authenticated, so no byte is marked.
 
