@@ -1,4 +1,3 @@
-# Searches the tower-field constants and prints the matrices used in rtl/lane/tlsrx_aes_sbox.sv.
 import itertools
 
 def gf8_mul(a, b, poly=0x11B):
@@ -105,9 +104,3 @@ for i, r in enumerate(rows(cols)): print(i, format(r, '08b'))
 print("from tower rows:")
 for i, r in enumerate(rows(out)): print(i, format(r, '08b'))
 print("inv4", [gf4_inv(a, poly) for a in range(16)])
-
-import sys, json
-def emit(idx):
-    ones, poly, lam, beta, cols, out = results[idx]
-    return dict(poly=poly, lam=lam, beta=beta, to=rows(cols), frm=rows(out))
-json.dump([emit(i) for i in range(12)], open('candidates.json', 'w'))

@@ -14,7 +14,8 @@ module tlsrx_aes_sbox (
   // Row i marks the input bits whose sum is output bit i. TO_TOWER sends x^k of the AES field to beta^k,
   // where beta = 8'hc3 is a root of x^8 + x^4 + x^3 + x + 1 in the tower field. FROM_TOWER is the inverse
   // map followed by the affine matrix of FIPS 197, section 5.1.1, whose constant 8'h63 is added after it.
-  // Of the roots and field constants that give an isomorphism, these have the fewest ones in both matrices.
+  // Of the roots and field constants that give an isomorphism, these have the fewest ones in both matrices
+  // (model/sbox_tower_field.py searches them and prints these rows).
   localparam logic [7:0] TO_TOWER [8] = '{
     8'b11000111,
     8'b11100110,
