@@ -1,0 +1,49 @@
+# SIMULATOR
+# poppy runs four-state, compiles and runs in one call, and exits 1 on $error.
+SIM ?= poppy
+SIM_TIMEOUT ?= 1800
+SIM_THREADS ?= 4
+SIM_SEED ?= 1
+SIM_DIR ?= build/checks/sim
+FLOW_HOME ?= /opt/orfs/flow
+
+# CELL MODELS
+# The kit's behavioural models exist for RVT only. The LVT and SLVT flavours have the same
+# function, so the models are renamed for them in the build folder. The primitives are kept in
+# one copy only, since they may be defined once.
+SIM_KIT_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+SIM_CELLS = $(SIM_DIR)/cells/asap7_L.v $(SIM_DIR)/cells/asap7_SL.v $(SIM_DIR)/cells/asap7_R.v
+SIM_MACROS = $(sort $(wildcard rtl/macros/*.sv))
+
+$(SIM_DIR)/cells/asap7_L.v: $(SIM_KIT_MODELS)
+	@mkdir -p $(@D)
+	test -n "$(SIM_KIT_MODELS)"
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(SIM_KIT_MODELS) > $@
+
+$(SIM_DIR)/cells/asap7_SL.v: $(SIM_KIT_MODELS)
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(SIM_KIT_MODELS) \
+	  | awk '/^[ \t]*primitive /{skip=1} !skip{print} /^[ \t]*endprimitive/{skip=0}' > $@
+
+$(SIM_DIR)/cells/asap7_R.v: $(SIM_KIT_MODELS)
+	@mkdir -p $(@D)
+	cat $(SIM_KIT_MODELS) | awk '/^[ \t]*primitive /{skip=1} !skip{print} /^[ \t]*endprimitive/{skip=0}' > $@
+
+# RUNS
+# $(1) file list, $(2) top module, $(3) log, $(4) more options. A run passes when the simulator
+# exits 0 and the bench's last count line has no failure.
+define sim_pass
+	timeout $(SIM_TIMEOUT) $(SIM) sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(SIM_THREADS) $(4) > $(3) 2>&1; \
+	  status=$$?; grep -v 'names an instance and a net' $(3) | tail -n 12; test $$status -eq 0
+	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(3) | tail -n 1 | grep -q ' 0 failed$$'
+endef
+
+# The same run on a bad case, which must fail and print the finding in $(5).
+define sim_fail
+	@if timeout $(SIM_TIMEOUT) $(SIM) sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(SIM_THREADS) $(4) > $(3) 2>&1; then \
+	  grep -v 'names an instance and a net' $(3) | tail -n 12; echo "$(3): the bad case passed"; exit 1; fi
+	@grep -q -E $(5) $(3) || { tail -n 12 $(3); echo '$(3): this finding is missing:' $(5); exit 1; }
+endef
+
+# Netlists run without their specify blocks, so the models give zero-delay function.
+SIM_NETLIST_OPTIONS = -nospecify
