@@ -63,10 +63,13 @@ set max_layer [setting MAX_ROUTING_LAYER]
 if { $max_layer != "" && $max_layer != $signal_top } {
   fail "MAX_ROUTING_LAYER is $max_layer, not $signal_top"
 }
+set shape [odb::dbShape]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if { $wire != "NULL" && ![$net isSpecial] } {
-    foreach shape [$wire getShapes] {
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while { [$shapes next $shape] } {
       if { ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [layer_number $signal_top] } {
         fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
         break

@@ -14,7 +14,7 @@ proc draw_picture { } {
   gui::set_display_controls "Shape Types/*" visible true
 
   # The floorplan view draws the upper straps alone, since rails hide the rows. The
-  # placement view draws every cell and no wires.
+  # placement view draws the cells that carry logic, without fill, taps or wires.
   if { $::env(PICTURE_VIEW) == "floorplan" } {
     gui::set_display_controls "Layers/*" visible false
     foreach layer $::env(PICTURE_LAYERS) {
@@ -25,6 +25,7 @@ proc draw_picture { } {
   } else {
     gui::set_display_controls "Layers/*" visible true
     gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
   }
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true

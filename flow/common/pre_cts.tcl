@@ -3,7 +3,7 @@
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 # SRAM CLOCK PINS
-# The SRAM clock pins leave the tree while it is built and join the register tree
+# The SRAM clock pins leave the tree while it is built and get buffers of their own
 # after it. On a tree of their own the SRAMs were clocked well before their flops.
 set ::sram_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -189,10 +189,21 @@ for { set spare [expr {[llength $chain_ports] - $needed}] } { $spare > 0 } { inc
   dict incr chain_count $longest
 }
 
+# Clock gate that drives a flop's clock pin directly, or nothing for a free-running flop.
+proc clock_gate { inst } {
+  set driver [net_driver [[$inst findITerm CLK] getNet]]
+  if { $driver != "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+    return [[$driver getInst] getName]
+  }
+  return ""
+}
+
 # STITCH
 # A domain is cut into vertical stripes of equal count, one a chain, and each stripe
 # is walked upward in bands of ten rows, turning at every band. Tcl sorts are stable.
-# SDFH has only QN, so every chain inverts.
+# The flops behind one clock gate follow each other in the chain, because a shift from
+# a gated branch to a free one crossed the tree near its root, and its skew and derates
+# cost a hold buffer on most such links. SDFH has only QN, so every chain inverts.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band [expr {10 * $row_height}]
 set enable_net [[$block findBTerm scan_en] getNet]
@@ -210,10 +221,11 @@ dict for {domain flops} $domains {
       lassign $entry inst x y
       set row [expr {$y / $band}]
       set key [expr {$row % 2 ? -$x : $x}]
-      lappend members [list $inst $row $key]
+      lappend members [list $inst $row $key [clock_gate $inst]]
     }
     set members [lsort -integer -index 2 $members]
     set members [lsort -integer -index 1 $members]
+    set members [lsort -index 3 $members]
 
     lassign [lindex $chain_ports $port_position] position scan_input scan_output
     incr port_position

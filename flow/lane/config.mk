@@ -17,20 +17,30 @@ export CORNERS = slow fast
 export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                     $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                     $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+# RVT is read only for the clock gate that the RTL instantiates and the port driver that the
+# constraints name, and is barred below.
+export RVT_LIBS_SLOW = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+export RVT_LIBS_FAST = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib
+# Fill beside the RVT clock gates needs RVT fillers; the platform adds the SLVT ones.
+export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) $(addsuffix R,$(FILL_CELLS_T))
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(RVT_LIBS_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(RVT_LIBS_FAST)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
-# The platform list bars DFFHQx4, which has no scan twin, only through this override.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The platform's list bars every *xp* cell, the HB hold buffers among them. It is spelled out
+# here without them, because hold into the SRAMs needs their delay. DFFHQx4 has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* \
+  M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 # FLOORPLAN
-# 238.14 x 119.07 um, 4410 sites by 441 rows, with a core one site row inside.
-export DIE_AREA = 0 0 238.14 119.07
-export CORE_AREA = 1.08 1.08 237.06 117.99
+# 266.76 x 133.38 um, 4940 sites by 494 rows, with a core one site row inside.
+export DIE_AREA = 0 0 266.76 133.38
+export CORE_AREA = 1.08 1.08 265.68 132.30
 export FOOTPRINT_TCL = $(LANE_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
@@ -63,8 +73,16 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC_FILE = $(SDC_FILE)
 export CLOCK_WIRE_LAYER = M5
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_LINK = 45
 
 # REPAIR
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
+
+# CLOCK CHECKS
+# The lane's share of the insertion delay budget, and the lane's skew and slew limits, in ps.
+export CLOCK_LATENCY_MAX = 300
+export CLOCK_SKEW_MAX = 80
+export CLOCK_SLEW_MAX = 50

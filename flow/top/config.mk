@@ -18,19 +18,29 @@ export CORNER = WC
 export CORNERS = slow fast
 export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                     $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LANE_ABSTRACT_DIR)/tlsrx_lane_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LANE_ABSTRACT_DIR)/tlsrx_lane_fast.lib
+# RVT is read only for clock gates that the RTL instantiates and the port driver that the
+# constraints name, and is barred below.
+export RVT_LIBS_SLOW = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+export RVT_LIBS_FAST = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib
+# Fill beside the RVT clock gates needs RVT fillers; the platform adds the SLVT ones.
+export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) $(addsuffix R,$(FILL_CELLS_T))
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LANE_ABSTRACT_DIR)/tlsrx_lane_slow.lib $(RVT_LIBS_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LANE_ABSTRACT_DIR)/tlsrx_lane_fast.lib $(RVT_LIBS_FAST)
 export ADDITIONAL_LIBS = $(MACRO_LIBS) $(LANE_ABSTRACT_DIR)/tlsrx_lane_slow.lib
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+export ADDITIONAL_GDS = $(LANE_ABSTRACT_DIR)/6_final.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(LANE_ABSTRACT_DIR)/tlsrx_lane.lef
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The platform's list without the HB hold buffers, as in the lane.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* \
+  M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 # FLOORPLAN
-# 508.14 um square: two lanes of 238.14 um, a vertical arm of 10.26 um and two edge
-# channels of 10.8 um across; the horizontal arm takes what the square leaves.
-export DIE_AREA = 0 0 508.14 508.14
-export CORE_AREA = 1.08 1.08 507.06 507.06
+# 565.38 um square: two lanes of 266.76 um, a vertical arm of 10.15 um and edge channels
+# of 10.8 and 10.91 um across; the horizontal arm takes what the square leaves (277.02 um).
+export DIE_AREA = 0 0 565.38 565.38
+export CORE_AREA = 1.08 1.08 564.30 564.30
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
@@ -43,7 +53,7 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_replace.tcl
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M6
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
@@ -53,9 +63,33 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export SCAN_MAX_CHAIN = 800
 
 # CLOCK TREE
+# The trunk and the H-tree to the lanes are built by hand before the tree; the tree builder
+# then takes only the top's register groups of each clock.
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_LINK = 120
+export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export LANE_CLOCK_REPORT ?= $(PROJECT_DIR)/build/pnr/lane/clock_slow.log
+export CTS_ARGS = -clk_nets {clock_registers_west clock_registers clock_registers_east clk_fabric} -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 40 -distance_between_buffers 60 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC_FILE = $(SDC_FILE)
+export CLOCK_WIRE_LAYER = M6
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_LINK = 45
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
 
 # REPAIR
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
+
+# CLOCK CHECKS
+# Insertion delay from clk_core to the top's registers, which are balanced to the lanes'
+# flops; skew and slew limits, in ps.
+export CLOCK_LATENCY_MAX = 590
+export CLOCK_SKEW_MAX = 100
+export CLOCK_SLEW_MAX = 50

@@ -1,0 +1,86 @@
+set block [ord::get_db_block]
+
+# REGISTER TAP DELAYS
+# The top's registers are balanced to the lanes' flops: the mean arrival of each tap's
+# registers is brought to that at the lane clock pins plus the lanes' own mean insertion
+# delay, which the lane's clock report gives, by delay buffers ahead of the tap.
+set report [open $::env(LANE_CLOCK_REPORT)]
+if { ![regexp {mean ([0-9.]+) ps} [read $report] -> lane_latency] } {
+  utl::error FLW 952 "$::env(LANE_CLOCK_REPORT) gives no mean insertion delay."
+}
+close $report
+
+proc mean { values } {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc lane_arrival { } {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] == "tlsrx_lane" } {
+      lappend arrivals [get_property [get_pins "[$inst getName]/clk_core"] arrival_max_rise]
+    }
+  }
+  return [mean $arrivals]
+}
+
+# Register clock pins that a tap's tree reaches, through its buffers and inverters.
+proc tap_sinks { tap } {
+  set sinks {}
+  set nets [list [[$tap findITerm Y] getNet]]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+        lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      } elseif { [[$inst getFirstOutput] getNet] != "NULL" } {
+        lappend nets [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc sink_arrival { sinks } {
+  return [mean [lmap pin $sinks { get_property $pin arrival_max_rise }]]
+}
+
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set target [expr {[lane_arrival] + $lane_latency}]
+
+foreach name {clock_registers_west clock_registers clock_registers_east} {
+  set tap [$block findInst $name]
+  set sinks [tap_sinks $tap]
+  set arrival [sink_arrival $sinks]
+  set step 0
+  set added 0
+  unset_dont_touch [get_cells $name]
+  while { $added < 20 && $arrival + $step / 2.0 < $target } {
+    set buffer [odb::dbInst_create $block $delay_master "${name}_delay_$added"]
+    lassign [[$tap findITerm A] getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "${name}_delay_$added"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [[$tap findITerm A] getNet]
+    [$buffer findITerm Y] connect $output
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $output
+    set_dont_touch [get_cells [$buffer getName]]
+    incr added
+    estimate_parasitics -placement
+    set later [sink_arrival $sinks]
+    set step [expr {$later - $arrival}]
+    set arrival $later
+  }
+  set_dont_touch [get_cells $name]
+  utl::info FLW 953 [format "%s: %d delay buffers, %d registers at %.1f ps, aiming at %.1f ps\
+    (lane pins and %.1f ps inside the lanes)." $name $added [llength $sinks] $arrival $target $lane_latency]
+}
+detailed_placement

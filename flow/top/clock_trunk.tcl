@@ -1,0 +1,118 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::trunk_buffers {}
+
+# Adds a trunk buffer at x y (database units) driven by a net, and returns its output net.
+proc trunk_buffer { name x y input } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y) - round($y) % $row_height}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  lappend ::trunk_buffers $buffer
+  return $output
+}
+
+# Runs a straight wire from x0 y0 to x1 y1 in links of at most CLOCK_TRUNK_LINK um, each
+# driven by a buffer at its start, the first one at x0 y0. Every branch of the tree thus
+# has a driver of its own at its branch point. Returns the net of the last link.
+proc trunk_run { name input x0 y0 x1 y1 } {
+  set link [expr {$::env(CLOCK_TRUNK_LINK) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / double($link))))}]
+  set net $input
+  for { set step 0 } { $step < $count } { incr step } {
+    set x [expr {$x0 + ($x1 - $x0) * $step / double($count)}]
+    set y [expr {$y0 + ($y1 - $y0) * $step / double($count)}]
+    set net [trunk_buffer ${name}_$step $x $y $net]
+  }
+  return $net
+}
+
+# LANES AND THE ARM
+# Lane clock pins face the arm: those of the north lanes on its upper edge and those of
+# the south lanes on its lower edge. The centre of the arm lies midway between them.
+set clock_port [$block findBTerm clk_core]
+set root [$clock_port getNet]
+set lane_pins {}
+foreach iterm [$root getITerms] {
+  if { [[[$iterm getInst] getMaster] getName] == "tlsrx_lane" } {
+    lassign [$iterm getAvgXY] found x y
+    lappend lane_pins [list $iterm $x $y]
+  }
+}
+if { [llength $lane_pins] != 4 } {
+  utl::error FLW 950 "clk_core reaches [llength $lane_pins] lane clock pins, not 4."
+}
+set lane_ys [lsort -integer -unique [lmap pin $lane_pins { lindex $pin 2 }]]
+set lane_xs [lsort -integer -unique [lmap pin $lane_pins { lindex $pin 1 }]]
+set centre_y [expr {([lindex $lane_ys 0] + [lindex $lane_ys end]) / 2}]
+set port_box [$clock_port getBBox]
+set centre_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+
+# The loads other than the lanes move to the register taps, which the tree builder takes.
+set loads {}
+foreach iterm [$root getITerms] {
+  if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] != "tlsrx_lane" } {
+    lappend loads $iterm
+  }
+}
+
+# TRUNK
+# From the pin straight down the vertical arm to the centre of the horizontal arm.
+set reach [expr {5 * $dbu}]
+set centre [trunk_run clock_trunk $root $centre_x [expr {$port_y - $reach}] $centre_x $centre_y]
+
+# H-TREE
+# From the centre across to each lane column, then up and down to the lane pins, so that
+# every lane sees the same number of buffers and length of wire.
+set corners {}
+foreach side {west east} x [list [lindex $lane_xs 0] [lindex $lane_xs end]] {
+  set corner [trunk_run clock_$side $centre $centre_x $centre_y $x $centre_y]
+  dict set corners $side [list $corner $x]
+  foreach pin $lane_pins {
+    lassign $pin iterm pin_x pin_y
+    if { $pin_x != $x } {
+      continue
+    }
+    set half [expr {$pin_y > $centre_y ? "north" : "south"}]
+    set end [trunk_run clock_${side}_$half $corner $x $centre_y $x $pin_y]
+    $iterm disconnect
+    $iterm connect $end
+  }
+}
+
+# REGISTER TAPS
+# The top's registers are split into three groups by place, each with a tap of its own on
+# the H-tree: west of the lane columns' midpoints, east of them, and the middle. Smaller
+# groups make shallower trees.
+lassign [dict get $corners west] west_net west_x
+lassign [dict get $corners east] east_net east_x
+set taps [dict create \
+  west [trunk_buffer clock_registers_west $west_x $centre_y $west_net] \
+  middle [trunk_buffer clock_registers $centre_x $centre_y $centre] \
+  east [trunk_buffer clock_registers_east $east_x $centre_y $east_net]]
+set west_edge [expr {($west_x + $centre_x) / 2}]
+set east_edge [expr {($east_x + $centre_x) / 2}]
+foreach iterm $loads {
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set group [expr {$x < $west_edge ? "west" : ($x > $east_edge ? "east" : "middle")}]
+  $iterm disconnect
+  $iterm connect [dict get $taps $group]
+}
+
+# The trunk is legalized once and then kept as it stands.
+detailed_placement
+foreach buffer $::trunk_buffers {
+  $buffer setPlacementStatus FIRM
+  set_dont_touch [get_cells [$buffer getName]]
+}
+utl::info FLW 951 "Clock trunk, H-tree and register taps of [llength $::trunk_buffers] buffers;\
+  [llength $loads] loads on the taps."
