@@ -3,6 +3,11 @@ PNR_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PNR_DIR ?= $(CURDIR)/build/pnr
 SIGNOFF_MODE ?= func
+
+# The flow times both corners in one session, so the slow corner's constraints, the aging
+# derate included, stand for both. That is pessimistic for hold at the fast corner.
+SIGNOFF_CORNER ?= SS
+SIGNOFF_ROLE ?= slow
 PNR_ABSTRACT_SOURCE ?= 6_final
 
 LANE_NETLIST ?= $(CURDIR)/build/synth/tlsrx_lane/synth.v
@@ -10,7 +15,7 @@ LANE_SDC ?= $(CURDIR)/constraints/tlsrx_lane.sdc
 TOP_NETLIST ?= $(CURDIR)/build/synth/tlsrx/synth.v
 TOP_SDC ?= $(CURDIR)/constraints/tlsrx.sdc
 
-export SIGNOFF_MODE
+export SIGNOFF_MODE SIGNOFF_CORNER SIGNOFF_ROLE
 
 # LEVELS
 # $(1) level, $(2) design name, $(3) flow folder, $(4) netlist, $(5) SDC, $(6) more variables
@@ -48,16 +53,20 @@ top_PICTURE_LEFS = $(lane_RESULTS)/tlsrx_lane.lef
 lane_PICTURE_LAYERS = M5 M6
 top_PICTURE_LAYERS = M9
 
-COMMON_HOOKS = $(wildcard flow/common/*.tcl)
+FLOORPLAN_HOOKS = flow/common/scan_replace.tcl
+PLACE_HOOKS = flow/common/scan_stitch.tcl
+CTS_HOOKS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/sram_clocks.tcl
+LEVEL_FLOORPLAN = pins.tcl macros.tcl pdn.tcl bumps.tcl
+LEVEL_CTS = pre_cts.tcl post_cts.tcl clock_trunk.tcl clock_balance.tcl
 
 # STAGES
-# $(1) level, $(2) design name, $(3) flow folder, $(4) netlist, $(5) SDC
+# $(1) level, $(2) design name, $(3) flow folder, $(4) netlist, $(5) SDC, $(6) views of blocks
 define pnr_stages
-$(call content_hash,$$($(1)_WORK)/synth.hash,$(4) $(5))
-$(call content_hash,$$($(1)_WORK)/floorplan.hash,$(3)/config.mk $$(wildcard $(3)/*.tcl) $(COMMON_HOOKS),$$($(1)_WORK)/synth.hash)
-$(call content_hash,$$($(1)_WORK)/place.hash,$(3)/config.mk $(COMMON_HOOKS),$$($(1)_WORK)/floorplan.hash)
-$(call content_hash,$$($(1)_WORK)/cts.hash,$(3)/config.mk $(COMMON_HOOKS),$$($(1)_WORK)/place.hash)
-$(call content_hash,$$($(1)_WORK)/route.hash,$(3)/config.mk $(COMMON_HOOKS),$$($(1)_WORK)/cts.hash)
+$(call content_hash,$$($(1)_WORK)/synth.hash,$(4) $(5) $(6))
+$(call content_hash,$$($(1)_WORK)/floorplan.hash,$(3)/config.mk $$(wildcard $(addprefix $(3)/,$(LEVEL_FLOORPLAN))) $(FLOORPLAN_HOOKS),$$($(1)_WORK)/synth.hash)
+$(call content_hash,$$($(1)_WORK)/place.hash,$(3)/config.mk $(PLACE_HOOKS),$$($(1)_WORK)/floorplan.hash)
+$(call content_hash,$$($(1)_WORK)/cts.hash,$(3)/config.mk $(CTS_HOOKS) $$(wildcard $(addprefix $(3)/,$(LEVEL_CTS))),$$($(1)_WORK)/place.hash)
+$(call content_hash,$$($(1)_WORK)/route.hash,$(3)/config.mk,$$($(1)_WORK)/cts.hash)
 
 $$($(1)_RESULTS)/1_synth.odb: $$($(1)_WORK)/synth.hash
 	mkdir -p $$(@D)
@@ -82,7 +91,7 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_WORK)/cts.hash $$($(1)_RESULTS)/3_place.odb
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_WORK)/route.hash $$($(1)_RESULTS)/4_cts.odb
 	$$($(1)_FLOW) do-route
 
-$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $$(wildcard $(3)/final_report.tcl)
 	$$($(1)_FLOW) do-finish do-gds
 
 $$($(1)_RESULTS)/%.def: $$($(1)_RESULTS)/%.odb
@@ -95,11 +104,34 @@ $$($(1)_RESULTS)/%.png: $$($(1)_RESULTS)/%.def
 	  PICTURE_LAYERS="$$($(1)_PICTURE_LAYERS)" PICTURE_LEFS="$(PICTURE_LEFS) $$(wildcard $$($(1)_PICTURE_LEFS))" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(PNR_THREADS) scripts/layout_picture.tcl
 
-# Views for the level above, one session a corner, so that each view keeps its own
-# corner's clock-to-output.
-$$($(1)_RESULTS)/$(2).lef: $$($(1)_RESULTS)/$$(PNR_ABSTRACT_SOURCE).odb
-	$$($(1)_FLOW) do-generate_abstract ABSTRACT_SOURCE=$$(PNR_ABSTRACT_SOURCE) CORNERS=slow
-	$$($(1)_FLOW) do-generate_abstract ABSTRACT_SOURCE=$$(PNR_ABSTRACT_SOURCE) CORNERS=fast
+# Clock layers, insertion delay, skew and slew of the routed level, one session a corner.
+$$($(1)_WORK)/clock_slow.log: $$($(1)_RESULTS)/6_final.odb flow/common/clock_report.tcl
+	$$($(1)_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/clock_report.tcl RUN_LOG_NAME_STEM=clock_slow \
+	  CORNERS=slow SIGNOFF_CORNER=SS SIGNOFF_ROLE=slow CLOCK_REPORT_STAGE=6_final CLOCK_REPORT_SDC=$(5) \
+	  $$(if $(6),CLOCK_BLOCK_REPORT=$(lane_WORK)/clock_slow.log)
+	cp $$($(1)_LOGS)/clock_slow.log $$@
+
+$$($(1)_WORK)/clock_fast.log: $$($(1)_RESULTS)/6_final.odb flow/common/clock_report.tcl
+	$$($(1)_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/clock_report.tcl RUN_LOG_NAME_STEM=clock_fast \
+	  CORNERS=fast SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast CLOCK_REPORT_STAGE=6_final CLOCK_REPORT_SDC=$(5) \
+	  $$(if $(6),CLOCK_BLOCK_REPORT=$(lane_WORK)/clock_fast.log)
+	cp $$($(1)_LOGS)/clock_fast.log $$@
+
+# Views for the level above, one session a corner, each from the constraints read with
+# SDC_VIEWS set (flow/common/views.tcl says why).
+$$($(1)_RESULTS)/$(2)_slow.lib $$($(1)_RESULTS)/$(2).lef &: $$($(1)_RESULTS)/$$(PNR_ABSTRACT_SOURCE).odb \
+    flow/common/views.tcl $(5)
+	$$($(1)_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow \
+	  CORNERS=slow SIGNOFF_CORNER=SS SIGNOFF_ROLE=slow SDC_VIEWS=1 \
+	  VIEWS_STAGE=$$(PNR_ABSTRACT_SOURCE) VIEWS_SDC=$(5)
+
+$$($(1)_RESULTS)/$(2)_fast.lib: $$($(1)_RESULTS)/$$(PNR_ABSTRACT_SOURCE).odb flow/common/views.tcl $(5)
+	$$($(1)_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast \
+	  CORNERS=fast SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast SDC_VIEWS=1 \
+	  VIEWS_STAGE=$$(PNR_ABSTRACT_SOURCE) VIEWS_SDC=$(5)
+
+.PHONY: pnr-$(1)-clock
+pnr-$(1)-clock: $$($(1)_WORK)/clock_slow.log $$($(1)_WORK)/clock_fast.log
 
 .PHONY: pnr-$(1)-pictures pnr-$(1)-floorplan pnr-$(1)-place pnr-$(1)-checks pnr-$(1)-cts pnr-$(1)-route pnr-$(1)-final
 pnr-$(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
@@ -108,12 +140,14 @@ pnr-$(1)-checks: $$($(1)_WORK)/place_checks.log
 pnr-$(1)-cts: $$($(1)_RESULTS)/4_cts.odb
 pnr-$(1)-route: $$($(1)_RESULTS)/5_route.odb
 pnr-$(1)-final: $$($(1)_RESULTS)/6_final.odb
-pnr-$(1)-abstract: $$($(1)_RESULTS)/$(2).lef
+pnr-$(1)-abstract: $$($(1)_RESULTS)/$(2).lef $$($(1)_RESULTS)/$(2)_slow.lib $$($(1)_RESULTS)/$(2)_fast.lib
 pnr-$(1)-pictures: $$($(1)_RESULTS)/2_floorplan.png $$($(1)_RESULTS)/3_place.png
 endef
 
 $(eval $(call pnr_stages,lane,tlsrx_lane,flow/lane,$(LANE_NETLIST),$(LANE_SDC)))
-$(eval $(call pnr_stages,top,tlsrx,flow/top,$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call pnr_stages,top,tlsrx,flow/top,$(TOP_NETLIST),$(TOP_SDC),\
+  $(lane_RESULTS)/tlsrx_lane.lef $(lane_RESULTS)/tlsrx_lane_slow.lib $(lane_RESULTS)/tlsrx_lane_fast.lib \
+  $(lane_WORK)/clock_slow.log))
 
 # FLOORPLAN CHECKS
 # $(1) level, $(2) flow folder
