@@ -1,0 +1,69 @@
+include = "signoff/tlsrx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/tlsrx/synth.v"
+def = "build/tlsrx/final.def"
+gds = "build/tlsrx/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/tlsrx.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tlsrx.sdc"]
+
+# MACROS
+[[macro]]
+name = "tlsrx_lane"
+lef = "build/tlsrx_lane/views/tlsrx_lane.lef"
+gds = "build/tlsrx_lane/final.gds"
+lib = { slow = "build/tlsrx_lane/views/tlsrx_lane_slow.lib", typical = "build/tlsrx_lane/views/tlsrx_lane_typical.lib", fast = "build/tlsrx_lane/views/tlsrx_lane_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps the flops for scan flops and stitches the chains; the RTL ties the scan outputs low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, asserted at once and released through two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["shift"]
+reason = "in test mode each reset pin drives its domain's reset directly, under the tester's control"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request_fabric*", "u_bridge.acknowledge_core*", "u_core_reset.second*"]
+reason = "the bridge's request and acknowledge, and the synchronized core reset for the fabric side, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.access_write*", "u_ahb.access_register*", "u_ahb.access_data*", "u_ahb.stage_*", "u_config.response_*"]
+reason = "access fields and staged key words hold still while the request is up, and responses while the acknowledge is up"
