@@ -1,0 +1,121 @@
+// Request and acknowledge handshake that carries register accesses from the fabric clock to the core clock.
+module tlsrx_bridge (
+  // FABRIC SIDE
+  input  logic         clk_fabric,
+  input  logic         rst_fabric_n,
+  input  logic         access_valid,
+  output logic         access_done,
+  output logic         access_error,
+  output logic         core_in_reset,
+
+  // CORE SIDE
+  input  logic         clk_core,
+  input  logic         rst_core_n,
+  output logic         request_valid,
+  input  logic         request_done
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    PENDING,
+    REQUESTING
+  } state_t;
+
+  state_t state;
+  logic   request_fabric;
+  logic   acknowledge_fabric;
+  logic   core_running;
+  logic   request_core;
+  logic   acknowledge_core;
+  logic   armed;
+
+  // SYNCHRONIZERS
+  tlsrx_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_core_state_sync (
+    .clk   (clk_fabric),
+    .rst_n (rst_fabric_n),
+    .d     (rst_core_n),
+    .q     (core_running)
+  );
+
+  tlsrx_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_acknowledge_sync (
+    .clk   (clk_fabric),
+    .rst_n (rst_fabric_n),
+    .d     (acknowledge_core),
+    .q     (acknowledge_fabric)
+  );
+
+  tlsrx_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_request_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (request_fabric),
+    .q     (request_core)
+  );
+
+  assign core_in_reset = !core_running;
+
+  // FABRIC HANDSHAKE
+  // A new request waits for the acknowledge of the previous one to fall, also after a fabric reset.
+  assign access_error = access_valid && core_in_reset;
+  assign access_done = state == REQUESTING && acknowledge_fabric && !core_in_reset;
+
+  always_ff @(posedge clk_fabric) begin
+    if (!rst_fabric_n) begin
+      state <= IDLE;
+      request_fabric <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (access_valid && !core_in_reset) begin
+            if (acknowledge_fabric) begin
+              state <= PENDING;
+            end else begin
+              state <= REQUESTING;
+              request_fabric <= 1'b1;
+            end
+          end
+        end
+        PENDING: begin
+          if (core_in_reset) begin
+            state <= IDLE;
+          end else if (!acknowledge_fabric) begin
+            state <= REQUESTING;
+            request_fabric <= 1'b1;
+          end
+        end
+        default: begin
+          if (core_in_reset || acknowledge_fabric) begin
+            state <= IDLE;
+            request_fabric <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // CORE HANDSHAKE
+  // The core side takes a request only after it has seen the request low since its own reset.
+  assign request_valid = armed && request_core && !acknowledge_core;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      armed <= 1'b0;
+      acknowledge_core <= 1'b0;
+    end else begin
+      if (!request_core) begin
+        armed <= 1'b1;
+      end
+      if (request_done) begin
+        acknowledge_core <= 1'b1;
+      end else if (!request_core) begin
+        acknowledge_core <= 1'b0;
+      end
+    end
+  end
+
+endmodule
