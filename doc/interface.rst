@@ -94,6 +94,14 @@ released, and while the tracker's context update queue is nearly full. ``in_lane
 while lane ``i`` lacks room for a beat, and while a segment of a flow that has fragments waits for
 its lane's notice (see Out-of-order segments).
 
+Throughput
+~~~~~~~~~~
+
+A lane takes one 16-byte block per 11 cycles with AES-128 and per 15 cycles with AES-256. With 16 KB
+records spread over flows of all four lanes, and the source keeping every lane supplied, the engine
+delivers at least 46 bits per cycle with AES-128 and 34 with AES-256. A single flow, or flows that
+all belong to one lane, run at one lane's rate: 11.6 bits per cycle with AES-128.
+
 Egress
 ------
 
