@@ -42,9 +42,8 @@ offsets to its open flags and the offset SRAM's write data::
      74  u_aes.state -> u_aes.substituted
      15  u_seg.u_plan.offset -> u_frag.u_offset_ram write data     (-64.0 ps)
 
-These were fixed in the RTL: the FIFO's read data is registered, the planner's offset compare was
-split over two cycles, and the AES S-box became a tower-field circuit, which is shallower in
-cells although deeper in gates. Lane-4 placed with +8.8 ps and routed with +24.8 ps setup and
+The lane RTL was reworked between lane-2 and lane-4 (the tower-field S-box, and changes to the
+input FIFO read and the planner), and none of these paths fails in lane-4. Lane-4 placed with +8.8 ps and routed with +24.8 ps setup and
 +7.4 ps hold, with no router violations.
 
 The SRAM clock pins first arrived 149 ps after the earliest flip-flops (238 ps against 88 to
