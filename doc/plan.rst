@@ -258,3 +258,153 @@ The counter block of ciphertext offset ``o`` is (IV xor record number) followed 
 hashed header block; others start from zero. A join of F and G sends (F's hash, G's hash, n) where
 n counts G's complete blocks, and when the boundary block is split between them it sends (F's hash
 xor the completed boundary block, G's hash, n + 1).
+
+Sizes
+-----
+
+The first synthesis (runs/first_synthesis.rst) gave 45,658 cells and 7,099 um2 for the lane and
+37,414 cells and 5,150 um2 for the top's own logic, at ``DIGIT`` = 16. The plan's estimates were
+25,000 and 16,000 cells. The difference is storage that the function needs: the lane's input FIFO
+with its descriptors (4,493 flip-flops), the output FIFO (1,854), the segment engine's planned
+runs and keystream, and at the top the four walkers' context copies. The planned size is therefore
+corrected to about 46,000 cells for the lane and 37,000 for the top, and no logic was added or
+removed to meet an estimate. Both stay under the specification's bounds for a synthesized netlist
+(1.5 times 50,000 and 32,000 cells). ``DIGIT`` = 32 gave 48,860 and 41,048 cells, so 16 stays.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The lane is 2:1 in landscape, with its pins on the long south edge that faces the cross. Its
+outline follows from 52% utilization, counted as standard cells, taps and macros over the core
+area of the final layout. The six macros take 7,677 um2. The routed lane-4 run (runs/runs.rst)
+holds 10,378 um2 of cells and taps, 1.46 times the synthesized area once scan flip-flops, the tree,
+about 3,400 hold buffers and repair are in. So the core is (10,378 + 7,677) / 0.52 = 34,721 um2,
+which at 2:1 is 264.60 by 131.22 um, and with one site row around it the die is 266.76 by
+133.38 um. The 84 um tall ``fakeram_256x128`` macros stand upright and fit the 131 um height.
+
+- ``u_key_ram`` and ``u_hiv_ram`` stand on the west edge, mirrored so that their pins face east,
+  next to the round loop.
+- ``u_hash_ram`` stands on the east edge, with its pins facing west. ``u_tail_ram``, ``u_head_ram``
+  and ``u_offset_ram`` stand along the north edge, in pairs that face each other across two
+  channels of 20 and 16 um. The channels lead down to GHASH and keep soft placement blockages, so
+  that their mouths stay free for the pin wiring.
+- Input pins (``lin_*``, ``cfg_*``, ``comb_rsp_*``) are on the west half of the south edge and
+  output pins on the east half, so data crosses the lane from west to east. The clock pin is at
+  the middle of the edge.
+- Signals and power use M1 to M6. Pins are on M4 and M5.
+
+Top
+~~~
+
+The four lanes stand 2x2 around a central cross: the north lanes in R0 with their pins on their
+south edge, the south lanes in MX with their pins on their north edge. The die is
+10.80 + 266.76 + 10.15 + 266.76 + 10.91 = 565.38 um wide. With the same height the outline is
+square, and the horizontal arm between the lanes is 277 um tall. Every channel is under 12 um.
+
+- The tracker and its two context SRAMs stand at the west of the arm, near the ingress pins on the
+  west edge. The dispatch and the combine unit are at the centre, and the egress merge is at the
+  east, near the egress pins on the east edge.
+- AHB-Lite, resync, clock, reset and test pins are on the north edge. Their nets reach the arm on
+  M7 over the north lanes, whose obstructions stop at M6.
+- Signals use M1 to M7. M8 and M9 carry only power.
+
+Clock tree
+----------
+
+``clk_core`` enters at the north edge over the vertical arm and runs down it to the centre of the
+horizontal arm, then as an H-tree to the four lane clock pins and to three tap points for the top's
+own registers. Trunk buffers are BUFx16f, at most 120 um apart, on M6 and M7. The tree builder
+makes the leaves below the taps, and delay buffers balance the top's registers to the lanes'
+arrival. Clock nets above the last buffer level are routed on M5 and M6 in the lane and on M6 and
+M7 at the top.
+
+The budget is 590 ps of insertion delay at SS with the aging derate, from ``clk_core`` to any
+flip-flop or SRAM clock pin, lanes included. It is split as 250 ps from the pin to a lane clock
+pin, 300 ps inside the lane and 40 ps of margin. Skew is at most 100 ps over the block and 80 ps
+within a lane, and every clock pin sees at most 50 ps of slew at every corner.
+
+Each lane SRAM has a buffer chain of its own from an ungated tree net, chosen by its measured
+arrival, because an SRAM clock pin loads 25 fF and stands up to 90 um from the logic. The tree
+builder would otherwise clock the SRAMs 150 ps after the flip-flops.
+
+Clock gates are ICG cells behind ``tlsrx_clock_gate``, with their test enable on ``scan_en``.
+
+Power
+-----
+
+The lane grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of 0.288 um at a 5.4 um
+pitch, and power pins on M6. The SRAMs' M4 supply bars are reached from the M5 straps. At the top,
+M7 straps (0.544 um at 10.8 um) cross everything and land on the lane M6 pins, M8 straps (1.6 um
+at 25 um) cross them, and M9 straps of 1.6 um run under each bump column. The bumps stand on a
+50 um grid, centred on the die, with VDD and VSS in alternate columns and a 16 um pad each. The
+via arrays between M6 and M7 and between M8 and M9 use cut pitches of 0.078 and 0.114 um, which
+keep them at the rule deck's spacing.
+
+The 3% static IR drop is shared as 1% in the lane and 2% at the top, because the drops add. Each
+SRAM counts 4 mW (``fakeram_256x128`` and ``fakeram7_64x256``), 3 mW (``fakeram_256x64``) or 2 mW
+(``fakeram7_256x32``).
+
+Scan
+----
+
+Every functional flip-flop is scanned. The layout swaps DFFHQN flip-flops for SDFH after the
+floorplan and stitches chains by location after global placement. A chain holds at most 800
+flip-flops of one clock domain and ends on no synchronizer stage. Chains keep the flip-flops
+behind one clock gate together, because shift links between gated and free branches need many
+hold buffers. ASAP7's SDFH has only an inverted output, so chains invert. Each lane has 16 chains
+brought to top ports, and the top has 16 chains of its own.
+
+Timing budgets
+--------------
+
+The constraints apply 5% early and late derates to cells and nets. At SS the late cell derate is
+1.113 (5% OCV and 6% aging) on standard cells and macros, and the SRAMs, which have only a typical
+view, get 10% more. FF is timed for hold without aging. Maximum transition is 80 ps on data and
+50 ps on clock paths.
+
+A stage launched by a scan flip-flop then has about 650 ps of logic after clock-to-output, setup,
+skew and uncertainty, which is about 20 LVT gates. A stage launched by an SRAM has about 500 ps.
+These are the RTL's pipelining rules.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+Every lane port meets a top register across about 100 um of the arm, through buffers only, so the
+lane's port delays are the top's share of that path. The figures are at SS with LVT cells and the
+late derates, with the platform's signal wire of 32.3 ohm and 0.173 fF per um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Input (ps)
+     - Output (ps)
+   * - Top scan flip-flop, clock to output (SDFHx2)
+     - 63
+     -
+   * - Top buffer (BUFx4) into 100 um of wire, 17.3 fF
+     - 61
+     -
+   * - Wire, half its RC
+     - 29
+     - 29
+   * - Top buffer at the register (BUFx2)
+     -
+     - 33
+   * - Top register setup
+     -
+     - 22
+   * - Clock path that the levels do not share
+     - 65
+     - 65
+   * - Total, and the budget in the lane's constraints
+     - 218, budget 220
+     - 149, budget 150
+
+The lane's outputs see 18 fF (the wire and one buffer pin), and its inputs are driven by BUFx4. In
+shift every port has 40% of the 10 ns period. The boundary path with 30 ps of uncertainty takes
+about 303 ps of the cycle, which leaves the lane over 600 ps for its own pin buffers and wires.
+Flat timing across the hierarchy (``scripts/flat_timing.tcl``) checks the whole path.
