@@ -100,7 +100,6 @@ module tlsrx_in_fifo (
     assign {data[row], entry[row], sop[row], eop[row], bytes[row], seq[row], dup[row], desc_count[row]} = word;
   end
 
-
   assign stream_data = data[stream_pointer[3:0]];
   assign stream_bytes = bytes[stream_pointer[3:0]];
   assign stream_seq = seq[stream_pointer[3:0]];

@@ -1,13 +1,14 @@
 // Decrypt lane: input queue, segment engine, AES loop, GHASH, fragment table, tag check and output queue.
 module tlsrx_lane #(
-  parameter int DIGIT = 16
+  parameter int DIGIT = 16,
+  parameter int SCAN_CHAINS = 16
 ) (
-  input  logic         clk_core,
-  input  logic         rst_core_n,
-  input  logic         scan_en,
-  input  logic         test_mode,
-  input  logic [3:0]   scan_in,
-  output logic [3:0]   scan_out,
+  input  logic                   clk_core,
+  input  logic                   rst_core_n,
+  input  logic                   scan_en,
+  input  logic                   test_mode,
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out,
 
   // LANE BEATS
   input  logic         lin_valid,
@@ -89,7 +90,7 @@ module tlsrx_lane #(
   assign clk = clk_core;
 
   // The layout flow stitches the scan chains, so they are open here.
-  assign scan_out = 4'b0;
+  assign scan_out = '0;
 
   // INPUT REGISTERS
   // Beat fields are registered by the input queue's rows themselves.

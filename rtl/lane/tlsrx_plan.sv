@@ -191,13 +191,15 @@ module tlsrx_plan (
   logic         one_cipher_exact;
   logic         one_in_cipher;
   logic [14:0]  one_run_offset;
+  logic [14:0]  one_run_cipher;
 
   function automatic logic [4:0] min5(input logic [4:0] a, input logic [4:0] b);
     return (a < b) ? a : b;
   endfunction
 
   // The distance from the offset to a position ahead of it, saturated at 16, is taken from the block
-  // numbers and the low four bits alone, which avoids a 15-bit subtraction. Near is set up to 16.
+  // numbers and the low four bits alone, which avoids a 15-bit subtraction. The top bit of the result
+  // tells that the distance is at most 16.
   logic [10:0]  block;
   logic [10:0]  block_next;
 
@@ -222,6 +224,7 @@ module tlsrx_plan (
     cipher_distance = distance(cipher_length, block, block_next, offset[3:0]);
     one_available <= region_end - cursor;
     one_run_offset <= desc_position - 15'd5;
+    one_run_cipher <= desc_length - 15'd16;
     one_record_left <= record_distance[4:0];
     one_record_exact <= record_distance[5];
     one_cipher_left <= cipher_distance[4:0];
@@ -333,6 +336,8 @@ module tlsrx_plan (
     two_extend_hit <= extend_hit;
     two_free_hit <= free_hit;
     two_target <= extend_hit ? extend_slot : free_slot_index;
+    // A block that the fragment has begun keeps its keystream in the tail word, so only a fresh
+    // block costs a pass through the loop.
     two_pop <= one_in_cipher && !(extend_hit && offset[3:0] != 4'd0);
     two_head <= one_in_cipher && (extend_hit ? one_head[extend_slot] : offset[3:0] != 4'd0);
     two_stale <= one_stale;
@@ -497,7 +502,7 @@ module tlsrx_plan (
         end else if (beat_valid && two_valid && !two_extend_hit && !two_free_hit) begin
           do_full = 1'b1;
         end else if (beat_valid && two_valid) begin
-          do_new = item_room && (!two_pop || (keystream_room && (!issue_valid || (aes_valid && aes_ready))));
+          do_new = item_room && (!two_pop || (keystream_room && !issue_valid));
         end
       end
       STATE_SCAN_FOUR: begin
@@ -659,7 +664,6 @@ module tlsrx_plan (
   // OFFSET RAM PORT
   // Only the slots in use are read when a flow's segment starts.
   logic         offset_read;
-  logic [1:0]   offset_slot;
 
   assign load_mask = load_first ? flag_read[10:7] : load_pending;
 
@@ -672,12 +676,30 @@ module tlsrx_plan (
     end
   end
 
+  // A slot's new offsets are written in the cycle after its commit. A flow's reads start at least two
+  // cycles after the last commit, so the two never meet on the port.
+  logic         offset_pending;
+  logic [7:0]   pending_address;
+  logic [31:0]  pending_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offset_pending <= 1'b0;
+    end else begin
+      offset_pending <= do_new || do_join;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_address <= {entry, do_join ? pair_first : target};
+    pending_word <= do_join ? {run_record, first_start, second_stop} : {run_record, target_start, new_stop};
+  end
+
   assign offset_read = state == STATE_LOAD && load_mask != 4'b0000;
-  assign offset_enable = offset_read || do_new || do_join;
+  assign offset_enable = offset_read || offset_pending;
   assign offset_write = !offset_read;
-  assign offset_slot = offset_read ? load_slot : (do_join ? pair_first : target);
-  assign offset_address = {entry, offset_slot};
-  assign offset_write_data = do_join ? {run_record, first_start, second_stop} : {run_record, target_start, new_stop};
+  assign offset_address = offset_read ? {entry, load_slot} : pending_address;
+  assign offset_write_data = pending_word;
 
   // FLAG WRITE-THROUGH
   assign flag_read_entry = entry;
@@ -772,7 +794,7 @@ module tlsrx_plan (
         new_range <= 1'b1;
         offset <= one_run_offset;
         record_length <= desc_length;
-        cipher_length <= desc_length - 15'd16;
+        cipher_length <= one_run_cipher;
         run_record <= desc_record[1:0];
         run_key256 <= desc_key256;
         nonce <= iv ^ {32'b0, desc_record};

@@ -186,6 +186,8 @@ module tlsrx_stream (
   logic [127:0] hash_key;
 
   // ASSEMBLER
+  // The open block holds the ciphertext bytes received so far and the unused keystream after them,
+  // which is the word the tail memory keeps. Past the end of the ciphertext it holds the tag bytes.
   logic         asm_valid;
   logic [1:0]   asm_slot;
   logic [127:0] asm_buf;

@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Stimulus and expected output for the decrypt lane unit bench.
-
-The script carries its own AES and GHASH, checks them against test cases 3 and 4 of
-"The Galois/Counter Mode of Operation (GCM)" (McGrew and Viega), and then models the
-tracker's view of a few flows: TLS 1.3 records cut into segments, some of them reordered
-or repeated. It writes the lane beats with their descriptors and the beats, status words
-and notices the lane must produce.
-"""
 
 import argparse
 import random
@@ -115,6 +107,7 @@ def gcm_encrypt(key, nonce, aad, plain):
     return cipher, tag, h
 
 
+# The GCM test cases 3 and 4 of "The Galois/Counter Mode of Operation (GCM)" (McGrew and Viega).
 def self_check():
     key = bytes.fromhex("feffe9928665731c6d6a8f9467308308")
     iv = bytes.fromhex("cafebabefacedbaddecaf888")
@@ -420,7 +413,7 @@ def write_vectors(flows, arrivals, rng, stop_rate, rearm_rate, stimulus_path, ex
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Stimulus and expected output for the lane unit bench.")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--flows", type=int, default=3)
     parser.add_argument("--records", type=int, default=3)

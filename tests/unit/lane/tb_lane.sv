@@ -1,4 +1,3 @@
-// Unit testbench of the decrypt lane driven by a stimulus file and checked against an expected file.
 module tb_lane;
 
   // CLOCK AND RESET
@@ -462,8 +461,8 @@ module tb_lane;
   end
 
   always @(posedge clk) begin
-    if (lin_beat_pop) beats_returned <= beats_returned + 1;
-    if (lin_desc_pop != 2'd0) descs_returned <= descs_returned + int'(lin_desc_pop);
+    if (rst_n && lin_beat_pop) beats_returned <= beats_returned + 1;
+    if (rst_n && lin_desc_pop != 2'd0) descs_returned <= descs_returned + int'(lin_desc_pop);
   end
 
 endmodule
