@@ -42,9 +42,10 @@ Clocks and resets
    * - ``scan_en``, ``test_mode``
      - in
      - Scan shift enable and test mode. Both are 0 in functional operation.
-   * - ``scan_in[N-1:0]``, ``scan_out[N-1:0]``
+   * - ``scan_in[79:0]``, ``scan_out[79:0]``
      - in, out
-     - Scan chains. Each chain belongs to one clock domain.
+     - Scan chains, each in one clock domain: ``[15:0]`` the top's own, ``[16i+31:16i+16]`` those
+       of lane ``i``.
 
 Ingress
 -------
@@ -211,8 +212,8 @@ Host interface
 The AHB-Lite slave runs on ``clk_fabric``: ``hsel``, ``haddr[31:0]``, ``htrans[1:0]``, ``hwrite``,
 ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``, ``hready``, ``hreadyout``,
 ``hresp``, ``hrdata[31:0]``. Only 32-bit aligned accesses are allowed. ``haddr[11:0]`` selects a
-register and the upper bits are ignored. An access to an unmapped address, of another size or
-unaligned, gets the two-cycle ERROR response. Bursts are taken as single accesses. ``hprot`` and
+register and the upper bits are ignored. Every access has at least one wait state. An access to an
+unmapped address, of another size or unaligned, gets the two-cycle ERROR response after it. Bursts are taken as single accesses. ``hprot`` and
 ``hburst`` are ignored.
 
 Registers
@@ -291,7 +292,7 @@ Registers
 Every access to a core-side register crosses to ``clk_core``. The slave inserts wait states until
 the core side has performed it. While the core side is in reset, such an access gets the ERROR
 response and nothing is performed. An access that is waiting when the core reset is asserted ends
-with the ERROR response and is not performed. Fabric-side registers answer without wait states
+with the ERROR response and is not performed. Fabric-side registers answer after one wait state
 whatever the state of the core side.
 
 Commands
@@ -338,7 +339,8 @@ A key change is made by ``PASS``, ``SET_KEY`` and ``ARM`` at a later record boun
 between a TLS KeyUpdate and the new ``ARM`` fail their tag check and are left to the host.
 The order of a command against traffic of the same flow is free: a command takes effect at the
 flow's next segment start after the core side has performed it, and segments already accepted
-finish under the old context.
+finish under the old context. The core side performs a command only while its flow's lane has no
+open segment, so the access waits for as long as a segment of that lane stays open.
 
 Flow states and framing
 -----------------------

@@ -1,5 +1,9 @@
 // Top level of the four-lane TLS 1.3 receive engine.
-module tlsrx (
+module tlsrx #(
+  // Scan chains of each lane; the top's own 16 chains come first
+  parameter int LANE_CHAINS = 16,
+  localparam int SCAN_CHAINS = 16 + 4 * LANE_CHAINS
+) (
   // CLOCKS, RESETS AND TEST
   input  logic         clk_core,
   input  logic         clk_fabric,
@@ -7,8 +11,8 @@ module tlsrx (
   input  logic         rst_fabric_n,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [23:0]  scan_in,
-  output logic [23:0]  scan_out,
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out,
 
   // INGRESS
   input  logic         in_valid,
@@ -95,8 +99,47 @@ module tlsrx (
 
   assign running = startup[4];
 
-  // The layout flow stitches the top chains and drives their outputs.
-  assign scan_out[7:0] = 8'd0;
+  // PORTS IN RESET
+  // The synchronized resets assert asynchronously, so these ports go idle at the assertion itself
+  // and no transfer is taken at the first edge while the logic behind them is in reset. The core
+  // ports have a synchronizer of their own, which keeps the gate off the core reset tree; its
+  // release may differ by a cycle from u_core_reset, which the 16 idle cycles cover.
+  logic       port_reset_n;
+  logic       ingress_ready;
+  logic [3:0] lane_ready;
+  logic       egress_valid;
+  logic       resync_valid;
+  logic       slave_ready;
+  logic       slave_error;
+
+  tlsrx_reset_sync u_port_reset (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (port_reset_n)
+  );
+
+  assign in_ready = ingress_ready && port_reset_n;
+  assign in_lane_ready = lane_ready & {4{port_reset_n}};
+  assign out_valid = egress_valid && port_reset_n;
+  assign rsync_valid = resync_valid && port_reset_n;
+  assign hreadyout = slave_ready || !fabric_reset_n;
+  assign hresp = slave_error && fabric_reset_n;
+
+  // ==========================================================================
+  // SCAN CHAINS
+  // ==========================================================================
+  // The layout stitches the top's own chains and drives their outputs. LANE_CHAINS must equal the
+  // width of tlsrx_lane's scan ports.
+  localparam int TOP_CHAINS = 16;
+
+  logic [3:0][LANE_CHAINS-1:0] lane_scan_out;
+
+  assign scan_out[TOP_CHAINS-1:0] = '0;
+
+  for (genvar i = 0; i < 4; i++) begin : g_lane_scan
+    assign scan_out[TOP_CHAINS + LANE_CHAINS * i +: LANE_CHAINS] = lane_scan_out[i];
+  end
 
   // ==========================================================================
   // LANE PORTS
@@ -227,7 +270,7 @@ module tlsrx (
     .rst_n                 (core_reset_n),
     .enable                (running),
     .in_valid              (in_valid),
-    .in_ready              (in_ready),
+    .in_ready              (ingress_ready),
     .in_data               (in_data),
     .in_sop                (in_sop),
     .in_eop                (in_eop),
@@ -291,7 +334,7 @@ module tlsrx (
     .ingress_eop           (ingress_eop),
     .ingress_lane          (ingress_lane),
     .ingress_len           (ingress_len),
-    .in_lane_ready         (in_lane_ready),
+    .in_lane_ready         (lane_ready),
     .beat_valid            (beat_valid),
     .beat_lane             (beat_lane),
     .beat_entry            (beat_entry),
@@ -350,8 +393,8 @@ module tlsrx (
     .rst_core_n      (lane_reset_n),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[11:8]),
-    .scan_out        (scan_out[11:8]),
+    .scan_in         (scan_in[TOP_CHAINS + LANE_CHAINS * 0 +: LANE_CHAINS]),
+    .scan_out        (lane_scan_out[0]),
     .lin_valid       (lin_valid[0]),
     .lin_data        (lin_data),
     .lin_entry       (lin_entry),
@@ -422,8 +465,8 @@ module tlsrx (
     .rst_core_n      (lane_reset_n),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[15:12]),
-    .scan_out        (scan_out[15:12]),
+    .scan_in         (scan_in[TOP_CHAINS + LANE_CHAINS * 1 +: LANE_CHAINS]),
+    .scan_out        (lane_scan_out[1]),
     .lin_valid       (lin_valid[1]),
     .lin_data        (lin_data),
     .lin_entry       (lin_entry),
@@ -494,8 +537,8 @@ module tlsrx (
     .rst_core_n      (lane_reset_n),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[19:16]),
-    .scan_out        (scan_out[19:16]),
+    .scan_in         (scan_in[TOP_CHAINS + LANE_CHAINS * 2 +: LANE_CHAINS]),
+    .scan_out        (lane_scan_out[2]),
     .lin_valid       (lin_valid[2]),
     .lin_data        (lin_data),
     .lin_entry       (lin_entry),
@@ -566,8 +609,8 @@ module tlsrx (
     .rst_core_n      (lane_reset_n),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[23:20]),
-    .scan_out        (scan_out[23:20]),
+    .scan_in         (scan_in[TOP_CHAINS + LANE_CHAINS * 3 +: LANE_CHAINS]),
+    .scan_out        (lane_scan_out[3]),
     .lin_valid       (lin_valid[3]),
     .lin_data        (lin_data),
     .lin_entry       (lin_entry),
@@ -666,7 +709,7 @@ module tlsrx (
     .lout_seq    (lout_seq),
     .lout_plain  (lout_plain),
     .lout_dup    (lout_dup),
-    .out_valid   (out_valid),
+    .out_valid   (egress_valid),
     .out_ready   (out_ready),
     .out_data    (out_data),
     .out_status  (out_status),
@@ -688,7 +731,7 @@ module tlsrx (
     .push_seq    (resync_seq),
     .push_reason (resync_reason),
     .room        (resync_room),
-    .rsync_valid (rsync_valid),
+    .rsync_valid (resync_valid),
     .rsync_ready (rsync_ready),
     .rsync_data  (rsync_data)
   );
@@ -706,8 +749,8 @@ module tlsrx (
     .hsize            (hsize),
     .hwdata           (hwdata),
     .hready           (hready),
-    .hreadyout        (hreadyout),
-    .hresp            (hresp),
+    .hreadyout        (slave_ready),
+    .hresp            (slave_error),
     .hrdata           (hrdata),
     .core_in_reset    (core_in_reset),
     .access_valid     (access_valid),

@@ -36,48 +36,59 @@ module tlsrx_ahb (
 
   localparam logic [31:0] IDENTITY = 32'h544C_5331;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
-    FABRIC_WRITE,
     ERROR_FIRST,
     ERROR_SECOND,
-    CORE_DATA,
     CORE_WAIT
   } phase_t;
 
   phase_t       phase;
-  logic [11:0]  address;
-  logic         address_write;
   logic [2:0][31:0] iv_words;
   logic [3:0][31:0] context_words;
   logic         command_is_read;
 
-  // ADDRESS PHASE DECODE
+  // ADDRESS PHASE
+  // The address phase is registered as it comes and decoded in the first data cycle, which is
+  // always a wait state. So every AHB input reaches a register through at most one gate.
+  logic         requested;
+  logic [11:0]  address;
+  logic         address_write;
+  logic [2:0]   address_size;
   logic         start;
+
+  assign start = hsel && htrans[1] && hready;
+
+  always_ff @(posedge clk) begin
+    requested <= start;
+    address <= haddr[11:0];
+    address_write <= hwrite;
+    address_size <= hsize;
+  end
+
+  // DECODE
+  logic         decode;
+  logic         answered;
   logic         legal;
   logic         core_side;
   logic         fabric_side;
   logic [1:0]   core_register;
   logic [31:0]  read_value;
-  logic         write_forward;
-
-  assign start = hsel && htrans[1] && hready;
+  logic         fabric_write;
 
   always_comb begin
-    logic [11:0] a;
-    a = haddr[11:0];
     core_side = 1'b1;
     fabric_side = 1'b1;
     core_register = 2'd0;
     read_value = 32'd0;
-    case (a)
+    case (address)
       12'h004: core_register = 2'd0;
       12'h008: core_register = 2'd1;
       12'h00C: core_register = 2'd2;
       12'h070: core_register = 2'd3;
       default: core_side = 1'b0;
     endcase
-    case (a)
+    case (address)
       12'h000: read_value = IDENTITY;
       12'h010: read_value = {31'd0, core_in_reset};
       12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C: read_value = 32'd0;
@@ -94,66 +105,51 @@ module tlsrx_ahb (
       12'h08C: read_value = context_words[3];
       default: fabric_side = 1'b0;
     endcase
-    legal = hsize == 3'd2 && haddr[1:0] == 2'd0 && (core_side || fabric_side);
+    legal = address_size == 3'd2 && address[1:0] == 2'd0 && (core_side || fabric_side);
   end
 
-  // A read right behind a write to the same register takes the data being written.
-  assign write_forward = phase == FABRIC_WRITE && address == haddr[11:0];
+  // A transfer started in the last reset cycle had no wait state: its data phase has ended.
+  assign answered = hreadyout || !rst_n;
+  assign decode = phase == IDLE && requested && !answered;
+  assign fabric_write = phase == IDLE && requested && address_write && legal && !core_side;
 
   // SLAVE STATE
-  // The master may start a write in the first fabric cycle after the pin rises, while the
-  // synchronized reset is still low. Such a fabric-side write is taken, and its data phase lands
-  // after the release. Any other transfer in reset gets the OKAY of the reset state.
+  // While the synchronized reset is low, hreadyout is high at the port, so a transfer whose data
+  // phase ends in reset, or that starts in the last reset cycle, completes with OKAY. A fabric-side
+  // write among them is still taken; this covers a write that the master starts in the first
+  // fabric cycle after the pin rises. Every other such transfer is ignored.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase <= (start && legal && !core_side && hwrite) ? FABRIC_WRITE : IDLE;
-      hreadyout <= 1'b1;
+      phase <= IDLE;
       hresp <= 1'b0;
       access_valid <= 1'b0;
     end else begin
       case (phase)
         ERROR_FIRST: begin
           phase <= ERROR_SECOND;
-          hreadyout <= 1'b1;
           hresp <= 1'b1;
-        end
-        CORE_DATA: begin
-          if (core_in_reset) begin
-            phase <= ERROR_FIRST;
-            hreadyout <= 1'b0;
-            hresp <= 1'b1;
-          end else begin
-            phase <= CORE_WAIT;
-            access_valid <= 1'b1;
-          end
         end
         CORE_WAIT: begin
           if (access_error) begin
             phase <= ERROR_FIRST;
             access_valid <= 1'b0;
-            hreadyout <= 1'b0;
             hresp <= 1'b1;
           end else if (access_done) begin
             phase <= IDLE;
             access_valid <= 1'b0;
-            hreadyout <= 1'b1;
             hresp <= 1'b0;
           end
         end
         default: begin
           phase <= IDLE;
-          hreadyout <= 1'b1;
           hresp <= 1'b0;
-          if (start) begin
+          if (decode) begin
             if (!legal || (core_side && core_in_reset)) begin
               phase <= ERROR_FIRST;
-              hreadyout <= 1'b0;
               hresp <= 1'b1;
             end else if (core_side) begin
-              phase <= CORE_DATA;
-              hreadyout <= 1'b0;
-            end else if (hwrite) begin
-              phase <= FABRIC_WRITE;
+              phase <= CORE_WAIT;
+              access_valid <= 1'b1;
             end
           end
         end
@@ -161,21 +157,33 @@ module tlsrx_ahb (
     end
   end
 
-  // ADDRESS AND READ DATA
+  // HREADYOUT
+  // Ready unless the state holds the bus, and out of reset a transfer started now gets a wait state.
+  logic ready_next;
+
+  always_comb begin
+    case (phase)
+      ERROR_FIRST: ready_next = 1'b1;
+      CORE_WAIT: ready_next = access_done && !access_error;
+      default: ready_next = !decode || (legal && !core_side);
+    endcase
+  end
+
   always_ff @(posedge clk) begin
-    if (start) begin
-      address <= haddr[11:0];
-      address_write <= hwrite;
+    hreadyout <= !rst_n || (ready_next && !start);
+  end
+
+  // ACCESS FIELDS AND READ DATA
+  always_ff @(posedge clk) begin
+    if (decode && core_side) begin
+      access_write <= address_write;
       access_register <= core_register;
+      access_data <= hwdata;
     end
-    if (start && !hwrite) begin
-      hrdata <= write_forward ? hwdata : read_value;
+    if (decode && !address_write) begin
+      hrdata <= read_value;
     end else if (phase == CORE_WAIT && access_done) begin
       hrdata <= access_read_data;
-    end
-    if (phase == CORE_DATA) begin
-      access_write <= address_write;
-      access_data <= hwdata;
     end
   end
 
@@ -183,15 +191,8 @@ module tlsrx_ahb (
   assign stage_iv = {iv_words[0], iv_words[1], iv_words[2]};
   assign command_is_read = access_write && access_register == 2'd3 && access_data[11:8] == 4'd5;
 
-  // A write taken in the last reset cycle lands even if the synchronized reset is still low.
   always_ff @(posedge clk) begin
-    if (!rst_n && phase != FABRIC_WRITE) begin
-      stage_key <= '0;
-      stage_hash <= '0;
-      iv_words <= '0;
-      stage_seq <= '0;
-      stage_record <= '0;
-    end else if (phase == FABRIC_WRITE) begin
+    if (fabric_write) begin
       for (int k = 0; k < 8; k++) begin
         if (address == 12'h020 + 12'(4 * k)) begin
           stage_key[255 - 32 * k -: 32] <= hwdata;
@@ -216,6 +217,12 @@ module tlsrx_ahb (
       if (address == 12'h068) begin
         stage_record[63:32] <= hwdata;
       end
+    end else if (!rst_n) begin
+      stage_key <= '0;
+      stage_hash <= '0;
+      iv_words <= '0;
+      stage_seq <= '0;
+      stage_record <= '0;
     end
   end
 

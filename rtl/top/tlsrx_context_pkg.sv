@@ -27,10 +27,12 @@ package tlsrx_context_pkg;
   // number holds the candidate in [63:32] and the records walked since in [31:0]. In ARMED record_end
   // is the armed sequence number. In a record body record_end is start + 5 + length, which a lane
   // walker's own copy does not keep. With stash set, expected holds the low half of the record
-  // number that a pending abandon reports. The two spare bits fill the memory word.
+  // number that a pending abandon reports. Ciphered tells that a fragment of the current record
+  // holds ciphertext. The spare bit fills the memory word.
   typedef struct packed {
     logic [63:0] record;
-    logic [1:0]  spare;
+    logic        spare;
+    logic        ciphered;
     logic [1:0]  record_type;
     logic        stash;
     logic        full;
@@ -66,5 +68,21 @@ package tlsrx_context_pkg;
     logic        open;
     logic        full;
   } notice_t;
+
+  // a + b == c modulo 2^32 with no carry chain: bit i needs the carry a ^ b ^ c into it, and that
+  // must be the carry out of bit i - 1 under the same rule.
+  function automatic logic sum_equals(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    logic [31:0] carry;
+    logic [31:0] produced;
+    carry = a ^ b ^ c;
+    produced = (a & b) | (a & carry) | (b & carry);
+    sum_equals = carry == {produced[30:0], 1'b0};
+  endfunction
+
+  // A record is abandoned with code 3 only if some of its ciphertext was decrypted: in order, or
+  // in a fragment.
+  function automatic logic decrypted(input context_t c);
+    decrypted = !c.header && (c.ciphered || !sum_equals(c.record_start, 32'd5, c.expected));
+  endfunction
 
 endpackage

@@ -42,10 +42,9 @@ module tlsrx_egress (
   logic             head_valid_held;
   logic             skid_valid_taken;
   logic             skid_valid_held;
-  logic [1:0]       head_source_taken;
-  logic [1:0]       head_source_held;
-  logic             skid_load_taken;
-  logic             skid_load_held;
+  logic [WIDTH-1:0] head_taken;
+  logic [WIDTH-1:0] head_held;
+  logic [WIDTH-1:0] skid_held;
   logic [3:0]       grant_taken;
   logic [3:0]       grant_held;
   logic [1:0]       pointer_taken;
@@ -83,51 +82,31 @@ module tlsrx_egress (
   endfunction
 
   // NEXT STATE
-  // head_source: 0 keep, 1 skid, 2 incoming, 3 empty.
+  // Both outcomes are prepared from registers and lane outputs, so out_ready only selects the next
+  // value of each register.
   always_comb begin
     logic [1:0] occupancy_taken;
     logic [1:0] occupancy_held;
     logic [2:0] choice;
     logic [3:0] request;
 
-    // Taken: the head leaves in this cycle.
-    if (skid_valid) begin
-      head_source_taken = 2'd1;
-      head_valid_taken = 1'b1;
-      skid_load_taken = incoming_valid;
-      skid_valid_taken = incoming_valid;
-    end else if (incoming_valid) begin
-      head_source_taken = 2'd2;
-      head_valid_taken = 1'b1;
-      skid_load_taken = 1'b0;
-      skid_valid_taken = 1'b0;
-    end else begin
-      head_source_taken = 2'd3;
-      head_valid_taken = 1'b0;
-      skid_load_taken = 1'b0;
-      skid_valid_taken = 1'b0;
-    end
-
-    // Held: the head stays if it is valid.
+    // Taken: the head leaves in this cycle, and the skid beat or the incoming one replaces it.
     if (out_valid) begin
-      head_source_held = 2'd0;
-      head_valid_held = 1'b1;
-      skid_load_held = incoming_valid && !skid_valid;
-      skid_valid_held = skid_valid || incoming_valid;
+      head_valid_taken = skid_valid || incoming_valid;
+      skid_valid_taken = skid_valid && incoming_valid;
     end else begin
-      head_source_held = incoming_valid ? 2'd2 : 2'd3;
-      head_valid_held = incoming_valid;
-      skid_load_held = 1'b0;
-      skid_valid_held = 1'b0;
+      head_valid_taken = incoming_valid;
+      skid_valid_taken = 1'b0;
     end
+    head_taken = (out_valid && skid_valid) ? skid : incoming;
 
-    // With no head to take, out_ready changes nothing.
-    if (!out_valid) begin
-      head_source_taken = head_source_held;
-      head_valid_taken = head_valid_held;
-      skid_load_taken = skid_load_held;
-      skid_valid_taken = skid_valid_held;
-    end
+    // Held: the head stays if it is valid, and the incoming beat waits in the skid register.
+    head_valid_held = out_valid || incoming_valid;
+    skid_valid_held = out_valid && (skid_valid || incoming_valid);
+    head_held = out_valid ? head : incoming;
+
+    // The skid register takes the incoming beat unless it keeps a beat that stays behind the head.
+    skid_held = (out_valid && skid_valid) ? skid : incoming;
 
     occupancy_taken = {1'b0, head_valid_taken} + {1'b0, skid_valid_taken};
     occupancy_held = {1'b0, head_valid_held} + {1'b0, skid_valid_held};
@@ -166,16 +145,8 @@ module tlsrx_egress (
 
   // DATA
   always_ff @(posedge clk) begin
-    logic [1:0] source;
-    source = out_ready ? head_source_taken : head_source_held;
-    case (source)
-      2'd1: head <= skid;
-      2'd2: head <= incoming;
-      default: head <= head;
-    endcase
-    if (out_ready ? skid_load_taken : skid_load_held) begin
-      skid <= incoming;
-    end
+    head <= out_ready ? head_taken : head_held;
+    skid <= out_ready ? incoming : skid_held;
   end
 
   assign {out_data, out_status, out_sop, out_eop, out_bytes, out_flow, out_seq, out_plain, out_dup} = head;

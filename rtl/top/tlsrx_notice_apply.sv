@@ -26,6 +26,7 @@ module tlsrx_notice_apply
       end
       if (!notice.open) begin
         context_out.fragments = 1'b0;
+        context_out.ciphered = 1'b0;
       end
     end
   end

@@ -13,88 +13,100 @@ module tlsrx_resync (
   output logic [63:0] rsync_data
 );
 
-  // The output register is the queue's first entry, so STORE_DEPTH plus one requests fit.
-  localparam int STORE_DEPTH = 7;
+  // The store, the skid register and the output register hold eight requests together.
+  localparam int STORE_DEPTH = 6;
 
   logic [STORE_DEPTH-1:0][42:0] store;
   logic [2:0]                   read_pointer;
   logic [2:0]                   write_pointer;
+  logic [2:0]                   store_count;
   logic [3:0]                   count;
   logic [42:0]                  push_word;
-  logic [42:0]                  head_word;
-  logic                         store_empty;
-  logic                         load_if_taken;
-  logic                         load_if_held;
-  logic [3:0]                   count_if_taken;
-  logic [3:0]                   count_if_held;
-  logic [2:0]                   read_if_taken;
-  logic [2:0]                   read_if_held;
-  logic                         bypass_if_taken;
-  logic                         bypass_if_held;
-  logic                         store_push_if_taken;
-  logic                         store_push_if_held;
+  logic [42:0]                  feed_word;
+  logic                         feed_valid;
+  logic                         feed_take;
+  logic                         store_push;
+  logic                         store_pop;
+  logic [42:0]                  skid_word;
+  logic                         skid_valid;
+  logic [42:0]                  output_word;
+  logic [42:0]                  output_next_held;
+  logic                         output_valid_held;
+  logic                         skid_valid_held;
+  logic [3:0]                   count_taken;
+  logic [3:0]                   count_held;
 
   assign push_word = {push_flow, push_seq, push_reason};
-  assign head_word = store[read_pointer];
-  assign store_empty = count == {3'd0, rsync_valid};
   // A request in the push register is counted as already queued.
   assign room = count + {3'd0, push_valid} < 4'd8;
 
-  // NEXT STATE FOR BOTH OUTCOMES OF RSYNC_READY
-  // Both outcomes are prepared from registers so that rsync_ready only selects.
-  always_comb begin
-    logic output_free;
-    output_free = !rsync_valid;
-    load_if_held = output_free && enable && (!store_empty || push_valid);
-    bypass_if_held = output_free && enable && store_empty && push_valid;
-    store_push_if_held = push_valid && !bypass_if_held;
-    read_if_held = (load_if_held && !bypass_if_held) ? read_pointer + 3'd1 : read_pointer;
-    count_if_held = count + {3'd0, push_valid};
+  // FEED
+  // The store feeds the skid and output registers from registers alone: it moves a request on
+  // whenever the skid register is empty, and a push bypasses an empty store.
+  assign feed_valid = enable && (store_count != 3'd0 || push_valid);
+  assign feed_word = (store_count != 3'd0) ? store[read_pointer] : push_word;
+  assign feed_take = feed_valid && !skid_valid;
+  assign store_pop = feed_take && store_count != 3'd0;
+  assign store_push = push_valid && !(feed_take && store_count == 3'd0);
 
-    load_if_taken = enable && (!store_empty || push_valid);
-    bypass_if_taken = enable && store_empty && push_valid;
-    store_push_if_taken = push_valid && !bypass_if_taken;
-    read_if_taken = (load_if_taken && !bypass_if_taken) ? read_pointer + 3'd1 : read_pointer;
-    count_if_taken = count + {3'd0, push_valid} - {3'd0, rsync_valid};
-    if (read_if_held == 3'd7) begin
-      read_if_held = 3'd0;
-    end
-    if (read_if_taken == 3'd7) begin
-      read_if_taken = 3'd0;
-    end
-  end
-
-  // STORE
   always_ff @(posedge clk) begin
-    if (rsync_ready ? store_push_if_taken : store_push_if_held) begin
+    if (store_push) begin
       store[write_pointer] <= push_word;
     end
+    if (feed_take) begin
+      skid_word <= feed_word;
+    end
   end
 
-  // POINTERS AND OUTPUT
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer <= '0;
       write_pointer <= '0;
-      count <= '0;
-      rsync_valid <= 1'b0;
+      store_count <= '0;
     end else begin
-      if (rsync_ready ? store_push_if_taken : store_push_if_held) begin
-        write_pointer <= (write_pointer == 3'd6) ? 3'd0 : write_pointer + 3'd1;
+      if (store_push) begin
+        write_pointer <= (write_pointer == 3'(STORE_DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
       end
-      read_pointer <= rsync_ready ? read_if_taken : read_if_held;
-      count <= rsync_ready ? count_if_taken : count_if_held;
-      rsync_valid <= rsync_ready ? load_if_taken : (rsync_valid || load_if_held);
+      if (store_pop) begin
+        read_pointer <= (read_pointer == 3'(STORE_DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
+      end
+      store_count <= store_count + {2'd0, store_push} - {2'd0, store_pop};
+    end
+  end
+
+  // OUTPUT AND SKID
+  // Both outcomes are prepared from registers, so rsync_ready only selects the next value of the
+  // output register, the skid flag and the count. When the output is taken it loads the skid
+  // register if that is full, else the feed. When it is held, a fed request waits in the skid register.
+  assign output_valid_held = rsync_valid || feed_take;
+  assign output_next_held = rsync_valid ? output_word : feed_word;
+  assign skid_valid_held = skid_valid || (rsync_valid && feed_take);
+  assign count_taken = count + {3'd0, push_valid} - {3'd0, rsync_valid};
+  assign count_held = count + {3'd0, push_valid};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsync_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      count <= '0;
+    end else begin
+      rsync_valid <= rsync_ready ? (skid_valid || feed_take) : output_valid_held;
+      skid_valid <= rsync_ready ? 1'b0 : skid_valid_held;
+      count <= rsync_ready ? count_taken : count_held;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rsync_ready ? load_if_taken : load_if_held) begin
-      if (rsync_ready ? bypass_if_taken : bypass_if_held) begin
-        rsync_data <= {push_word[42:35], push_word[34:3], 5'd0, push_word[2:0], 16'd0};
-      end else begin
-        rsync_data <= {head_word[42:35], head_word[34:3], 5'd0, head_word[2:0], 16'd0};
-      end
+    output_word <= rsync_ready ? (skid_valid ? skid_word : feed_word) : output_next_held;
+  end
+
+  assign rsync_data = {output_word[42:35], output_word[34:3], 5'd0, output_word[2:0], 16'd0};
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(store_push && !store_pop && store_count == 3'(STORE_DEPTH)))
+        else $error("resync store overflow");
     end
   end
 

@@ -22,12 +22,15 @@ module tlsrx_segment
   logic        ahead;
   logic [31:0] behind;
   logic [31:0] to_end;
+  logic [31:0] end_margin;
   logic        fits;
 
+  // Each window comparison takes only the sign bit of a difference.
   assign behind = context_in.expected - segment_seq;
   assign ahead = behind[31];
   assign to_end = context_in.record_end - segment_seq;
-  assign fits = $signed(context_in.record_end - segment_end) >= 0;
+  assign end_margin = context_in.record_end - segment_end;
+  assign fits = !end_margin[31];
 
   // Duplicate bytes at the segment start, whole and as the count for the first beat
   logic [15:0] behind_left;
@@ -42,11 +45,13 @@ module tlsrx_segment
   // (restart there), or from header byte into_header on (keep only the bytes before it).
   logic [31:0] into_header;
   logic [31:0] to_header;
+  logic [31:0] old_margin;
   logic        only_old;
 
   assign into_header = segment_seq - context_in.record_start;
   assign to_header = context_in.record_start - segment_seq;
-  assign only_old = $signed(context_in.expected - segment_end) >= 0;
+  assign old_margin = context_in.expected - segment_end;
+  assign only_old = !old_margin[31];
 
   always_comb begin
     descriptor_t abandon;
@@ -55,8 +60,7 @@ module tlsrx_segment
 
     c = context_in;
     abandon = '0;
-    // Code 3 only for a record of which some ciphertext was decrypted
-    abandon.kind = (!c.header && (c.fragments || c.expected != c.record_start + 32'd5)) ? KIND_ABANDON : KIND_CLEAR;
+    abandon.kind = decrypted(c) ? KIND_ABANDON : KIND_CLEAR;
     abandon.length = c.record_length;
     abandon.record = c.stash ? {c.record[63:32], c.expected} : c.record;
     abandon.record_type = c.record_type;
@@ -78,6 +82,7 @@ module tlsrx_segment
         c.state = SEARCH;
         c.reason = 2'd1;
         c.fragments = 1'b0;
+        c.ciphered = 1'b0;
         c.header = 1'b0;
         c.record_length = 15'd0;
       end
@@ -96,7 +101,7 @@ module tlsrx_segment
     if (valid_in) begin
       case (c.state)
         ARMED: begin
-          if ($signed(segment_seq - c.record_end) > 0) begin
+          if (to_end[31]) begin
             c.state = SEARCH;
             c.reason = 2'd0;
             c.expected = segment_seq;
@@ -113,11 +118,16 @@ module tlsrx_segment
             fragment = 1'b1;
             run_pending = 1'b1;
             c.fragments = 1'b1;
+            // A fragment that starts in the tag holds no ciphertext.
+            if (to_end > 32'd16) begin
+              c.ciphered = 1'b1;
+            end
           end else begin
             opening = abandon;
             c.state = SEARCH;
             c.reason = 2'd0;
             c.fragments = 1'b0;
+            c.ciphered = 1'b0;
             c.header = 1'b0;
             c.expected = segment_seq;
             c.record_length = 15'd0;
@@ -158,7 +168,7 @@ module tlsrx_segment
       resent = 1'b1;
       run_pending = 1'b0;
     end else if (valid_in && in_order && c.header && c.state != SEARCH) begin
-      if ($signed(into_header) <= 0) begin
+      if (!to_header[31]) begin
         restart = 1'b1;
         c.header = 1'b0;
         end_left = (to_header[31:17] != 15'd0) ? 17'h1FFFF : to_header[16:0];

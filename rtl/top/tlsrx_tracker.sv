@@ -192,6 +192,10 @@ module tlsrx_tracker
   logic [31:0]  lookup_seq;
   logic [31:0]  lookup_end;
   logic         lookup_flow_valid;
+  logic         lookup_owner_hit;
+  logic [31:0]  lookup_owner_finish;
+  logic         owner_hit_early;
+  logic [31:0]  owner_finish_early;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -211,6 +215,8 @@ module tlsrx_tracker
     lookup_seq <= ingress_beat_seq;
     lookup_end <= ingress_seq + 32'(ingress_len);
     lookup_flow_valid <= flow_valid[ingress_flow];
+    lookup_owner_hit <= owner_hit_early;
+    lookup_owner_finish <= owner_finish_early;
   end
 
   // ==========================================================================
@@ -261,17 +267,28 @@ module tlsrx_tracker
   // A write-back waiting in the queue refers to its lane's walker copy, and the lane starts no
   // segment until it is written. So a flow's newest copy is its lane's copy while the lane owns it,
   // and the memory otherwise.
-  logic     owner_hit;
+  // The owner match and the settled record end are prepared in the ingress stage. A lane's copy
+  // and owner stay unchanged while a first beat of the lane is in the ingress or lookup stage: its
+  // previous segment has been walked, and notices and commands for the lane wait meanwhile.
   context_t owner_pick;
 
   always_comb begin
-    logic [1:0] lane;
-    lane = lookup_flow[1:0];
-    owner_hit = lane_owner[lane] && lane_flow[lane] == lookup_flow;
-    owner_pick = settle(lane_context[lane]);
+    context_t c;
+    c = lane_context[ingress_lane];
+    owner_hit_early = lane_owner[ingress_lane] && lane_flow[ingress_lane] == ingress_flow;
+    owner_finish_early = c.record_start + 32'd5 + 32'(c.record_length);
   end
 
-  assign merged = owner_hit ? owner_pick : memory_context;
+  always_comb begin
+    context_t c;
+    c = lane_context[lookup_flow[1:0]];
+    owner_pick = c;
+    if (!c.header && (c.state == OFFLOAD || c.state == CANDIDATE || c.state == CONFIRMED)) begin
+      owner_pick.record_end = lookup_owner_finish;
+    end
+  end
+
+  assign merged = lookup_owner_hit ? owner_pick : memory_context;
 
   // ==========================================================================
   // SEGMENT STAGE
@@ -823,8 +840,7 @@ module tlsrx_tracker
     record = command_record;
     c = commit_word;
     head_ignored = 1'b0;
-    in_progress = c.state == OFFLOAD && !c.header
-               && (c.fragments || c.expected != c.record_start + 32'd5);
+    in_progress = c.state == OFFLOAD && decrypted(c);
 
     case (op)
       OP_SET_KEY: begin
@@ -840,6 +856,7 @@ module tlsrx_tracker
         c.state = IDLE;
         c.key256 = key256;
         c.fragments = 1'b0;
+        c.ciphered = 1'b0;
         c.pending = 1'b0;
         c.full = 1'b0;
         c.header = 1'b0;
@@ -859,6 +876,7 @@ module tlsrx_tracker
           c.record = record;
           c.header = 1'b0;
           c.fragments = 1'b0;
+          c.ciphered = 1'b0;
           c.pending = 1'b0;
           c.full = 1'b0;
         end
@@ -873,6 +891,7 @@ module tlsrx_tracker
           c.state = IDLE;
           c.header = 1'b0;
           c.fragments = 1'b0;
+          c.ciphered = 1'b0;
           c.pending = 1'b0;
           c.full = 1'b0;
         end
@@ -1018,6 +1037,12 @@ module tlsrx_tracker
     if (rst_n) begin
       assert (!(queue_count == 4'(QUEUE_DEPTH) && write_back.valid && !queue_pop))
         else $error("update queue overflow");
+      assert (!(lookup_valid && lookup_sop)
+              || lookup_owner_hit == (lane_owner[lookup_flow[1:0]] && lane_flow[lookup_flow[1:0]] == lookup_flow)
+                 && (!lookup_owner_hit
+                     || lookup_owner_finish == lane_context[lookup_flow[1:0]].record_start + 32'd5
+                                               + 32'(lane_context[lookup_flow[1:0]].record_length)))
+        else $error("lane copy changed between the ingress and lookup stages");
       for (int i = 0; i < 4; i++) begin
         assert (!(note_valid[i] && notice_buffer_count[i] == 2'd2))
           else $error("notice buffer overflow on lane %0d", i);

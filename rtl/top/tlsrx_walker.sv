@@ -311,6 +311,7 @@ module tlsrx_walker
       context_out.state = state_after;
       context_out.record = record_after;
       context_out.header = 1'b1;
+      context_out.ciphered = 1'b0;
       context_out.record_start = header_seq;
       context_out.record_end = {header_byte[0], header_byte[1], header_byte[2], header_byte[3]};
       context_out.record_length = 15'(header_seen) + 15'(header_available);
@@ -318,6 +319,7 @@ module tlsrx_walker
       context_out.state = state_after;
       context_out.record = record_after;
       context_out.header = 1'b0;
+      context_out.ciphered = 1'b0;
       context_out.record_start = header_seq;
       context_out.record_length = header_length[14:0];
       context_out.record_type = header_byte[0][1:0];
@@ -349,6 +351,7 @@ module tlsrx_walker
       context_out.record = record_after;
       context_out.header = 1'b0;
       context_out.fragments = 1'b0;
+      context_out.ciphered = 1'b0;
       run_pending_out = 1'b0;
       if (state_after == OFFLOAD) begin
         context_out.reason = 2'd2;
@@ -389,14 +392,14 @@ module tlsrx_walker
   // DESCRIPTORS IN BYTE ORDER
   // A beat holds at most two: the opening clear or the run of the current record first, then the run
   // of a new record or the clear at an implausible header. The late header result only picks
-  // between the last two.
+  // between the last two, and plausible alone tells them apart where one is present.
   logic        early_present;
   descriptor_t early;
   descriptor_t late;
 
   assign early_present = opening.kind != 2'd0 || continuation_valid;
   assign early = (opening.kind != 2'd0) ? opening : continuation;
-  assign late = fresh_valid ? fresh : closing;
+  assign late = plausible ? fresh : closing;
 
   always_comb begin
     logic late_present;

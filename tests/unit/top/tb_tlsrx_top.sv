@@ -21,7 +21,7 @@ module tb_tlsrx_top;
   logic         clk_fabric = 1'b0;
   logic         rst_core_n = 1'b0;
   logic         rst_fabric_n = 1'b0;
-  logic [23:0]  scan_out;
+  logic [79:0]  scan_out;
   logic         in_valid = 1'b0;
   logic         in_ready;
   logic [127:0] in_data = '0;
@@ -66,7 +66,7 @@ module tb_tlsrx_top;
     .rst_fabric_n  (rst_fabric_n),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
-    .scan_in       (24'd0),
+    .scan_in       (80'd0),
     .scan_out      (scan_out),
     .in_valid      (in_valid),
     .in_ready      (in_ready),
@@ -870,9 +870,20 @@ module tb_tlsrx_top;
     reg_read(32'h00C, value);
     if (value != 32'd4) fail($sformatf("RESYNC_DEFERRED is %0d, expected 4", value));
     if (requests.size() != 0) fail("requests left while rsync_ready was low");
+    // the queue drains with rsync_ready going up and down, and gives each request exactly once
+    repeat (60) begin
+      @(negedge clk_core);
+      rsync_ready = $urandom % 3 != 0;
+    end
     rsync_ready = 1'b1;
-    repeat (50) @(posedge clk_core);
+    repeat (20) @(posedge clk_core);
     if (requests.size() != 8) fail($sformatf("%0d requests after release, expected 8", requests.size()));
+    foreach (requests[k]) begin
+      for (int j = 0; j < k; j++) begin
+        if (requests[j][63:56] == requests[k][63:56]) fail($sformatf("flow %0d requested twice", requests[k][63:56]));
+      end
+      checks++;
+    end
     total = requests.size();
     requests.delete();
     // the deferred flows ask at their next walked header
@@ -927,6 +938,9 @@ module tb_tlsrx_top;
         repeat (3) @(posedge clk_fabric);
         #7;
         rst_core_n = 1'b0;
+        #1;
+        check(!in_ready && in_lane_ready == 4'd0 && !out_valid && !rsync_valid,
+              "ports not idle at the core reset assertion");
       end
     join
     repeat (2) @(posedge clk_core);
@@ -999,7 +1013,22 @@ module tb_tlsrx_top;
     end
     repeat (500) @(posedge clk_core);
     reg_write(32'h060, 32'h1234_5678);
-    rst_fabric_n = 1'b0;
+    // the reset falls into the data phase of an error response
+    fork
+      begin
+        logic [31:0] ignored;
+        logic        error_cut;
+        ahb_access(1'b0, 32'h0F0, 32'd0, 3'd2, ignored, error_cut);
+      end
+      begin
+        @(negedge clk_fabric);
+        @(negedge clk_fabric);
+        #300;
+        rst_fabric_n = 1'b0;
+        #1;
+        check(hreadyout && !hresp, "hreadyout or hresp not idle at the fabric reset assertion");
+      end
+    join
     repeat (3) @(posedge clk_fabric);
     // an access to an unmapped address in reset gets the reset state's OKAY
     begin
