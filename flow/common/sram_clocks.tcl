@@ -124,7 +124,7 @@ proc build_chain { sram index feed_net feed_x feed_y pin_x pin_y end_x } {
     $buffer setLocation {*}$place
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block [$buffer getName]]
+    set net [odb::dbNet_create $block "[$buffer getName]_net"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     lappend chain $buffer
