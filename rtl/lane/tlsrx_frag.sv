@@ -49,20 +49,28 @@ module tlsrx_frag (
   assign read_flags = {valid[4*read_entry +: 4], open[4*read_entry +: 4], checked[read_entry],
                        checked_record[2*read_entry +: 2]};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid <= '0;
-      checked <= '0;
-    end else if (write) begin
-      valid[4*write_entry +: 4] <= write_flags[10:7];
-      checked[write_entry] <= write_flags[2];
-    end
-  end
+  // Each entry has its own write enable. An indexed part-select write here came out of Yosys with a
+  // negative base, which Verilator then reads as a write to entry 0 only.
+  for (genvar entry = 0; entry < 64; entry++) begin : g_flags
+    logic write_here;
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      open[4*write_entry +: 4] <= write_flags[6:3];
-      checked_record[2*write_entry +: 2] <= write_flags[1:0];
+    assign write_here = write && write_entry == 6'(entry);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid[4*entry +: 4] <= '0;
+        checked[entry] <= 1'b0;
+      end else if (write_here) begin
+        valid[4*entry +: 4] <= write_flags[10:7];
+        checked[entry] <= write_flags[2];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_here) begin
+        open[4*entry +: 4] <= write_flags[6:3];
+        checked_record[2*entry +: 2] <= write_flags[1:0];
+      end
     end
   end
 
