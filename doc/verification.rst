@@ -184,9 +184,10 @@ with ``$fopen``, ``$fgets`` and ``$sscanf``.
        received.
    * - ``C n``
      - Wait ``n`` core cycles.
-   * - ``K name``, ``M 1``, ``M 0``
-     - Name of the next figure, start and stop of its window. At ``M 0`` the testbench prints
-       ``FIGURE name value``, the payload bits of data beats leaving in the window over its core cycles.
+   * - ``K name [floor]``, ``M 1``, ``M 0``
+     - Name of the next figure and its floor in bits per cycle (decimal, optional), start and stop of
+       its window. At ``M 0`` the testbench prints ``FIGURE name value``, the payload bits of data beats
+       leaving in the window over its core cycles, and fails the run if the value is below the floor.
    * - ``X flow seq bytes sop eop plain dup data``
      - Expected data beat, in flow order: ``seq`` hex, ``bytes`` decimal as ``out_bytes``, ``sop`` and
        ``eop`` 0 or 1, ``plain`` and ``dup`` as 4 hex digits (bit i is byte i), ``data`` 32 hex digits.
@@ -221,6 +222,12 @@ mid-traffic resets and the accesses in the first cycle after each reset to the t
 itself. The last column names the rows of the design review (doc/design_review.rst) that a run
 covers.
 
+A port monitor runs beside every run. It checks that ``in_ready``, ``in_lane_ready``, ``out_valid`` and
+``rsync_valid`` are low at every ``clk_core`` edge while ``rst_core_n`` is low, from the first edge of
+a reset on, and for 16 cycles after its release, so no beat is taken in the first cycles of a core
+reset. It also checks that a beat or request held by a low ready stays unchanged, that control outputs
+are never unknown, and the two-cycle ERROR response and ``hreadyout`` during a fabric reset.
+
 .. list-table::
    :header-rows: 1
 
@@ -232,11 +239,11 @@ covers.
      - 16 AES-128 flows, then 16 AES-256 flows, four a lane, one 16 KB record a flow (length 16401) in
        1,448 and 8,948-byte segments. Two flows wrap their sequence numbers. 525 KB of payload.
      - Every record passes. ``FIGURE aes128_bits_per_cycle`` and ``FIGURE aes256_bits_per_cycle`` over
-       the middle of each phase, against 46.0 and 34.0. Activity for power.
+       the middle of each phase, at or above 46.0 and 34.0. Activity for power.
      - R1, R7
    * - ``single_lane``
      - One AES-128 flow, three 16 KB records in order in 1,448-byte segments.
-     - ``FIGURE single_lane_bits_per_cycle`` against one lane's rate (below).
+     - ``FIGURE single_lane_bits_per_cycle`` at or above 11.0, just under one lane's rate (below).
      - R1, R7
    * - ``tagfail``
      - Corrupted tags and ciphertext, in order on one flow and out of order on an AES-256 flow (an
@@ -246,7 +253,8 @@ covers.
      -
    * - ``ahb``
      - Every register, unmapped, unaligned, byte and halfword accesses, ``STATUS_CLEAR``, ``READ`` in
-       ``IDLE``, ``ARMED`` and ``OFFLOAD`` with a fragment open and closed.
+       ``IDLE``, ``ARMED`` and ``OFFLOAD`` with a fragment open and closed. ``PASS`` between records and
+       on an ``IDLE`` flow, ``ARM`` on a flow without a valid context.
      - Read values, write-only registers reading 0, ERROR responses, ``CTX0`` to ``CTX3``.
      -
    * - ``reorder``
@@ -254,7 +262,9 @@ covers.
        straddling resends, a forged copy of a range held ahead of a gap, joins whose successor keeps
        growing (in order and ahead), a fifth fragment, an abandoned record with an open fragment
        followed by the same positions out of order in a later record after ``CONFIRM``, a tag-region
-       segment ahead inside its record and one reaching past the record's end.
+       segment ahead inside its record and one reaching past the record's end. The eight scenarios
+       run four times, one lane further each time, so every lane sees each of them. Then swapped
+       pairs of pieces on every lane whose joins all fall on a block boundary.
      - Duplicates marked and unchanged, every tag passes where the record arrived whole, code 3 and
        requests with reasons 1 and 2, offload again after ``CONFIRM``.
      - R2, R5, R8
@@ -270,9 +280,11 @@ covers.
    * - ``rearm``
      - A KeyUpdate on one flow (a record under the new key fails), ``PASS`` mid-record, ``SET_KEY`` and
        ``ARM`` at a later boundary. ``ARM`` without ``PASS`` at a boundary and mid-record on another
-       flow. A flow programmed with ``W!`` while other flows' segments are in flight.
+       flow. A flow programmed with ``W!`` while other flows' segments are in flight. ``PASS`` after a
+       record's header and a fragment of its tag alone.
      - Records between ``PASS`` and the armed record pass unchanged without status, code 3 for the
-       records cut short, record numbers after the re-arm.
+       records cut short, record numbers after the re-arm, no status for the record whose fragment
+       held only tag bytes.
      - R3
    * - ``short_segments``
      - Segments of 1 to 16 bytes rotating over 32 flows on four lanes, of one flow back to back, of
@@ -288,12 +300,34 @@ covers.
 
 Rows R9 and R10 concern synthesis and the clock tree and have no run. The AES block count per record
 (R7) and the header-to-dispatch latency (R11) are not visible at the ports, so the case files carry
-no expectation for them.
+no expectation for them. The latency is checked in every run by an assertion in the dispatch stage,
+which the simulator evaluates and which fails the run.
 
 One lane takes one AES block every 11 cycles with AES-128 (15 with AES-256), and a 16 KB record costs
 1,026 blocks (1,025 counter blocks and J0) for 16,406 bytes of payload. One lane's rate is therefore at
 most 16,406 * 8 / (1,026 * 11) = 11.6 bits per cycle, a quarter of the 46.5 bits per cycle of four
 busy lanes.
+
+Mutants
+-------
+
+Sign-off draws its mutants from the RTL as Yosys reads it and simulates that netlist with the same
+testbench. Yosys writes the indexed flag writes of ``tlsrx_frag`` (``valid[4*write_entry +: 4] <= ...``)
+as part-selects with a negative base, and Verilator reads such a part-select as zero for every entry
+but 0. With ``tlsrx_frag`` taken from that netlist, the flags of those entries are lost and the
+``workload``, ``reorder`` and ``short_segments`` runs fail with no mutant on, although the RTL itself
+passes them in Verilator. The simulator reads such a part-select as the standard says. ``tlsrx_frag``
+must therefore be simulated as written (``[[mutants.keep]]``), and it carries no mutants.
+
+Survivors that change no output:
+
+- ``context_in.state == ARMED`` in the walker with state bit 2 stuck at 0 also matches ``CONFIRMED``,
+  which already counts as walking, so ``walking`` is unchanged for all eight state codes.
+- Bit 2 of the resync queue's ``count + push_valid`` inverted leaves ``room`` unchanged, because a
+  4-bit value is below 8 exactly when its bit 3 is 0.
+- An AES slot that is still running may take the other slot's last round output into its result
+  register. Its own last round writes that register again in the cycle that marks it finished, and
+  only a finished slot is read.
 
 Regenerating the cases
 ----------------------

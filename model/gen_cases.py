@@ -18,6 +18,14 @@ SEED = 20240611
 CASES_DIR = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
 
 RECORD_16K = 16384
+
+# Each figure fails its run below these bits per cycle. One lane's rate with AES-128 is 11.6.
+FIGURE_FLOORS = {
+    "aes128_bits_per_cycle": 46.0,
+    "aes256_bits_per_cycle": 34.0,
+    "single_lane_bits_per_cycle": 11.0,
+}
+
 ETHERNET_SEGMENT = 1448
 JUMBO_SEGMENT = 8948
 
@@ -251,7 +259,7 @@ def workload(flows_per_lane=4, records_per_flow=1):
         case.fence()
         for r in range(rounds):
             if r == 1:
-                case.emit("K", figure)
+                case.emit("K", figure, f"{FIGURE_FLOORS[figure]:.1f}")
                 case.emit("M", 1)
             if r == rounds - 2:
                 case.emit("M", 0)
@@ -279,7 +287,7 @@ def single_lane(records=3):
     plan = stream.cuts([ETHERNET_SEGMENT])
     for k, (start, stop) in enumerate(plan):
         if k == 2:
-            case.emit("K", "single_lane_bits_per_cycle")
+            case.emit("K", "single_lane_bits_per_cycle", f"{FIGURE_FLOORS['single_lane_bits_per_cycle']:.1f}")
             case.emit("M", 1)
         if k == len(plan) - 2:
             case.emit("M", 0)
@@ -379,18 +387,10 @@ def swapped(stream, size):
     return order
 
 
-def reorder():
-    case = Case("reorder", [
-        "Out-of-order arrival on eight flows, two a lane: adjacent swaps, go-back-N, straddling resends,",
-        "a forged duplicate ahead, joins with a growing successor, a fifth fragment, an abandoned record",
-        "with open fragments, and segments in the tag region ahead of the expected sequence number.",
-    ])
-    case.param("timeout", 400000)
-    case.param("out_ready_pct", 50)
-    streams = []
-    for flow in range(8):
-        stream = Stream(case, flow, 32 if flow in (2, 6) else 16)
-        streams.append(stream)
+def reorder_scripts(case, flows):
+    # Scenarios in the order of flows: swaps, go-back-N, straddles, forged copy, growing joins,
+    # fifth fragment, abandon and tag region. Straddles and abandon use AES-256.
+    streams = [Stream(case, flow, 32 if k in (2, 6) else 16) for k, flow in enumerate(flows)]
     swaps, go_back, straddle, forged, growing, fifth, abandon, tag_region = streams
 
     for _ in range(4):
@@ -480,7 +480,48 @@ def reorder():
     script += sends(s, s.cuts([300], r2 + 400))
     scripts.append(script)
 
-    interleave(scripts)
+    return scripts
+
+
+def reorder():
+    case = Case("reorder", [
+        "Out-of-order arrival in four batches of eight flows, two a lane, each batch one lane further:",
+        "adjacent swaps, go-back-N, straddling resends, a forged duplicate ahead, joins with a growing",
+        "successor, a fifth fragment, an abandoned record with open fragments, and segments in the tag",
+        "region ahead of the expected sequence number. Then block-aligned joins on every lane.",
+    ])
+    case.param("timeout", 400000)
+    case.param("out_ready_pct", 50)
+
+    # Each batch turns the scenarios one lane further, so that every lane sees every scenario.
+    for batch in range(4):
+        interleave(reorder_scripts(case, [8 * batch + (scenario + batch) % 8 for scenario in range(8)]))
+
+    # Swapped pairs of pieces on every lane, so that every join point lies on a block boundary. The
+    # sizes vary, so that the joins fall on every row of the lanes' queues.
+    aligned = [Stream(case, 32 + lane) for lane in range(4)]
+    for stream in aligned:
+        for _ in range(2):
+            stream.add_record(1500)
+        stream.program()
+        stream.arm()
+    for record in range(2):
+        plans = []
+        for stream in aligned:
+            start = stream.offset(record)
+            stop = stream.offset(record + 1) if record == 0 else len(stream.data)
+            stream.send(start, start + 5)
+            plans.append(stream.cuts([64, 48, 32, 80, 16, 96], start + 5, stop))
+        # Each round of pairs waits for the joins before it, which the model cannot time.
+        for k in range(0, len(plans[0]) - 1, 2):
+            for stream, cuts in zip(aligned, plans):
+                stream.send(*cuts[k + 1])
+                stream.send(*cuts[k])
+            case.settle()
+        for stream, cuts in zip(aligned, plans):
+            if len(cuts) % 2:
+                stream.send(*cuts[-1])
+
     case.barrier()
     case.end()
     return case
@@ -674,6 +715,21 @@ def rearm():
     interleave([sends(background, background.cuts([300], background.offset(4)))])
     quiet.arm()
     interleave([sends(quiet, quiet.cuts([500]))])
+
+    # PASS after a record's header and a fragment of its tag alone: no ciphertext was decrypted, so
+    # the record gets no status beat
+    tag_only = Stream(case, 24)
+    for _ in range(2):
+        tag_only.add_record(400)
+    tag_only.program()
+    tag_only.arm()
+    second = tag_only.offset(1)
+    tag_only.send(0, second + 5)
+    tag_only.send(len(tag_only.data) - 10, len(tag_only.data))
+    case.barrier()
+    case.wait(200)
+    case.command(tag_only.flow, engine.PASS)
+    tag_only.send(second + 5, second + 200)
     case.barrier()
     case.end()
     return case
@@ -847,6 +903,17 @@ def ahb():
     case.read(engine.STATUS)
     case.write(engine.STATUS_CLEAR, 0xFFFFFFFF)
     case.read(engine.STATUS)
+
+    # PASS between records and on an IDLE flow, and ARM without a valid context, which is ignored
+    case.command(13, engine.PASS)
+    case.read_context(13)
+    idle = Stream(case, 14)
+    idle.add_record(100)
+    idle.program()
+    case.command(14, engine.PASS)
+    case.read_context(14)
+    case.arm(201, 0x12345678, 7)
+    case.read_context(201)
 
     case.barrier()
     case.end()

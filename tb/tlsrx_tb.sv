@@ -262,10 +262,13 @@ module tlsrx_tb;
   longint measure_bytes;
   longint measure_start;
   string  figure_name;
+  real    figure_floor;
   int     figure_count;
+  string  figure_short;
   int     mark_start [$];
   int     mark_bound [$];
   string  mark_name [$];
+  real    mark_floor [$];
 
   // HOST STATE
   bit     ahb_busy;
@@ -463,8 +466,9 @@ module tlsrx_tb;
       end else if (tag == "M") begin
         add_step(STEP_MEASURE, decimal_value(words[1]), 0, 0, line_number, section_items);
       end else if (tag == "K") begin
+        // An optional floor follows the name, and the run fails when the figure comes out below it.
         add_step(STEP_NAME, 0, 0, 0, line_number, section_items);
-        step_name[step_name.size() - 1] = words[1];
+        step_name[step_name.size() - 1] = (words.size() > 2) ? {words[1], " ", words[2]} : words[1];
       end else if (tag == "X") begin
         add_item(ITEM_DATA, decimal_value(words[1]), line_number);
         item_seq[item_seq.size() - 1] = hex_value(words[2]);
@@ -771,8 +775,10 @@ module tlsrx_tb;
     while (mark_start.size() > 0 && pushed_prefix >= mark_bound[0]) begin
       int    start;
       string name;
+      real   floor;
       start = mark_start.pop_front();
       name = mark_name.pop_front();
+      floor = mark_floor.pop_front();
       void'(mark_bound.pop_front());
       if (start != 0) begin
         measuring = 1'b1;
@@ -787,6 +793,9 @@ module tlsrx_tb;
         end
         $display("FIGURE %s %0.2f", name, figure);
         $display("BENCH INFO window %s: %0d bytes in %0d core cycles", name, measure_bytes, core_cycle - measure_start);
+        if (figure < floor) begin
+          figure_short = $sformatf("FIGURE %s %0.2f is below its floor %0.2f", name, figure, floor);
+        end
         figure_count++;
       end
     end
@@ -998,6 +1007,9 @@ module tlsrx_tb;
         end
       end
       apply_marks();
+      if (figure_short != "") begin
+        fail(figure_short);
+      end
       if (timeout_cycles > 0 && core_cycle > timeout_cycles) begin
         fail($sformatf("watchdog: %0d core cycles", core_cycle));
       end
@@ -1637,12 +1649,17 @@ module tlsrx_tb;
           mark_start.push_back(step_a[step]);
           mark_bound.push_back(pushed_segment.size());
           mark_name.push_back(step_a[step] != 0 ? "" : figure_name);
+          mark_floor.push_back(step_a[step] != 0 ? 0.0 : figure_floor);
           if (step_a[step] == 0) begin
             figure_name = "";
+            figure_floor = 0.0;
           end
         end
         STEP_NAME: begin
-          figure_name = step_name[step];
+          string words[$];
+          split_words(step_name[step], words);
+          figure_name = words[0];
+          figure_floor = (words.size() > 1) ? words[1].atoreal() : 0.0;
         end
         STEP_PARAM: begin
           if (step_a[step] == 1) begin
@@ -1721,7 +1738,9 @@ module tlsrx_tb;
     measure_bytes = 0;
     measure_start = 0;
     figure_name = "";
+    figure_floor = 0.0;
     figure_count = 0;
+    figure_short = "";
     ahb_busy = 1'b0;
     ahb_started = 1'b0;
     inject_hold = 1'b0;

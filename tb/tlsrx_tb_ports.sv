@@ -82,6 +82,15 @@ module tlsrx_tb_ports (
       end
     end
 
+    // No transfer at any edge while the pin is low
+    // The synchronized reset asserts asynchronously, so this holds from the first edge of a reset on.
+    if (rst_core_n === 1'b0) begin
+      if (in_ready !== 1'b0 || in_lane_ready !== 4'b0000 || out_valid !== 1'b0 || rsync_valid !== 1'b0) begin
+        report($sformatf("port: in_ready %b in_lane_ready %b out_valid %b rsync_valid %b at edge %0d of a core reset",
+                         in_ready, in_lane_ready, out_valid, rsync_valid, core_since_assert));
+      end
+    end
+
     // Low during reset and quiet window
     if (core_acted && (core_since_assert >= 2 || (core_since_release >= 1 && core_since_release <= QUIET_CYCLES))) begin
       if (in_ready !== 1'b0 || in_lane_ready !== 4'b0000 || out_valid !== 1'b0 || rsync_valid !== 1'b0) begin
