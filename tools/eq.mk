@@ -1,0 +1,94 @@
+# EQUIVALENCE
+# The lane's placed netlist against its RTL, guided by the stages of the same synthesis run.
+# eqcheck refuses a path through a symbolic link and inputs in its working folder, so it runs in
+# the real folder of each job with its inputs one folder below.
+EQ_DIR ?= build/eq
+EQ_THREADS ?= 8
+EQ_BUDGET_S ?= 900
+EQ_EXE ?= eqcheck
+EQ_REF_EXE ?= gatesyn
+EQ_PNR_EXE ?= /usr/local/bin/laypnr
+FLOW_HOME ?= /opt/orfs/flow
+SYNTH_DIR ?= build/synth
+
+# LIBRARIES
+# The cells that synthesis and the layout may use, at one corner, since only their function counts.
+EQ_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQ_CELL_LIBS = $(foreach flavour,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
+  $(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib* $(EQ_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib*)
+EQ_LANE_MACROS = $(addprefix $(EQ_LIB_DIR)/,fakeram7_64x256.lib fakeram_256x128.lib fakeram7_256x32.lib)
+
+# The RTL instantiates only the RVT clock gate and the SRAM macros.
+EQ_LANE_REF_LIBS = $(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib*) $(EQ_LANE_MACROS)
+
+EQ_LANE = $(EQ_DIR)/lane
+EQ_LANE_BAD = $(EQ_DIR)/lane_bad
+EQ_LANE_STAGES = $(SYNTH_DIR)/tlsrx_lane/stages
+EQ_LANE_DB = $(lane_RESULTS)/3_place.odb
+
+# JOB
+# $(1) job folder. Scan is held off, and the scan outputs are gone from both sides.
+define eq_job
+	@mkdir -p $(1)
+	printf '%s\n' 'input_paths:' "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'tlsrx_lane'" "verilog_design2_top: 'tlsrx_lane'" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQ_CELL_LIBS) $(EQ_LANE_MACROS),'$(lib)'))]" \
+	  'mode: replace' 'golden_x: free' 'coarse_cells: true' "clock: ['clk_core']" 'constants: {scan_en: 0}' \
+	  "hints: ['in/stages']" 'threads: $(EQ_THREADS)' 'budget_wall_s: $(EQ_BUDGET_S)' \
+	  "report_json: 'report.json'" "log_file: 'eqcheck.log'" > $(1)/job.yaml
+endef
+comma := ,
+space := $(subst ,, )
+
+# $(1) job folder, $(2) log. Only exit 0 is a proof; 2 is no answer and fails too.
+define eq_run
+	cd -P $(1) && timeout $$(( $(EQ_BUDGET_S) + 300 )) $(EQ_EXE) --config job.yaml > $(2) 2>&1; \
+	  status=$$?; grep -h 'Verdict' $(2) | cut -c1-600; echo "eqcheck exit $$status"; test $$status -eq 0
+endef
+
+# REFERENCE
+$(EQ_LANE)/in/ref.v: $(LANE_SOURCES)
+	@mkdir -p $(@D)
+	$(EQ_REF_EXE) ref --top tlsrx_lane $(addprefix --lib ,$(EQ_LANE_REF_LIBS)) --remove-port scan_out \
+	  --threads $(EQ_THREADS) --findings $(EQ_LANE)/ref.findings -o $@ $(LANE_SOURCES) > $(EQ_LANE)/ref.log 2>&1 \
+	  || { tail -n 20 $(EQ_LANE)/ref.log; rm -f $@; exit 1; }
+	grep -v '^\(wire\|file\|module\|memory\) ' $(EQ_LANE)/ref.findings || true
+
+# NETLIST
+# Written from the placed database with the scan chains stitched. The scan outputs are taken off
+# this copy, and tap cells, which have no function, are left out.
+$(EQ_LANE)/in/net.v: $(EQ_LANE_DB)
+	@mkdir -p $(@D)
+	printf '%s\n' 'read_db $<' 'set block [ord::get_db_block]' \
+	  'foreach bterm [$$block getBTerms] {' \
+	  '  if { [string match {scan_out*} [$$bterm getName]] } { odb::dbBTerm_destroy $$bterm }' \
+	  '}' 'write_verilog -remove_cells {TAPCELL*} $@' > $(EQ_LANE)/net.tcl
+	$(EQ_PNR_EXE) -exit -no_init -threads $(EQ_THREADS) $(EQ_LANE)/net.tcl > $(EQ_LANE)/net.log 2>&1 \
+	  || { tail -n 20 $(EQ_LANE)/net.log; rm -f $@; exit 1; }
+	if grep -q 'scan_out' $@; then echo "$@ still has scan_out"; rm -f $@; exit 1; fi
+
+$(EQ_LANE)/in/stages/hints.lec: $(SYNTH_DIR)/tlsrx_lane/synth.v
+	rm -rf $(EQ_LANE)/in/stages
+	@mkdir -p $(EQ_LANE)/in
+	cp -r $(EQ_LANE_STAGES) $(EQ_LANE)/in/stages
+	test -f $@
+
+# PROOF
+.PHONY: eq-lane eq-lane-bad
+eq-lane: $(EQ_LANE)/in/ref.v $(EQ_LANE)/in/net.v $(EQ_LANE)/in/stages/hints.lec
+	$(call eq_job,$(EQ_LANE))
+	$(call eq_run,$(EQ_LANE),eqcheck.out)
+
+# BAD CASE
+# One XOR of the netlist turned into an XNOR must be found unequal (exit 1).
+eq-lane-bad: $(EQ_LANE)/in/ref.v $(EQ_LANE)/in/net.v $(EQ_LANE)/in/stages/hints.lec
+	rm -rf $(EQ_LANE_BAD) && mkdir -p $(EQ_LANE_BAD)/in
+	cp -r $(EQ_LANE)/in/ref.v $(EQ_LANE)/in/ref.v.boxes $(EQ_LANE)/in/stages $(EQ_LANE_BAD)/in/
+	sed '0,/^ XOR2x2_ASAP7_75t_L /s// XNOR2x2_ASAP7_75t_L /' $(EQ_LANE)/in/net.v > $(EQ_LANE_BAD)/in/net.v
+	! cmp -s $(EQ_LANE)/in/net.v $(EQ_LANE_BAD)/in/net.v
+	$(call eq_job,$(EQ_LANE_BAD))
+	cd -P $(EQ_LANE_BAD) && timeout $$(( $(EQ_BUDGET_S) + 300 )) $(EQ_EXE) --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; grep -h 'Verdict' eqcheck.out | cut -c1-200; \
+	  if [ $$status -eq 1 ]; then echo "$(EQ_LANE_BAD): found unequal as expected"; \
+	  else echo "$(EQ_LANE_BAD): eqcheck exit $$status, where 1 was expected"; exit 1; fi
