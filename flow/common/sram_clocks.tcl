@@ -7,9 +7,14 @@ set dbu [$block getDbUnitsPerMicron]
 # and balanced by the tree builder it made the whole tree later. Each SRAM gets a chain of
 # buffers of its own instead, from the tree net that brings its pin nearest the registers'
 # median arrival. The links of a chain are short enough to keep the clock slew limit.
-proc median_register_arrival { } {
+proc median_register_arrival { port } {
   set arrivals {}
-  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock==1"] {
+  foreach clock [all_clocks] {
+    if { $port in [lmap source [get_property $clock sources] { get_full_name $source }] } {
+      set registers [all_registers -clock $clock -edge_triggered]
+    }
+  }
+  foreach pin [get_pins -of_objects $registers -filter "is_register_clock==1"] {
     set arrival [get_property $pin arrival_max_rise]
     if { $arrival > -1e6 } {
       lappend arrivals $arrival
@@ -42,12 +47,41 @@ proc ungated { net } {
   return 1
 }
 
-# Nets of the free-running tree that feed further tree buffers, each with its driver's
-# arrival. A gated branch would stop the SRAM's clock with its gate.
-proc feeding_nets { } {
+# The clock port behind a net, through buffers, inverters and clock gates, or nothing.
+proc clock_port { net } {
+  for { set depth 0 } { $depth < 64 && $net != "NULL" } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if { $input == "NULL" } {
+      set input [$inst findITerm A]
+    }
+    if { $input == "NULL" || ![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]] } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Nets of the free-running tree of one clock port that feed further tree buffers, each with
+# its driver's arrival. A gated branch would stop the SRAM's clock with its gate, and a net of
+# another clock's tree would clock it wrongly (one SRAM took clk_fabric before this check).
+# Nets driven by kept buffers (a hand-built trunk, its delay chains, other SRAMs' chains) are
+# left alone, since their loads set the balance of what they already drive.
+proc feeding_nets { port } {
   set feeds {}
   foreach net [[ord::get_db_block] getNets] {
     if { [$net getSigType] != "CLOCK" || [$net getFirstOutput] == "NULL" || ![ungated $net] } {
+      continue
+    }
+    if { [[[$net getFirstOutput] getInst] isDoNotTouch] || [clock_port $net] != $port } {
       continue
     }
     set feeds_buffers 0
@@ -144,14 +178,20 @@ proc remove_chain { sram chain } {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set target [median_register_arrival]
-set feeds [feeding_nets]
 set candidate_count 20
 set slew_limit 40.0
 
 set index 0
+set targets [dict create]
 foreach entry $::sram_clocks {
   lassign $entry sram root
+  set port [clock_port [$block findNet $root]]
+  if { $port == "" } {
+    utl::error FLW 945 "The clock of [$sram getName] comes from no port."
+  }
+  set feeds [feeding_nets $port]
+  set target [median_register_arrival $port]
+  dict set targets [$sram getName] $target
   lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
   set box [$sram getBBox]
   if { $pin_x - [$box xMin] < [$box xMax] - $pin_x } {
@@ -212,5 +252,5 @@ estimate_parasitics -placement
 foreach entry $::sram_clocks {
   set sram [lindex $entry 0]
   utl::info FLW 943 [format "%s clock arrives at %.1f with a slew of %.1f, registers' median %.1f." \
-    [$sram getName] [pin_arrival $sram clk] [pin_slew $sram clk] $target]
+    [$sram getName] [pin_arrival $sram clk] [pin_slew $sram clk] [dict get $targets [$sram getName]]]
 }

@@ -14,12 +14,22 @@ proc mean { values } {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# The placement estimate leads the last link of the H-tree round the lane's obstruction into
+# its clock pin, and made the pin 30 to 45 ps later than routed, which set the top's registers
+# that much after the lanes' flops. The last link is taken to be as long as the one before it,
+# which runs in the open arm: the arrival at the last trunk buffer's input, plus the step from
+# the buffer before it.
 proc lane_arrival { } {
   set arrivals {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [[$inst getMaster] getName] == "tlsrx_lane" } {
-      lappend arrivals [get_property [get_pins "[$inst getName]/clk_core"] arrival_max_rise]
+    if { [[$inst getMaster] getName] != "tlsrx_lane" } {
+      continue
     }
+    set last [[[[$inst findITerm clk_core] getNet] getFirstOutput] getInst]
+    set before [[[[$last findITerm A] getNet] getFirstOutput] getInst]
+    set last_arrival [get_property [get_pins "[$last getName]/A"] arrival_max_rise]
+    set before_arrival [get_property [get_pins "[$before getName]/A"] arrival_max_rise]
+    lappend arrivals [expr {2 * $last_arrival - $before_arrival}]
   }
   return [mean $arrivals]
 }

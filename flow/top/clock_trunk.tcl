@@ -2,14 +2,63 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::trunk_buffers {}
 
+# Fixed cells (taps, macros) and the trunk buffers placed so far, which a new one must miss.
+set ::trunk_blocked {}
+foreach inst [$block getInsts] {
+  if { [$inst isFixed] } {
+    set box [$inst getBBox]
+    lappend ::trunk_blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc trunk_site_free { x y width height } {
+  foreach box $::trunk_blocked {
+    lassign $box low_x low_y high_x high_y
+    if { $x < $high_x && $x + $width > $low_x && $y < $high_y && $y + $height > $low_y } {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Adds a trunk buffer at x y (database units) driven by a net, and returns its output net.
+# The buffer is fixed on the nearest free site before the cells around it are legalized: left
+# to the legalizer, one was pushed 15 um off the H-tree by the registers placed there.
 proc trunk_buffer { name x y input } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site [[lindex [$block getRows] 0] getSite]
+  set core [$block getCoreArea]
+  set site_x [expr {round(($x - [$master getWidth] / 2.0 - [$core xMin]) / double([$site getWidth]))}]
+  set row [expr {round(($y - [$core yMin]) / double([$site getHeight]))}]
+  set found 0
+  foreach row_offset {0 1 -1 2 -2 3 -3} {
+    foreach site_offset {0 4 -4 8 -8 12 -12 16 -16 20 -20 24 -24} {
+      set place_x [expr {[$core xMin] + ($site_x + $site_offset) * [$site getWidth]}]
+      set place_y [expr {[$core yMin] + ($row + $row_offset) * [$site getHeight]}]
+      if { [trunk_site_free $place_x $place_y [$master getWidth] [$master getHeight]] } {
+        set found 1
+        break
+      }
+    }
+    if { $found } {
+      break
+    }
+  }
+  if { !$found } {
+    set dbu [$block getDbUnitsPerMicron]
+    utl::error FLW 956 "No free site for $name near [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] um."
+  }
+  lappend ::trunk_blocked [list $place_x $place_y [expr {$place_x + [$master getWidth]}] \
+    [expr {$place_y + [$master getHeight]}]]
   set buffer [odb::dbInst_create $block $master $name]
-  $buffer setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y) - round($y) % $row_height}]
-  $buffer setPlacementStatus PLACED
+  foreach candidate [$block getRows] {
+    if { [[$candidate getBBox] yMin] == $place_y } {
+      $buffer setOrient [$candidate getOrient]
+    }
+  }
+  $buffer setLocation $place_x $place_y
+  $buffer setPlacementStatus FIRM
   [$buffer findITerm A] connect $input
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
@@ -108,10 +157,9 @@ foreach iterm $loads {
   $iterm connect [dict get $taps $group]
 }
 
-# The trunk is legalized once and then kept as it stands.
+# The cells under the trunk make way for it, and it is kept as it stands.
 detailed_placement
 foreach buffer $::trunk_buffers {
-  $buffer setPlacementStatus FIRM
   set_dont_touch [get_cells [$buffer getName]]
 }
 utl::info FLW 951 "Clock trunk, H-tree and register taps of [llength $::trunk_buffers] buffers;\

@@ -11,6 +11,8 @@ export DESIGN_SDC = $(SDC_FILE)
 
 # LANE VIEWS
 export LANE_ABSTRACT_DIR ?= $(PROJECT_DIR)/build/pnr/lane/results/asap7/tlsrx_lane/base
+# The lane's exported stream, whose pins lie on metal as well, is the one that sign-off reads.
+export LANE_GDS ?= $(PROJECT_DIR)/build/tlsrx_lane/final.gds
 
 # LIBRARIES
 export ASAP7_USE_VT = LVT SLVT
@@ -27,7 +29,7 @@ export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) $(addsuffix R,$(FILL_CELLS_T)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LANE_ABSTRACT_DIR)/tlsrx_lane_slow.lib $(RVT_LIBS_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LANE_ABSTRACT_DIR)/tlsrx_lane_fast.lib $(RVT_LIBS_FAST)
 export ADDITIONAL_LIBS = $(MACRO_LIBS) $(LANE_ABSTRACT_DIR)/tlsrx_lane_slow.lib
-export ADDITIONAL_GDS = $(LANE_ABSTRACT_DIR)/6_final.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+export ADDITIONAL_GDS = $(LANE_GDS) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
@@ -50,6 +52,9 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export BUMPS_TCL = $(TOP_FLOW_DIR)/bumps.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_replace.tcl
 
+# WIRE ESTIMATES
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/parasitics.tcl
+
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -60,7 +65,13 @@ export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/steiner.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/steiner.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/steiner.tcl
 export SCAN_MAX_CHAIN = 800
+
+# SHARED LANE INPUTS
+export LANE_INPUT_BUFFER = BUFx4_ASAP7_75t_L
 
 # CLOCK TREE
 # The trunk and the H-tree to the lanes are built by hand before the tree; the tree builder
@@ -84,6 +95,9 @@ export SRAM_CLOCK_LINK = 45
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
 
 # REPAIR
+# The estimates price signal wire as M5, which routed nets on lower layers exceed; repair keeps a
+# fifth of the slew limit in hand for them.
+export SLEW_MARGIN = 20
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 

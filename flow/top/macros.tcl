@@ -58,3 +58,20 @@ place_macro -macro_name [$context getName] \
   -location [list $sram_x [expr {$stack_bottom + $record_height + 1.0}]] -orientation MY
 $record setPlacementStatus FIRM
 $context setPlacementStatus FIRM
+
+# FEET OF THE VERTICAL ARM
+# Where the vertical arm meets the horizontal one, the north edge's nets come down between the
+# lanes' corners, beside the lanes' innermost pins. Buffers that an ECO placed there left the
+# router 234 violations in a 40 um square, so the placer keeps cells out of a box 30 um wide
+# and 20 um deep at each foot. The box is soft, because taps and row ends stand in it.
+set foot_margin 20.0
+set foot_left [expr {$edge_channel + $lane_width - 10.0}]
+set foot_right [expr {$east_x + 10.0}]
+foreach {foot_bottom foot_top} [list [expr {$north_y - $foot_margin}] $north_y \
+    [expr {$edge_channel + $lane_height}] [expr {$edge_channel + $lane_height + $foot_margin}]] {
+  set foot [odb::dbBlockage_create $block [expr {round($foot_left * $dbu)}] [expr {round($foot_bottom * $dbu)}] \
+    [expr {round($foot_right * $dbu)}] [expr {round($foot_top * $dbu)}]]
+  $foot setSoft
+}
+
+source [file join [file dirname [info script]] registers.tcl]

@@ -1,0 +1,125 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SHARED LANE INPUT REGISTERS
+# One top register drives the same input pin of all four lanes (lane data, descriptors,
+# configuration, combine results). Its output net spans the four lanes whatever its place
+# inside them, so the placer leaves it by its fan-in at the west end of the arm, 400 um from
+# the east lanes. These registers are held in a strip around the points that are equally far
+# from their four lane pins, in the middle of the arm. The strip lets other cells in, stays
+# clear of the arm's edges and of the foot of the vertical arm, where the north edge's nets
+# and the clock trunk come down, and is sized for a low density of registers alone.
+proc lane_input_register { net } {
+  for { set depth 0 } { $depth < 16 && $net != "NULL" } { incr depth } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "NULL" } {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if { [[$inst getMaster] isSequential] } {
+      return $inst
+    }
+    set inputs [lmap iterm [$inst getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+    if { [llength $inputs] != 1 } {
+      return NULL
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return NULL
+}
+
+# Lane input pins by the register that drives them.
+set loads [dict create]
+foreach lane [$block getInsts] {
+  if { [[$lane getMaster] getName] != "tlsrx_lane" } {
+    continue
+  }
+  foreach iterm [$lane getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] != "SIGNAL" } {
+      continue
+    }
+    set register [lane_input_register [$iterm getNet]]
+    if { $register != "NULL" } {
+      dict lappend loads [$register getName] $iterm
+    }
+  }
+}
+
+proc pin_y { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  return $y
+}
+
+proc mean_pin { iterms } {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+    [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+}
+
+set members [dict create]
+dict for {name iterms} $loads {
+  if { [llength [lsort -unique [lmap iterm $iterms { [$iterm getInst] getName }]]] == 4 } {
+    dict set members $name $iterms
+  }
+}
+if { [dict size $members] == 0 } {
+  utl::error FLW 960 "No register drives the same input of all four lanes."
+}
+
+# The strip spans the centres in x, with 5 um spare at each end, and is 30 um tall. It is cut
+# into columns 10 um wide, and each register goes to the column of its own centre, since the
+# strip alone let them drift 90 um west along it.
+set centres [lmap iterms [dict values $members] { mean_pin $iterms }]
+set xs [lsort -real [lmap centre $centres { lindex $centre 0 }]]
+set ys [lsort -real [lmap centre $centres { lindex $centre 1 }]]
+set y_middle [expr {round([lindex $ys [expr {[llength $ys] / 2}]])}]
+set x_low [expr {round([lindex $xs 0]) - 5 * $dbu}]
+set x_high [expr {round([lindex $xs end]) + 5 * $dbu}]
+set strip_half_height [expr {15 * $dbu}]
+set column_width [expr {10 * $dbu}]
+
+# NORTH AND SOUTH BRANCHES
+# A tree of least wire joins the four pins in a U as readily as in an H, and repair strings its
+# buffers along the U, so the last lane came 600 um down a 280 um reach. Each register drives a
+# buffer for the two north lanes and one for the two south lanes instead, which leaves every
+# lane the shortest way. The buffers keep their cell and place in the strip.
+set branch_cell $::env(LANE_INPUT_BUFFER)
+dict for {name iterms} $members {
+  lassign [mean_pin $iterms] x y
+  set column [expr {int(($x - $x_low) / $column_width)}]
+  set group [$block findGroup lane_inputs_$column]
+  if { $group == "NULL" } {
+    set region [odb::dbRegion_create $block lane_inputs_$column]
+    $region setRegionType INCLUSIVE
+    set left [expr {$x_low + $column * $column_width}]
+    odb::dbBox_create $region $left [expr {$y_middle - $strip_half_height}] [expr {$left + $column_width}] \
+      [expr {$y_middle + $strip_half_height}]
+    set group [odb::dbGroup_create $region lane_inputs_$column]
+  }
+  $group addInst [$block findInst $name]
+  foreach half {north south} {
+    set half_pins [lmap iterm $iterms {
+      expr { ([pin_y $iterm] > $y_middle) == ($half == "north") ? $iterm : [continue] } }]
+    set pin_names [lmap iterm $half_pins { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    set buffer [insert_buffer -buffer_cell $branch_cell -load_pins $pin_names \
+      -location [list [expr {$x / double($dbu)}] [expr {$y_middle / double($dbu)}]] \
+      -buffer_name lane_input_$half -net_name lane_input_$half]
+    $group addInst [$block findInst [get_full_name $buffer]]
+    set_dont_touch $buffer
+  }
+}
+utl::info FLW 961 [format "%d shared lane input registers, each with a north and a south buffer, held in\
+  columns over %.1f %.1f %.1f %.1f um." [dict size $members] \
+  [expr {$x_low / double($dbu)}] [expr {($y_middle - $strip_half_height) / double($dbu)}] \
+  [expr {$x_high / double($dbu)}] [expr {($y_middle + $strip_half_height) / double($dbu)}]]
