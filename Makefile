@@ -110,7 +110,7 @@ ci-signoff-lane:
 	$(call signoff_verdict,signoff/tlsrx_lane.toml,$(CI_DIR)/so_lane,--only $(CI_FUNCTION) -j $(SIGNOFF_JOBS),PARTIAL OPEN)
 
 ci-checks-bad:
-	$(MAKE) checks-bad pnr-check-floorplan-test
+	$(MAKE) checks-bad pnr-check-floorplan-test check-scan-enable-bad
 
 ci-synth-lane:
 	$(MAKE) synth-lane SYNTH_THREADS=$(THREADS)
@@ -171,4 +171,15 @@ signoff-verdict-top:
 	$(call signoff_verdict,signoff/tlsrx.toml,$(SIGNOFF_DIR)/tlsrx,-j $(SIGNOFF_WHOLE_JOBS),PASS)
 
 signoff-checks:
-	$(MAKE) checks CHECK_THREADS=$(THREADS)
+	$(MAKE) checks check-scan-enable CHECK_THREADS=$(THREADS)
+
+# SCAN ENABLE
+# The proof behind the func-mode false paths on the scan ports in constraints/tlsrx.sdc: every scan
+# flip-flop and every lane follows scan_en through buffers only.
+.PHONY: check-scan-enable check-scan-enable-bad
+check-scan-enable:
+	python3 scripts/scan_enable_check.py build/tlsrx_lane/views/tlsrx_lane.v tlsrx_lane
+	python3 scripts/scan_enable_check.py build/tlsrx/views/tlsrx.v tlsrx tlsrx_lane
+
+check-scan-enable-bad:
+	! python3 scripts/scan_enable_check.py tests/cases/scan_enable_bad/netlist.v scan_bad

@@ -114,6 +114,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set_output_delay {*}$clock -min 0 $scan_out
 }
 
+# In func scan_en is 0, so no flip-flop takes its scan input and a chain's last flip-flop drives
+# scan_out for no one. The scan flip-flops' SI setup arc has no condition on SE, so case analysis
+# keeps these paths, which cross the lanes from the north edge. Only their setup is cut; hold stays,
+# and shift times them in full. scripts/scan_enable_check.py proves on the final netlists that
+# every scan flip-flop and every lane follows scan_en through buffers only.
+if {!$shift} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+}
+
 # RESETS
 # In shift the reset pins are timed like any input. In func each is asynchronous and is bounded to
 # half its clock's period at the asynchronous pins of the synchronizers, without a hold check. Its
