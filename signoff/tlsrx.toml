@@ -67,3 +67,9 @@ reason = "the bridge's request and acknowledge, and the synchronized core reset 
 scheme = "qualified"
 from = ["u_ahb.access_write*", "u_ahb.access_register*", "u_ahb.access_data*", "u_ahb.stage_*", "u_config.response_*"]
 reason = "access fields and staged key words hold still while the request is up, and responses while the acknowledge is up"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "haddr[31]", "haddr[30]", "haddr[29]", "haddr[28]", "haddr[27]", "haddr[26]", "haddr[25]", "haddr[24]", "haddr[23]", "haddr[22]", "haddr[21]", "haddr[20]", "haddr[19]", "haddr[18]", "haddr[17]", "haddr[16]", "haddr[15]", "haddr[14]", "haddr[13]", "haddr[12]", "htrans[0]"]
+reason = "the slave takes bursts as single transfers, ignores the protection bits, decodes only haddr[11:0] and tells a transfer from idle by htrans[1], as the interface note states"

@@ -59,3 +59,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps the flops for scan flops and stitches the chains; the RTL ties the scan outputs low"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane's reset comes synchronized from the top, whose reset synchronizer already follows the pin in test mode; the port keeps the lane's test pins the same as the top's"
