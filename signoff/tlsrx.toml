@@ -1,4 +1,4 @@
-include = "signoff/tlsrx.limits.toml"
+include = ["signoff/tlsrx.limits.toml", "signoff/tlsrx.power.toml"]
 design = "design.json"
 
 [files]
