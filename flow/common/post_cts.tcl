@@ -9,3 +9,13 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement
+
+# SCAN ENABLE TREE
+# Case analysis holds scan_en and test_mode constant in both modes, so the repair skips their nets,
+# but sign-off holds the slew of those nets to the limit as well. Their trees are repaired once with
+# the constants lifted, and the constraints are read again after.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+read_sdc $::env(TIMING_SDC_FILE)
+detailed_placement
+check_placement
