@@ -178,8 +178,8 @@ proc remove_chain { sram chain } {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set candidate_count 20
-set slew_limit 40.0
+set candidate_count 30
+set slew_limit 45.0
 
 set index 0
 set targets [dict create]
@@ -200,7 +200,7 @@ foreach entry $::sram_clocks {
     set end_x [expr {[$box xMax] + 3 * $dbu}]
   }
 
-  # Try the nearest feeds whose chains would come within 60 ps of the target, at about
+  # Try the nearest feeds whose chains would come within 90 ps of the target, at about
   # 30 ps a buffer, and keep the closest match in time whose slews stay under the limit.
   # Half of them are the nearest, the other half those whose estimate comes closest.
   set candidates {}
@@ -208,7 +208,7 @@ foreach entry $::sram_clocks {
     lassign $feed feed_net arrival
     set nearest [nearest_pin $feed_net $end_x $pin_y]
     set estimate [expr {$arrival + 30 * [chain_length [lindex $nearest 0]]}]
-    if { abs($estimate - $target) < 60 } {
+    if { abs($estimate - $target) < 90 } {
       lappend candidates [list $feed_net {*}$nearest [expr {abs($estimate - $target)}]]
     }
   }
