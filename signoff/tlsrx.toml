@@ -1,5 +1,8 @@
 include = ["signoff/tlsrx.limits.toml", "signoff/tlsrx.power.toml"]
 design = "design.json"
+# The top holds about 120,000 placed cells beside four lane blocks, so every tool gets three times
+# its usual time.
+patience = 3
 
 [files]
 synth = "build/synth/tlsrx/synth.v"
