@@ -79,7 +79,7 @@ endef
 CI_DIR = build/ci
 CI_STEPS = signoff-top signoff-lane model checks-bad synth-lane place-lane equivalence-lane synth-top \
   early-lane early-top
-CI_FUNCTION = lock,design,bench,mutants
+CI_FUNCTION = lock,design,bench,coverage,mutants
 
 $(eval $(call step_rules,$(CI_DIR),ci-))
 
