@@ -408,3 +408,15 @@ The lane's outputs see 18 fF (the wire and one buffer pin), and its inputs are d
 shift every port has 40% of the 10 ns period. The boundary path with 30 ps of uncertainty takes
 about 303 ps of the cycle, which leaves the lane over 600 ps for its own pin buffers and wires.
 Flat timing across the hierarchy (``scripts/flat_timing.tcl``) checks the whole path.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a8e6748 ("Write the fragment flags with a per-entry enable"). Every
+layout and sign-off run recorded after it in runs/ is built from that RTL. A later RTL change needs
+a reason from a report, a review or a failing test, and is recorded with it.
+
+The final outlines follow from the routed layouts of that RTL. The lane is 266.76 by 133.38 um, at
+51.8% utilization counted as cells, taps and macros over the core (Floorplan, above). The top is
+565.38 um square: two lane widths, the 10.15 um vertical arm and the edge channels of 10.80 and
+10.91 um across, and the same down, which leaves a horizontal arm of 277 um.
