@@ -90,7 +90,7 @@ for { set round 0 } { $round < 4 && [worst_slack -min] < 0 } { incr round } {
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell [get_name $hold_cell] -load_pins [get_full_name $pin] \
       -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
-      -buffer_name eco_hold -net_name eco_hold
+      -buffer_name eco_hold -net_name eco_hold_net
     incr added
   }
   utl::info FLW 972 "Hold round $round: $added delay cells in front of ends that miss."

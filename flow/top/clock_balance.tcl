@@ -65,18 +65,18 @@ estimate_parasitics -placement
 set target [expr {[lane_arrival] + $lane_latency}]
 
 foreach name {clock_registers_west clock_registers clock_registers_east} {
-  set tap [$block findInst $name]
+  set tap [$block findInst "${name}_buf"]
   set sinks [tap_sinks $tap]
   set arrival [sink_arrival $sinks]
   set step 0
   set added 0
-  unset_dont_touch [get_cells $name]
+  unset_dont_touch [get_cells "${name}_buf"]
   while { $added < 20 && $arrival + $step / 2.0 < $target } {
     set buffer [odb::dbInst_create $block $delay_master "${name}_delay_$added"]
     lassign [[$tap findITerm A] getAvgXY] found x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block "${name}_delay_$added"]
+    set output [odb::dbNet_create $block "${name}_delay_${added}_net"]
     $output setSigType CLOCK
     [$buffer findITerm A] connect [[$tap findITerm A] getNet]
     [$buffer findITerm Y] connect $output
@@ -89,7 +89,7 @@ foreach name {clock_registers_west clock_registers clock_registers_east} {
     set step [expr {$later - $arrival}]
     set arrival $later
   }
-  set_dont_touch [get_cells $name]
+  set_dont_touch [get_cells "${name}_buf"]
   utl::info FLW 953 [format "%s: %d delay buffers, %d registers at %.1f ps, aiming at %.1f ps\
     (lane pins and %.1f ps inside the lanes)." $name $added [llength $sinks] $arrival $target $lane_latency]
 }

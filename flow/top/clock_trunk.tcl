@@ -51,7 +51,7 @@ proc trunk_buffer { name x y input } {
   }
   lappend ::trunk_blocked [list $place_x $place_y [expr {$place_x + [$master getWidth]}] \
     [expr {$place_y + [$master getHeight]}]]
-  set buffer [odb::dbInst_create $block $master $name]
+  set buffer [odb::dbInst_create $block $master "${name}_buf"]
   foreach candidate [$block getRows] {
     if { [[$candidate getBBox] yMin] == $place_y } {
       $buffer setOrient [$candidate getOrient]

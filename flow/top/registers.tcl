@@ -114,7 +114,7 @@ dict for {name iterms} $members {
     set pin_names [lmap iterm $half_pins { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
     set buffer [insert_buffer -buffer_cell $branch_cell -load_pins $pin_names \
       -location [list [expr {$x / double($dbu)}] [expr {$y_middle / double($dbu)}]] \
-      -buffer_name lane_input_$half -net_name lane_input_$half]
+      -buffer_name lane_input_$half -net_name lane_input_${half}_net]
     $group addInst [$block findInst [get_full_name $buffer]]
     set_dont_touch $buffer
   }
