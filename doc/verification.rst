@@ -228,6 +228,14 @@ a reset on, and for 16 cycles after its release, so no beat is taken in the firs
 reset. It also checks that a beat or request held by a low ready stays unchanged, that control outputs
 are never unknown, and the two-cycle ERROR response and ``hreadyout`` during a fabric reset.
 
+The testbench also measures, for each lane, the longest run of cycles in which ``in_lane_ready`` stays
+high while a segment of the lane is open with at least four beats still to send. A lane with room in
+its queue takes such beats in consecutive cycles until its descriptor credits run short, which takes
+three or four beats even when only that lane is fed. Without a fault the longest run is 4 to 52
+cycles on the lanes that the check covers. A run fails when a lane that got a segment of 32 beats or
+more never held its ready for three cycles in a row. A lane credit count that is off by 16 in every
+other cycle only halves the lane's ready, which no data check sees.
+
 .. list-table::
    :header-rows: 1
 
@@ -264,7 +272,9 @@ are never unknown, and the two-cycle ERROR response and ``hreadyout`` during a f
        followed by the same positions out of order in a later record after ``CONFIRM``, a tag-region
        segment ahead inside its record and one reaching past the record's end. The eight scenarios
        run four times, one lane further each time, so every lane sees each of them. Then swapped
-       pairs of pieces on every lane whose joins all fall on a block boundary.
+       pairs of pieces on every lane whose joins all fall on a block boundary. Last, 16 flows in
+       fragment table entries 44 to 47 of every lane hold two pieces ahead at once and take turns
+       segment by segment, so each lane reloads their slot flags from the table.
      - Duplicates marked and unchanged, every tag passes where the record arrived whole, code 3 and
        requests with reasons 1 and 2, offload again after ``CONFIRM``.
      - R2, R5, R8
@@ -312,12 +322,15 @@ Mutants
 -------
 
 Sign-off draws its mutants from the RTL as Yosys reads it and simulates that netlist with the same
-testbench. Yosys writes the indexed flag writes of ``tlsrx_frag`` (``valid[4*write_entry +: 4] <= ...``)
-as part-selects with a negative base, and Verilator reads such a part-select as zero for every entry
-but 0. With ``tlsrx_frag`` taken from that netlist, the flags of those entries are lost and the
-``workload``, ``reorder`` and ``short_segments`` runs fail with no mutant on, although the RTL itself
-passes them in Verilator. The simulator reads such a part-select as the standard says. ``tlsrx_frag``
-must therefore be simulated as written (``[[mutants.keep]]``), and it carries no mutants.
+testbench. An indexed part-select write (``valid[4*write_entry +: 4] <= ...``) comes out of Yosys with a
+negative base, which Verilator reads as a write to entry 0 only, so ``tlsrx_frag`` writes the flags of
+each entry under its own enable and carries mutants like every other module.
+
+Two mutants of the top's draw needed the checks above. Slot 1's valid flag written inverted for one
+entry of lane 1 (entry 47, flow 189) is caught by the last ``reorder`` scenario, which gives that
+flow a record code 3 in place of 1. Bit 4 of lane 0's beat credit count inverted is caught by the
+ready-run check in ``workload``, ``reorder``, ``resync`` and ``short_segments``, where lane 0 never
+held its ready for more than one cycle.
 
 Survivors that change no output:
 

@@ -488,7 +488,8 @@ def reorder():
         "Out-of-order arrival in four batches of eight flows, two a lane, each batch one lane further:",
         "adjacent swaps, go-back-N, straddling resends, a forged duplicate ahead, joins with a growing",
         "successor, a fifth fragment, an abandoned record with open fragments, and segments in the tag",
-        "region ahead of the expected sequence number. Then block-aligned joins on every lane.",
+        "region ahead of the expected sequence number. Then block-aligned joins on every lane, and",
+        "pieces held ahead on four flows of every lane at once, taking turns segment by segment.",
     ])
     case.param("timeout", 400000)
     case.param("out_ready_pct", 50)
@@ -521,6 +522,29 @@ def reorder():
         for stream, cuts in zip(aligned, plans):
             if len(cuts) % 2:
                 stream.send(*cuts[-1])
+    case.barrier()
+
+    # Two pieces held ahead on four flows of every lane at once, in fragment table entries 44 to 47,
+    # which no other run uses. The flows take turns segment by segment, so the lane reloads each
+    # flow's slot flags from the table between its segments. Each filling piece waits for the joins
+    # before it.
+    held = [Stream(case, 4 * entry + lane) for entry in range(44, 48) for lane in range(4)]
+    for stream in held:
+        stream.add_record(900)
+        stream.add_record(600)
+        stream.program()
+        stream.arm()
+    case.fence()
+    phases = []
+    for stream in held:
+        r1 = stream.offset(1)
+        phases.append([[(0, 150), (300, 400), (500, 600)], [(150, 300)],
+                       [(400, 500), (600, r1 + 200), (r1 + 350, r1 + 450), (r1 + 200, r1 + 350)],
+                       [(r1 + 450, len(stream.data))]])
+    for phase in range(4):
+        if phase > 0:
+            case.settle()
+        interleave([sends(stream, pieces[phase]) for stream, pieces in zip(held, phases)])
 
     case.barrier()
     case.end()

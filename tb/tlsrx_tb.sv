@@ -36,6 +36,12 @@ module tlsrx_tb;
   localparam int  STALL_CYCLES = 20000;
   localparam int  AHB_GUARD    = 2000;
 
+  // A lane with room takes the beats of an open segment in consecutive cycles until its descriptor
+  // credits run short, after three or four beats when nothing else is sent. So a lane that gets a
+  // segment of BURST_BEATS or more must hold its ready high for BURST_READY cycles in a row.
+  localparam int  BURST_BEATS  = 32;
+  localparam int  BURST_READY  = 3;
+
   // CLOCKS AND RESETS
   real  period_ns;
   real  fabric_ns;
@@ -251,6 +257,9 @@ module tlsrx_tb;
 
   // MONITOR STATE
   longint core_cycle;
+  int     lane_ready_run [4];
+  int     lane_ready_longest [4];
+  int     lane_longest_segment [4];
   longint progress_cycle;
   longint grace_edge;
   bit     quiet;
@@ -1006,6 +1015,23 @@ module tlsrx_tb;
           check_resync();
         end
       end
+
+      // Ready runs inside segments
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane_open[lane] && in_lane_ready[lane] === 1'b1
+            && segment_beats[pushed_segment[lane_segment[lane]]] - lane_beat[lane] >= 4) begin
+          lane_ready_run[lane]++;
+        end else begin
+          lane_ready_run[lane] = 0;
+        end
+        if (lane_ready_run[lane] > lane_ready_longest[lane]) begin
+          lane_ready_longest[lane] = lane_ready_run[lane];
+        end
+        if (lane_open[lane] && segment_beats[pushed_segment[lane_segment[lane]]] > lane_longest_segment[lane]) begin
+          lane_longest_segment[lane] = segment_beats[pushed_segment[lane_segment[lane]]];
+        end
+      end
+
       apply_marks();
       if (figure_short != "") begin
         fail(figure_short);
@@ -1754,6 +1780,9 @@ module tlsrx_tb;
       lane_segment[lane] = 0;
       lane_beat[lane] = 0;
       lane_open[lane] = 1'b0;
+      lane_ready_run[lane] = 0;
+      lane_ready_longest[lane] = 0;
+      lane_longest_segment[lane] = 0;
     end
     for (int flow = 0; flow < 256; flow++) begin
       data_registered[flow] = 0;
@@ -1849,6 +1878,15 @@ module tlsrx_tb;
 
     // Drain and final checks
     wait_core(64);
+
+    for (int lane = 0; lane < 4; lane++) begin
+      $display("BENCH INFO lane %0d: longest segment %0d beats, in_lane_ready high %0d cycles in a row inside a segment",
+               lane, lane_longest_segment[lane], lane_ready_longest[lane]);
+      if (lane_longest_segment[lane] >= BURST_BEATS && lane_ready_longest[lane] < BURST_READY) begin
+        fail($sformatf("lane %0d never held in_lane_ready high for %0d cycles in a row inside a segment", lane,
+                       BURST_READY));
+      end
+    end
     for (int flow = 0; flow < 256; flow++) begin
       if (data_queue[flow].size() != 0 || status_pending[flow].size() != 0 || resync_queue[flow].size() != 0) begin
         fail($sformatf("flow %0d has items never seen", flow));
