@@ -58,3 +58,43 @@ A dash means the figure was not recorded for that run.
      - 0
      - 565.38 x 565.38
      - top_route_1.rst
+   * - lane-r4
+     - lane 4f2055e, 16 scan chains
+     - routed, GDS, sign-off
+     - +34.5
+     - 0
+     - +5.4
+     - 5
+     - 0
+     - 266.76 x 133.38
+     - lane_signoff_2.rst
+   * - top-r7
+     - top 4f2055e with lane-r4 views
+     - routed, GDS
+     - -229.2
+     - -24,185
+     - +6.1
+     - 465
+     - 0
+     - 565.38 x 565.38
+     - top_route_1.rst
+   * - lane-5
+     - lane a8e6748 (RTL freeze), 45,907 cells
+     - routed, GDS, sign-off
+     - +48.9
+     - 0
+     - met
+     - 20
+     - 0
+     - 266.76 x 133.38
+     - lane_signoff_3.rst
+   * - top-2
+     - top a8e6748, 37,591 cells, with lane-5 views
+     - routed, GDS, sign-off
+     - +7.2
+     - 0
+     - met
+     - -
+     - 0
+     - 565.38 x 565.38
+     - top_signoff_1.rst
