@@ -125,8 +125,10 @@ models note.
    * - Back-to-back short segments take the context SRAM port for a lookup every cycle. Write-backs
        and notices have no place to wait, so updates are lost or undone.
      - high
-     - An ordered update queue of 8 entries whose bypass covers every entry, with ``in_ready``
-       falling when 4 are in use so that writes get port cycles.
+     - An ordered update queue of 8 entries, with ``in_ready`` falling when 4 are in use so that
+       writes get port cycles. A queued write-back names its flow and takes the context from its
+       lane's walker copy when it is written, and that lane starts no segment until then, so a
+       lookup sees either that copy or the memory.
      - short_segments, pipeline model
    * - Entering pass-through clears every fragment of the flow, also those of a record that has
        fully arrived and still awaits its join result and verdict. That record never gets its

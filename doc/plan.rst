@@ -88,9 +88,13 @@ acceptance, and every other beat takes the same path.
 
 At a segment's end the walker writes the context back through the update queue. Lane notices and
 host commands also enter the queue. Each writer owns its fields. An update for a flow whose segment
-is in a walker is applied to the walker's copy as well. The queue holds 8 entries, its bypass covers
-every entry, and ``in_ready`` falls when 4 are in use, so that writes get port cycles. The record's
-end is stored at write-back, so the lookup stage holds only parallel compares after the bypass.
+is in a walker is applied to the walker's copy as well. The queue holds 8 entries, and ``in_ready``
+falls when 4 are in use, so that writes get port cycles. A queued write-back names only its flow:
+the word is taken from the lane's walker copy when it is written, and that lane starts no segment
+until then. A notice or a host command is a read and a write at the head of the queue, since the
+SRAM has no write mask, and its lane starts no segment while it waits. So a lookup takes either
+the lane's copy or the memory, and needs no bypass of the queue. The record's end is stored at
+write-back, so the lookup stage holds only parallel compares.
 
 Lane boundary
 -------------
