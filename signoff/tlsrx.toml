@@ -76,3 +76,8 @@ reason = "access fields and staged key words hold still while the request is up,
 what = "unread_input"
 names = ["hburst", "hprot", "haddr[31]", "haddr[30]", "haddr[29]", "haddr[28]", "haddr[27]", "haddr[26]", "haddr[25]", "haddr[24]", "haddr[23]", "haddr[22]", "haddr[21]", "haddr[20]", "haddr[19]", "haddr[18]", "haddr[17]", "haddr[16]", "haddr[15]", "haddr[14]", "haddr[13]", "haddr[12]", "htrans[0]"]
 reason = "the slave takes bursts as single transfers, ignores the protection bits, decodes only haddr[11:0] and tells a transfer from idle by htrans[1], as the interface note states"
+
+[[allow]]
+what = "constant_output"
+names = ["rsync_data[0]", "rsync_data[1]", "rsync_data[2]", "rsync_data[3]", "rsync_data[4]", "rsync_data[5]", "rsync_data[6]", "rsync_data[7]", "rsync_data[8]", "rsync_data[9]", "rsync_data[10]", "rsync_data[11]", "rsync_data[12]", "rsync_data[13]", "rsync_data[14]", "rsync_data[15]", "rsync_data[19]", "rsync_data[20]", "rsync_data[21]", "rsync_data[22]", "rsync_data[23]"]
+reason = "the interface defines rsync_data[15:0] as 0, and reasons 1 to 3 leave rsync_data[23:19] at 0"
