@@ -68,8 +68,8 @@ reason = "the bridge's request and acknowledge, and the synchronized core reset 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.access_write*", "u_ahb.access_register*", "u_ahb.access_data*", "u_ahb.stage_*", "u_config.response_*"]
-reason = "access fields and staged key words hold still while the request is up, and responses while the acknowledge is up"
+from = ["u_ahb.access_write*", "u_ahb.access_register*", "u_ahb.access_data*", "u_ahb.stage_*", "u_ahb.iv_words*", "u_config.response_*"]
+reason = "access fields and staged key, H and IV words hold still while the request is up, and responses while the acknowledge is up"
 
 # STRUCTURE
 [[allow]]
@@ -81,3 +81,9 @@ reason = "the slave takes bursts as single transfers, ignores the protection bit
 what = "constant_output"
 names = ["rsync_data[0]", "rsync_data[1]", "rsync_data[2]", "rsync_data[3]", "rsync_data[4]", "rsync_data[5]", "rsync_data[6]", "rsync_data[7]", "rsync_data[8]", "rsync_data[9]", "rsync_data[10]", "rsync_data[11]", "rsync_data[12]", "rsync_data[13]", "rsync_data[14]", "rsync_data[15]", "rsync_data[19]", "rsync_data[20]", "rsync_data[21]", "rsync_data[22]", "rsync_data[23]"]
 reason = "the interface defines rsync_data[15:0] as 0, and reasons 1 to 3 leave rsync_data[23:19] at 0"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "in func scan_en is 0, so no flip-flop takes its scan input; scripts/scan_enable_check.py proves that every scan flip-flop follows scan_en"
