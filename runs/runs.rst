@@ -98,3 +98,23 @@ A dash means the figure was not recorded for that run.
      - 0
      - 565.38 x 565.38
      - top_signoff_1.rst
+   * - lane-6
+     - lane a8e6748, flow fe1c3d3
+     - routed, GDS, sign-off PASS
+     - +41.7
+     - 0
+     - met
+     - -
+     - 0
+     - 266.76 x 133.38
+     - lane_signoff_4.rst
+   * - top-6
+     - top a8e6748 with lane-6 views, flow fd68676
+     - routed, GDS, sign-off
+     - +8.4
+     - 0
+     - met
+     - -
+     - 0
+     - 565.38 x 565.38
+     - top_signoff_1.rst
