@@ -22,6 +22,10 @@ Failed:
   multiplexer of ``tlsrx_reset_sync`` was built by synthesis with a consensus term, which gives
   ``rst_core_n`` a structural path past the synchronizer's first stage to 1,768 flip-flops. The
   wrapper needs a kept multiplexer cell; that is an RTL change after the freeze and is not made.
+- ir: static drop on VDD 2.72% against the top's 2% share (19.1 mV at ``u_tracker.u_recnum_ram``,
+  at the west of the arm), fed at 165 points under the 50 um bump pattern. VSS passes. The context
+  SRAMs sit between bump columns; a denser M8 and M9 mesh over the west of the arm, or feed
+  points along the whole strap under each pad, are the candidates.
 - electrical: 307 pins over the 80 ps slew limit at SS, the worst 125 ps, on long data nets in the
   arm after routing. The flow's own report counted 400 slew violations at that stage.
 
