@@ -9,9 +9,11 @@ its first checks could not read the final netlist, where a trunk buffer and its 
 written are in ``runs/excerpts/top_signoff_1.txt``; the run's verdict is in ``runs/runs.rst`` only
 if it finished before the landing.
 
-Passed: lock, size, design, placement, equivalence, rtl, grid, bench, parasitics, slack (48 of 48:
-setup and hold in both modes at SS, TT and FF, lanes by their Liberty views), corners, coverage
-and power.
+Passed after 52 minutes: lock, size, design, placement, equivalence, rtl, grid, bench,
+parasitics, slack (48 of 48: setup and hold in both modes at SS, TT and FF, lanes by their Liberty
+views), corners, coverage, power, macros, clocks, constrained, exceptions, sdc, gate simulation
+(22 of 22) and LVS. Routing, DRC, mutants and levels had not reported when this record was
+written, so the run has no verdict here; the top's mutants pass in CI (27 of 30 and 18 of 20).
 
 Failed:
 
