@@ -272,11 +272,14 @@ other cycle only halves the lane's ready, which no data check sees.
        followed by the same positions out of order in a later record after ``CONFIRM``, a tag-region
        segment ahead inside its record and one reaching past the record's end. The eight scenarios
        run four times, one lane further each time, so every lane sees each of them. Then swapped
-       pairs of pieces on every lane whose joins all fall on a block boundary. Last, 16 flows in
+       pairs of pieces on every lane whose joins all fall on a block boundary. Then 16 flows in
        fragment table entries 44 to 47 of every lane hold two pieces ahead at once and take turns
-       segment by segment, so each lane reloads their slot flags from the table.
+       segment by segment, so each lane reloads their slot flags from the table. Last, on every lane
+       a record that completes on one flow, with a 12-byte piece of another flow right behind it
+       that links two fragments while the record's tag is checked.
      - Duplicates marked and unchanged, every tag passes where the record arrived whole, code 3 and
-       requests with reasons 1 and 2, offload again after ``CONFIRM``.
+       requests with reasons 1 and 2, offload again after ``CONFIRM``, the record number of a status
+       beat whose tag check overlaps a join.
      - R2, R5, R8
    * - ``resync``
      - ``rsync_ready`` held low while nine flows lose a record header, then released. A lost header with
@@ -298,8 +301,10 @@ other cycle only halves the lane's ready, which no data check sees.
      - R3
    * - ``short_segments``
      - Segments of 1 to 16 bytes rotating over 32 flows on four lanes, of one flow back to back, of
-       three flows sharing a lane, and one-beat swaps, then a 1,500-byte record on each flow.
+       three flows sharing a lane, and one-beat swaps, then a 1,500-byte record on each flow. Last,
+       128 one-beat segments on one flow of every lane, each extending a piece held ahead of a gap.
      - Every record passes, so no context update was lost in the update queue.
+       ``FIGURE notified_bits_per_cycle`` over the one-beat segments at or above 17.8 (below).
      - R2, R3
    * - ``reset_core``, ``reset_fabric``, ``reset_both``
      - Offload on four flows, a reset at a quiet point, traffic before and after re-programming two of
@@ -318,6 +323,11 @@ One lane takes one AES block every 11 cycles with AES-128 (15 with AES-256), and
 most 16,406 * 8 / (1,026 * 11) = 11.6 bits per cycle, a quarter of the 46.5 bits per cycle of four
 busy lanes.
 
+A segment end of a flow with fragments holds its lane until the lane's notice has been applied. The
+one-beat segments of ``short_segments`` pay that cost at every segment end, and the four lanes
+together reach 18.7 bits per cycle, about 27 cycles for each segment end on a lane. The floor of
+17.8 allows about 1.5 cycles more for each segment end.
+
 Mutants
 -------
 
@@ -327,10 +337,25 @@ negative base, which Verilator reads as a write to entry 0 only, so ``tlsrx_frag
 each entry under its own enable and carries mutants like every other module.
 
 Two mutants of the top's draw needed the checks above. Slot 1's valid flag written inverted for one
-entry of lane 1 (entry 47, flow 189) is caught by the last ``reorder`` scenario, which gives that
-flow a record code 3 in place of 1. Bit 4 of lane 0's beat credit count inverted is caught by the
-ready-run check in ``workload``, ``reorder``, ``resync`` and ``short_segments``, where lane 0 never
-held its ready for more than one cycle.
+entry of lane 1 (entry 47, flow 189) is caught by the ``reorder`` scenario in entries 44 to 47,
+which gives that flow a record code 3 in place of 1. Bit 4 of lane 0's beat credit count inverted
+is caught by the ready-run check in ``workload``, ``reorder``, ``resync`` and ``short_segments``,
+where lane 0 never held its ready for more than one cycle.
+
+Two mutants of the top's control draw needed a scenario of their own:
+
+- The tag check of lane 3 loads the record number in every cycle of a check instead of when it is
+  idle. The number then follows the read data of the fragment memory's head words, which only a
+  join reads while a check runs. The last ``reorder`` scenario puts such a join right behind a
+  verdict on every lane, and the status beat of lane 3 then carries the joined fragment's head word
+  as its record number.
+- In lane 2 the walk that finds a flow's contiguous end for the notice loses its early stop. The
+  mutant is named after the notice's open flag, but the netlist shares that condition with the
+  walk's state and end, so every walk takes four steps. A step without a match leaves the end where
+  it is, so the notice carries the same end and open flag, but up to three cycles later, and the
+  lane's ingress stays held that much longer after each segment end of a flow with fragments. No
+  data check sees the delay. With the one-beat segments of ``short_segments`` the figure falls to
+  17.0 bits per cycle, below its floor of 17.8.
 
 Survivors that change no output:
 

@@ -24,6 +24,7 @@ FIGURE_FLOORS = {
     "aes128_bits_per_cycle": 46.0,
     "aes256_bits_per_cycle": 34.0,
     "single_lane_bits_per_cycle": 11.0,
+    "notified_bits_per_cycle": 17.8,
 }
 
 ETHERNET_SEGMENT = 1448
@@ -488,8 +489,9 @@ def reorder():
         "Out-of-order arrival in four batches of eight flows, two a lane, each batch one lane further:",
         "adjacent swaps, go-back-N, straddling resends, a forged duplicate ahead, joins with a growing",
         "successor, a fifth fragment, an abandoned record with open fragments, and segments in the tag",
-        "region ahead of the expected sequence number. Then block-aligned joins on every lane, and",
-        "pieces held ahead on four flows of every lane at once, taking turns segment by segment.",
+        "region ahead of the expected sequence number. Then block-aligned joins on every lane,",
+        "pieces held ahead on four flows of every lane at once, taking turns segment by segment, and",
+        "on every lane a join right behind a record's verdict.",
     ])
     case.param("timeout", 400000)
     case.param("out_ready_pct", 50)
@@ -545,6 +547,35 @@ def reorder():
         if phase > 0:
             case.settle()
         interleave([sends(stream, pieces[phase]) for stream, pieces in zip(held, phases)])
+    case.barrier()
+
+    # A record completed on one flow of every lane, and right behind it on the same lane a piece of
+    # another flow that links two fragments. The join then reads the fragment memory while the
+    # record's tag is still checked. The piece ends inside the block after the one where it starts.
+    finished = [Stream(case, 40 + lane) for lane in range(4)]
+    linking = [Stream(case, 44 + lane) for lane in range(4)]
+    for stream in finished:
+        stream.add_record(300)
+        stream.add_record(300)
+    for stream in linking:
+        stream.add_record(600)
+    for stream in finished + linking:
+        stream.program()
+        stream.arm()
+    case.fence()
+    split = 5 + 16 * 5 + 7
+    for stream, other in zip(finished, linking):
+        stream.send(0, 250)
+        other.send(0, split)
+        other.send(split + 12, 400)
+    case.settle()
+    for stream, other in zip(finished, linking):
+        stream.send(250, stream.offset(1))
+        other.send(split, split + 12)
+    case.barrier()
+    for stream, other in zip(finished, linking):
+        stream.send(stream.offset(1), len(stream.data))
+        other.send(400, len(other.data))
 
     case.barrier()
     case.end()
@@ -762,7 +793,8 @@ def rearm():
 def short_segments():
     case = Case("short_segments", [
         "Back-to-back one-beat segments of many flows rotating over the lanes, of one flow, and of",
-        "flows sharing a lane, with one-beat swaps, then longer records on the same flows.",
+        "flows sharing a lane, with one-beat swaps, then longer records on the same flows. Last,",
+        "measured one-beat segments on every lane that each wait for the lane's notice.",
     ])
     case.param("timeout", 600000)
 
@@ -801,6 +833,26 @@ def short_segments():
         stream.long_start = len(stream.data)
         stream.add_record(1500)
     interleave([sends(stream, stream.cuts([ETHERNET_SEGMENT], stream.long_start)) for stream in everyone])
+    case.barrier()
+
+    # One-beat segments on one flow of every lane, each extending a piece held ahead of a gap. Every
+    # segment end waits for the lane's notice, so the figure measures what the notices cost.
+    ahead = [Stream(case, 116 + lane) for lane in range(4)]
+    for stream in ahead:
+        stream.add_record(2500)
+        stream.program()
+        stream.arm()
+    case.fence()
+    for stream in ahead:
+        stream.send(0, 5)
+        stream.send(100, 116)
+    case.settle()
+    window_end = 116 + 16 * 128
+    case.emit("K", "notified_bits_per_cycle", f"{FIGURE_FLOORS['notified_bits_per_cycle']:.1f}")
+    case.emit("M", 1)
+    interleave([sends(stream, stream.cuts([16], 116, window_end)) for stream in ahead])
+    case.emit("M", 0)
+    interleave([sends(stream, [(5, 100)] + stream.cuts([ETHERNET_SEGMENT], window_end)) for stream in ahead])
     case.barrier()
     case.end()
     return case
