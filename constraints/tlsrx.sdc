@@ -127,7 +127,7 @@ if {!$shift} {
 # RESETS
 # In shift the reset pins are timed like any input. In func each is asynchronous and is bounded to
 # half its clock's period at the asynchronous pins of the synchronizers, without a hold check. Its
-# other paths run through the consensus term of the hazard-free test mux and change no value there.
+# path through the test mux of each synchronizer is cut by test_mode, which is 0 in func.
 if {$shift} {
   set_input_delay {*}$core -max 4000 [get_ports rst_core_n]
   set_input_delay {*}$core -min 0 [get_ports rst_core_n]

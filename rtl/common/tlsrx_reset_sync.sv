@@ -20,6 +20,22 @@ module tlsrx_reset_sync (
   end
 
   // In test mode the pin drives the reset directly, so the tester controls it without the unscanned flops.
-  assign rst_out_n = test_mode ? rst_in_n : second;
+  // The bypass is built from kit cells that synthesis keeps. Written as a plain mux, it was merged
+  // with the synchronous resets behind it and kept a consensus term, which gave the pin a path past
+  // the first stage even with test_mode low.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_L u_test_mode_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_test_mux (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (test_mode_n),
+    .B2 (second),
+    .Y  (rst_out_n)
+  );
 
 endmodule

@@ -7,7 +7,7 @@ UNIT_RTL_AES := rtl/lane/tlsrx_aes_sbox.sv rtl/lane/tlsrx_aes.sv
 UNIT_RTL_SRAM := $(wildcard rtl/macros/*.sv) $(wildcard rtl/common/tlsrx_sram_*.sv)
 UNIT_RTL_SYNC := rtl/common/tlsrx_sync.sv rtl/common/tlsrx_reset_sync.sv
 
-UNIT_VERILATOR := verilator --binary --timing -Wno-MULTIDRIVEN -Wno-INITIALDLY --build-jobs $(UNIT_JOBS) -j $(UNIT_JOBS)
+UNIT_VERILATOR := verilator --binary --timing -Wno-MULTIDRIVEN -Wno-INITIALDLY -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --build-jobs $(UNIT_JOBS) -j $(UNIT_JOBS)
 
 # Each bench ends with a line "N passed, N failed", and the run fails unless that line is there with N failed at 0.
 define unit_run
@@ -43,7 +43,10 @@ unit-sram:
 	$(UNIT_VERILATOR) --top-module tlsrx_sram_tb --Mdir $(UNIT_BUILD)/sram $(UNIT_RTL_SRAM) tests/unit/tlsrx_sram_tb.sv
 	$(call unit_run,$(UNIT_BUILD)/sram/Vtlsrx_sram_tb,$(UNIT_BUILD)/sram.log)
 
-unit-sync:
+# The reset synchronizer's test-mode bypass is built from kit cells, whose models come renamed
+# from the simulator's cell rules.
+unit-sync: $(SIM_DIR)/cells/asap7_L.v
 	mkdir -p $(UNIT_BUILD)
-	$(UNIT_VERILATOR) --top-module tlsrx_sync_tb --Mdir $(UNIT_BUILD)/sync $(UNIT_RTL_SYNC) tests/unit/tlsrx_sync_tb.sv
+	$(UNIT_VERILATOR) --top-module tlsrx_sync_tb --Mdir $(UNIT_BUILD)/sync $(UNIT_RTL_SYNC) -v $(SIM_DIR)/cells/asap7_L.v \
+	  tests/unit/tlsrx_sync_tb.sv
 	$(call unit_run,$(UNIT_BUILD)/sync/Vtlsrx_sync_tb,$(UNIT_BUILD)/sync.log)

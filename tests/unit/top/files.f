@@ -4,6 +4,7 @@ rtl/common/tlsrx_sram_256x128.sv
 rtl/common/tlsrx_sram_256x64.sv
 rtl/common/tlsrx_sync.sv
 rtl/common/tlsrx_reset_sync.sv
+-v build/checks/sim/cells/asap7_L.v
 rtl/common/tlsrx_gf128_step.sv
 rtl/common/tlsrx_gf128_mul.sv
 rtl/common/tlsrx_gf128_square.sv
