@@ -47,9 +47,10 @@ Top units
    * - Instance
      - Module
      - Function
-   * - ``u_core_reset``, ``u_fabric_reset``
+   * - ``u_core_reset``, ``u_fabric_reset``, ``u_ingress_reset``, ``u_egress_reset``,
+       ``u_resync_reset``
      - ``tlsrx_reset_sync``
-     - Reset synchronizers.
+     - Reset synchronizers, one for each clock domain and one beside each group of core ports.
    * - ``u_tracker``
      - ``tlsrx_tracker``
      - Flow contexts (``u_ctx_ram``, ``u_recnum_ram``), the four lane walkers, the update queue,
@@ -311,6 +312,10 @@ square, and the horizontal arm between the lanes is 277 um tall. Every channel i
 - The tracker and its two context SRAMs stand at the west of the arm, near the ingress pins on the
   west edge. The dispatch and the combine unit are at the centre, and the egress merge is at the
   east, near the egress pins on the east edge.
+- The dispatch's lane input registers and the AHB slave's key, H and IV staging registers have
+  one copy for each lane, which the placer puts near that lane's pins. With one copy for all four
+  lanes, every bit ran along both lane edges of the arm, and those nets broke the slew limit
+  after routing (RTL freeze, below).
 - AHB-Lite, resync, clock, reset and test pins are on the north edge. Their nets reach the arm on
   M7 over the north lanes, whose obstructions stop at M6.
 - Signals use M1 to M7. M8 and M9 carry only power.
@@ -341,11 +346,15 @@ Power
 
 The lane grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of 0.288 um at a 5.4 um
 pitch, and power pins on M6. The SRAMs' M4 supply bars are reached from the M5 straps. At the top,
-M7 straps (0.544 um at 10.8 um) cross everything and land on the lane M6 pins, M8 straps (1.6 um
-at 25 um) cross them, and M9 straps of 1.6 um run under each bump column. The bumps stand on a
-50 um grid, centred on the die, with VDD and VSS in alternate columns and a 16 um pad each. The
-via arrays between M6 and M7 and between M8 and M9 use cut pitches of 0.078 and 0.114 um, which
-keep them at the rule deck's spacing.
+M7 straps (0.544 um at 10.8 um) cross everything and land on the lane M6 pins, and M8 straps (1.6 um
+at 25 um) cross them. The bumps stand on a 50 um grid centred on the die, with VDD and VSS
+alternating along both rows and columns, and a 16 um pad each. Each bump column has two M9 straps
+of 1.6 um, VDD 6 um west of the column's centre line and VSS 6 um east of it, and each pad is
+centred on the strap of its net. So every point of the die has a strap of each net within 50 um.
+With one net to a column, the west end of the arm lay 82 um from the nearest VDD column, and
+top-6 read 2.72% of drop on VDD there. The sign-off takes three feed points along the strap under
+each pad (``make power-sources``). The via arrays between M6 and M7 and between M8 and M9 use cut
+pitches of 0.078 and 0.114 um, which keep them at the rule deck's spacing.
 
 The 3% static IR drop is shared as 1% in the lane and 2% at the top, because the drops add. Each
 SRAM counts 4 mW (``fakeram_256x128`` and ``fakeram7_64x256``), 3 mW (``fakeram_256x64``) or 2 mW
@@ -417,8 +426,36 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit a8e6748 ("Write the fragment flags with a per-entry enable"). Every
-layout and sign-off run recorded after it in runs/ is built from that RTL. A later RTL change needs
-a reason from a report, a review or a failing test, and is recorded with it.
+layout and sign-off run up to top-6 in runs/ is built from that RTL. A later RTL change needs a
+reason from a report, a review or a failing test, and is recorded with it. The lane's RTL has not
+changed since, so lane-6 and its sign-off stand. The top's RTL changed four times after the
+freeze, each for a miss in a report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - ``tlsrx_reset_sync`` builds its test-mode bypass from kit cells (an inverter and an AO22)
+       that synthesis keeps.
+     - Top-6 sign-off, crossings: written as a mux, the bypass was merged with the synchronous
+       resets behind it and kept a consensus term, which gave ``rst_core_n`` a path past the first
+       synchronizer stage to 1,768 flip-flops in func.
+   * - ``tlsrx_ahb`` keeps one copy of the key, H and IV staging registers for each lane.
+     - Top-6 layout: 258 of the 400 slew violations after routing were on the staging nets, which
+       ran along both lane edges of the arm, and flat timing missed setup by 60.1 ps from them into
+       the lanes' key and H/IV SRAM data.
+   * - ``tlsrx_dispatch`` keeps one copy of the lane input registers for each lane, all loaded with
+       every beat.
+     - Top-7 trial with the first two changes: at least 101 of the 179 slew violations left were
+       on the dispatch's shared lane input nets (26 more on the combine unit's).
+   * - ``tlsrx`` has three port reset synchronizers, for the ingress, egress and resync ports, in
+       place of one.
+     - Top-7 trial ECO: ``rsync_valid`` missed setup by 1.4 ps from the single port synchronizer,
+       whose gates stood at ports on three edges of the die.
+
+With the copies the top synthesizes to 47,248 cells, under the specification's bound of 48,000
+(1.5 times 32,000), and the corrected planned size of the top (Sizes, above) is about 47,000.
 
 The final outlines follow from the routed layouts of that RTL. The lane is 266.76 by 133.38 um, at
 51.8% utilization counted as cells, taps and macros over the core (Floorplan, above). The top is

@@ -102,9 +102,12 @@ module tlsrx #(
   // PORTS IN RESET
   // The synchronized resets assert asynchronously, so these ports go idle at the assertion itself
   // and no transfer is taken at the first edge while the logic behind them is in reset. The core
-  // ports have a synchronizer of their own, which keeps the gate off the core reset tree; its
-  // release may differ by a cycle from u_core_reset, which the 16 idle cycles cover.
-  logic       port_reset_n;
+  // ports have synchronizers of their own, one beside each group of ports, which keeps the gates
+  // off the core reset tree and close to their pins. A release may differ by a cycle from
+  // u_core_reset, which the 16 idle cycles cover.
+  logic       ingress_reset_n;
+  logic       egress_reset_n;
+  logic       resync_reset_n;
   logic       ingress_ready;
   logic [3:0] lane_ready;
   logic       egress_valid;
@@ -112,17 +115,31 @@ module tlsrx #(
   logic       slave_ready;
   logic       slave_error;
 
-  tlsrx_reset_sync u_port_reset (
+  tlsrx_reset_sync u_ingress_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
-    .rst_out_n (port_reset_n)
+    .rst_out_n (ingress_reset_n)
   );
 
-  assign in_ready = ingress_ready && port_reset_n;
-  assign in_lane_ready = lane_ready & {4{port_reset_n}};
-  assign out_valid = egress_valid && port_reset_n;
-  assign rsync_valid = resync_valid && port_reset_n;
+  tlsrx_reset_sync u_egress_reset (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (egress_reset_n)
+  );
+
+  tlsrx_reset_sync u_resync_reset (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (resync_reset_n)
+  );
+
+  assign in_ready = ingress_ready && ingress_reset_n;
+  assign in_lane_ready = lane_ready & {4{ingress_reset_n}};
+  assign out_valid = egress_valid && egress_reset_n;
+  assign rsync_valid = resync_valid && resync_reset_n;
   assign hreadyout = slave_ready || !fabric_reset_n;
   assign hresp = slave_error && fabric_reset_n;
 
@@ -145,32 +162,32 @@ module tlsrx #(
   // LANE PORTS
   // ==========================================================================
   logic [3:0]          lin_valid;
-  logic [127:0]        lin_data;
-  logic [5:0]          lin_entry;
-  logic                lin_sop;
-  logic                lin_eop;
-  logic [3:0]          lin_bytes;
-  logic [31:0]         lin_seq;
-  logic [15:0]         lin_dup;
-  logic [1:0]          lin_desc_count;
-  logic [3:0]          lin_desc0_start;
-  logic [1:0]          lin_desc0_kind;
-  logic [14:0]         lin_desc0_position;
-  logic [14:0]         lin_desc0_length;
-  logic [63:0]         lin_desc0_record;
-  logic [39:0]         lin_desc0_header;
-  logic [31:0]         lin_desc0_record_seq;
-  logic                lin_desc0_key256;
-  logic                lin_desc0_notify;
-  logic [3:0]          lin_desc1_start;
-  logic [1:0]          lin_desc1_kind;
-  logic [14:0]         lin_desc1_position;
-  logic [14:0]         lin_desc1_length;
-  logic [63:0]         lin_desc1_record;
-  logic [39:0]         lin_desc1_header;
-  logic [31:0]         lin_desc1_record_seq;
-  logic                lin_desc1_key256;
-  logic                lin_desc1_notify;
+  logic [3:0][127:0]   lin_data;
+  logic [3:0][5:0]     lin_entry;
+  logic [3:0]          lin_sop;
+  logic [3:0]          lin_eop;
+  logic [3:0][3:0]     lin_bytes;
+  logic [3:0][31:0]    lin_seq;
+  logic [3:0][15:0]    lin_dup;
+  logic [3:0][1:0]     lin_desc_count;
+  logic [3:0][3:0]     lin_desc0_start;
+  logic [3:0][1:0]     lin_desc0_kind;
+  logic [3:0][14:0]    lin_desc0_position;
+  logic [3:0][14:0]    lin_desc0_length;
+  logic [3:0][63:0]    lin_desc0_record;
+  logic [3:0][39:0]    lin_desc0_header;
+  logic [3:0][31:0]    lin_desc0_record_seq;
+  logic [3:0]          lin_desc0_key256;
+  logic [3:0]          lin_desc0_notify;
+  logic [3:0][3:0]     lin_desc1_start;
+  logic [3:0][1:0]     lin_desc1_kind;
+  logic [3:0][14:0]    lin_desc1_position;
+  logic [3:0][14:0]    lin_desc1_length;
+  logic [3:0][63:0]    lin_desc1_record;
+  logic [3:0][39:0]    lin_desc1_header;
+  logic [3:0][31:0]    lin_desc1_record_seq;
+  logic [3:0]          lin_desc1_key256;
+  logic [3:0]          lin_desc1_notify;
   logic [3:0]          lin_beat_pop;
   logic [3:0][1:0]     lin_desc_pop;
   logic [3:0]          lout_valid;
@@ -218,9 +235,9 @@ module tlsrx #(
   logic         access_error;
   logic [31:0]  response_data;
   logic [127:0] response_context;
-  logic [255:0] stage_key;
-  logic [127:0] stage_hash;
-  logic [95:0]  stage_iv;
+  logic [3:0][255:0] stage_key;
+  logic [3:0][127:0] stage_hash;
+  logic [3:0][95:0]  stage_iv;
   logic [31:0]  stage_seq;
   logic [63:0]  stage_record;
   logic         request_valid;
@@ -396,32 +413,32 @@ module tlsrx #(
     .scan_in         (scan_in[TOP_CHAINS + LANE_CHAINS * 0 +: LANE_CHAINS]),
     .scan_out        (lane_scan_out[0]),
     .lin_valid       (lin_valid[0]),
-    .lin_data        (lin_data),
-    .lin_entry       (lin_entry),
-    .lin_sop         (lin_sop),
-    .lin_eop         (lin_eop),
-    .lin_bytes       (lin_bytes),
-    .lin_seq         (lin_seq),
-    .lin_dup         (lin_dup),
-    .lin_desc_count  (lin_desc_count),
-    .lin_desc0_start      (lin_desc0_start),
-    .lin_desc0_kind       (lin_desc0_kind),
-    .lin_desc0_position   (lin_desc0_position),
-    .lin_desc0_length     (lin_desc0_length),
-    .lin_desc0_record     (lin_desc0_record),
-    .lin_desc0_header     (lin_desc0_header),
-    .lin_desc0_record_seq (lin_desc0_record_seq),
-    .lin_desc0_key256     (lin_desc0_key256),
-    .lin_desc0_notify     (lin_desc0_notify),
-    .lin_desc1_start      (lin_desc1_start),
-    .lin_desc1_kind       (lin_desc1_kind),
-    .lin_desc1_position   (lin_desc1_position),
-    .lin_desc1_length     (lin_desc1_length),
-    .lin_desc1_record     (lin_desc1_record),
-    .lin_desc1_header     (lin_desc1_header),
-    .lin_desc1_record_seq (lin_desc1_record_seq),
-    .lin_desc1_key256     (lin_desc1_key256),
-    .lin_desc1_notify     (lin_desc1_notify),
+    .lin_data        (lin_data[0]),
+    .lin_entry       (lin_entry[0]),
+    .lin_sop         (lin_sop[0]),
+    .lin_eop         (lin_eop[0]),
+    .lin_bytes       (lin_bytes[0]),
+    .lin_seq         (lin_seq[0]),
+    .lin_dup         (lin_dup[0]),
+    .lin_desc_count  (lin_desc_count[0]),
+    .lin_desc0_start      (lin_desc0_start[0]),
+    .lin_desc0_kind       (lin_desc0_kind[0]),
+    .lin_desc0_position   (lin_desc0_position[0]),
+    .lin_desc0_length     (lin_desc0_length[0]),
+    .lin_desc0_record     (lin_desc0_record[0]),
+    .lin_desc0_header     (lin_desc0_header[0]),
+    .lin_desc0_record_seq (lin_desc0_record_seq[0]),
+    .lin_desc0_key256     (lin_desc0_key256[0]),
+    .lin_desc0_notify     (lin_desc0_notify[0]),
+    .lin_desc1_start      (lin_desc1_start[0]),
+    .lin_desc1_kind       (lin_desc1_kind[0]),
+    .lin_desc1_position   (lin_desc1_position[0]),
+    .lin_desc1_length     (lin_desc1_length[0]),
+    .lin_desc1_record     (lin_desc1_record[0]),
+    .lin_desc1_header     (lin_desc1_header[0]),
+    .lin_desc1_record_seq (lin_desc1_record_seq[0]),
+    .lin_desc1_key256     (lin_desc1_key256[0]),
+    .lin_desc1_notify     (lin_desc1_notify[0]),
     .lin_beat_pop    (lin_beat_pop[0]),
     .lin_desc_pop    (lin_desc_pop[0]),
     .lout_valid      (lout_valid[0]),
@@ -455,9 +472,9 @@ module tlsrx #(
     .cfg_valid       (cfg_valid[0]),
     .cfg_ready       (cfg_ready[0]),
     .cfg_entry       (cfg_entry),
-    .cfg_key         (stage_key),
-    .cfg_hash        (stage_hash),
-    .cfg_iv          (stage_iv)
+    .cfg_key         (stage_key[0]),
+    .cfg_hash        (stage_hash[0]),
+    .cfg_iv          (stage_iv[0])
   );
 
   tlsrx_lane u_lane1 (
@@ -468,32 +485,32 @@ module tlsrx #(
     .scan_in         (scan_in[TOP_CHAINS + LANE_CHAINS * 1 +: LANE_CHAINS]),
     .scan_out        (lane_scan_out[1]),
     .lin_valid       (lin_valid[1]),
-    .lin_data        (lin_data),
-    .lin_entry       (lin_entry),
-    .lin_sop         (lin_sop),
-    .lin_eop         (lin_eop),
-    .lin_bytes       (lin_bytes),
-    .lin_seq         (lin_seq),
-    .lin_dup         (lin_dup),
-    .lin_desc_count  (lin_desc_count),
-    .lin_desc0_start      (lin_desc0_start),
-    .lin_desc0_kind       (lin_desc0_kind),
-    .lin_desc0_position   (lin_desc0_position),
-    .lin_desc0_length     (lin_desc0_length),
-    .lin_desc0_record     (lin_desc0_record),
-    .lin_desc0_header     (lin_desc0_header),
-    .lin_desc0_record_seq (lin_desc0_record_seq),
-    .lin_desc0_key256     (lin_desc0_key256),
-    .lin_desc0_notify     (lin_desc0_notify),
-    .lin_desc1_start      (lin_desc1_start),
-    .lin_desc1_kind       (lin_desc1_kind),
-    .lin_desc1_position   (lin_desc1_position),
-    .lin_desc1_length     (lin_desc1_length),
-    .lin_desc1_record     (lin_desc1_record),
-    .lin_desc1_header     (lin_desc1_header),
-    .lin_desc1_record_seq (lin_desc1_record_seq),
-    .lin_desc1_key256     (lin_desc1_key256),
-    .lin_desc1_notify     (lin_desc1_notify),
+    .lin_data        (lin_data[1]),
+    .lin_entry       (lin_entry[1]),
+    .lin_sop         (lin_sop[1]),
+    .lin_eop         (lin_eop[1]),
+    .lin_bytes       (lin_bytes[1]),
+    .lin_seq         (lin_seq[1]),
+    .lin_dup         (lin_dup[1]),
+    .lin_desc_count  (lin_desc_count[1]),
+    .lin_desc0_start      (lin_desc0_start[1]),
+    .lin_desc0_kind       (lin_desc0_kind[1]),
+    .lin_desc0_position   (lin_desc0_position[1]),
+    .lin_desc0_length     (lin_desc0_length[1]),
+    .lin_desc0_record     (lin_desc0_record[1]),
+    .lin_desc0_header     (lin_desc0_header[1]),
+    .lin_desc0_record_seq (lin_desc0_record_seq[1]),
+    .lin_desc0_key256     (lin_desc0_key256[1]),
+    .lin_desc0_notify     (lin_desc0_notify[1]),
+    .lin_desc1_start      (lin_desc1_start[1]),
+    .lin_desc1_kind       (lin_desc1_kind[1]),
+    .lin_desc1_position   (lin_desc1_position[1]),
+    .lin_desc1_length     (lin_desc1_length[1]),
+    .lin_desc1_record     (lin_desc1_record[1]),
+    .lin_desc1_header     (lin_desc1_header[1]),
+    .lin_desc1_record_seq (lin_desc1_record_seq[1]),
+    .lin_desc1_key256     (lin_desc1_key256[1]),
+    .lin_desc1_notify     (lin_desc1_notify[1]),
     .lin_beat_pop    (lin_beat_pop[1]),
     .lin_desc_pop    (lin_desc_pop[1]),
     .lout_valid      (lout_valid[1]),
@@ -527,9 +544,9 @@ module tlsrx #(
     .cfg_valid       (cfg_valid[1]),
     .cfg_ready       (cfg_ready[1]),
     .cfg_entry       (cfg_entry),
-    .cfg_key         (stage_key),
-    .cfg_hash        (stage_hash),
-    .cfg_iv          (stage_iv)
+    .cfg_key         (stage_key[1]),
+    .cfg_hash        (stage_hash[1]),
+    .cfg_iv          (stage_iv[1])
   );
 
   tlsrx_lane u_lane2 (
@@ -540,32 +557,32 @@ module tlsrx #(
     .scan_in         (scan_in[TOP_CHAINS + LANE_CHAINS * 2 +: LANE_CHAINS]),
     .scan_out        (lane_scan_out[2]),
     .lin_valid       (lin_valid[2]),
-    .lin_data        (lin_data),
-    .lin_entry       (lin_entry),
-    .lin_sop         (lin_sop),
-    .lin_eop         (lin_eop),
-    .lin_bytes       (lin_bytes),
-    .lin_seq         (lin_seq),
-    .lin_dup         (lin_dup),
-    .lin_desc_count  (lin_desc_count),
-    .lin_desc0_start      (lin_desc0_start),
-    .lin_desc0_kind       (lin_desc0_kind),
-    .lin_desc0_position   (lin_desc0_position),
-    .lin_desc0_length     (lin_desc0_length),
-    .lin_desc0_record     (lin_desc0_record),
-    .lin_desc0_header     (lin_desc0_header),
-    .lin_desc0_record_seq (lin_desc0_record_seq),
-    .lin_desc0_key256     (lin_desc0_key256),
-    .lin_desc0_notify     (lin_desc0_notify),
-    .lin_desc1_start      (lin_desc1_start),
-    .lin_desc1_kind       (lin_desc1_kind),
-    .lin_desc1_position   (lin_desc1_position),
-    .lin_desc1_length     (lin_desc1_length),
-    .lin_desc1_record     (lin_desc1_record),
-    .lin_desc1_header     (lin_desc1_header),
-    .lin_desc1_record_seq (lin_desc1_record_seq),
-    .lin_desc1_key256     (lin_desc1_key256),
-    .lin_desc1_notify     (lin_desc1_notify),
+    .lin_data        (lin_data[2]),
+    .lin_entry       (lin_entry[2]),
+    .lin_sop         (lin_sop[2]),
+    .lin_eop         (lin_eop[2]),
+    .lin_bytes       (lin_bytes[2]),
+    .lin_seq         (lin_seq[2]),
+    .lin_dup         (lin_dup[2]),
+    .lin_desc_count  (lin_desc_count[2]),
+    .lin_desc0_start      (lin_desc0_start[2]),
+    .lin_desc0_kind       (lin_desc0_kind[2]),
+    .lin_desc0_position   (lin_desc0_position[2]),
+    .lin_desc0_length     (lin_desc0_length[2]),
+    .lin_desc0_record     (lin_desc0_record[2]),
+    .lin_desc0_header     (lin_desc0_header[2]),
+    .lin_desc0_record_seq (lin_desc0_record_seq[2]),
+    .lin_desc0_key256     (lin_desc0_key256[2]),
+    .lin_desc0_notify     (lin_desc0_notify[2]),
+    .lin_desc1_start      (lin_desc1_start[2]),
+    .lin_desc1_kind       (lin_desc1_kind[2]),
+    .lin_desc1_position   (lin_desc1_position[2]),
+    .lin_desc1_length     (lin_desc1_length[2]),
+    .lin_desc1_record     (lin_desc1_record[2]),
+    .lin_desc1_header     (lin_desc1_header[2]),
+    .lin_desc1_record_seq (lin_desc1_record_seq[2]),
+    .lin_desc1_key256     (lin_desc1_key256[2]),
+    .lin_desc1_notify     (lin_desc1_notify[2]),
     .lin_beat_pop    (lin_beat_pop[2]),
     .lin_desc_pop    (lin_desc_pop[2]),
     .lout_valid      (lout_valid[2]),
@@ -599,9 +616,9 @@ module tlsrx #(
     .cfg_valid       (cfg_valid[2]),
     .cfg_ready       (cfg_ready[2]),
     .cfg_entry       (cfg_entry),
-    .cfg_key         (stage_key),
-    .cfg_hash        (stage_hash),
-    .cfg_iv          (stage_iv)
+    .cfg_key         (stage_key[2]),
+    .cfg_hash        (stage_hash[2]),
+    .cfg_iv          (stage_iv[2])
   );
 
   tlsrx_lane u_lane3 (
@@ -612,32 +629,32 @@ module tlsrx #(
     .scan_in         (scan_in[TOP_CHAINS + LANE_CHAINS * 3 +: LANE_CHAINS]),
     .scan_out        (lane_scan_out[3]),
     .lin_valid       (lin_valid[3]),
-    .lin_data        (lin_data),
-    .lin_entry       (lin_entry),
-    .lin_sop         (lin_sop),
-    .lin_eop         (lin_eop),
-    .lin_bytes       (lin_bytes),
-    .lin_seq         (lin_seq),
-    .lin_dup         (lin_dup),
-    .lin_desc_count  (lin_desc_count),
-    .lin_desc0_start      (lin_desc0_start),
-    .lin_desc0_kind       (lin_desc0_kind),
-    .lin_desc0_position   (lin_desc0_position),
-    .lin_desc0_length     (lin_desc0_length),
-    .lin_desc0_record     (lin_desc0_record),
-    .lin_desc0_header     (lin_desc0_header),
-    .lin_desc0_record_seq (lin_desc0_record_seq),
-    .lin_desc0_key256     (lin_desc0_key256),
-    .lin_desc0_notify     (lin_desc0_notify),
-    .lin_desc1_start      (lin_desc1_start),
-    .lin_desc1_kind       (lin_desc1_kind),
-    .lin_desc1_position   (lin_desc1_position),
-    .lin_desc1_length     (lin_desc1_length),
-    .lin_desc1_record     (lin_desc1_record),
-    .lin_desc1_header     (lin_desc1_header),
-    .lin_desc1_record_seq (lin_desc1_record_seq),
-    .lin_desc1_key256     (lin_desc1_key256),
-    .lin_desc1_notify     (lin_desc1_notify),
+    .lin_data        (lin_data[3]),
+    .lin_entry       (lin_entry[3]),
+    .lin_sop         (lin_sop[3]),
+    .lin_eop         (lin_eop[3]),
+    .lin_bytes       (lin_bytes[3]),
+    .lin_seq         (lin_seq[3]),
+    .lin_dup         (lin_dup[3]),
+    .lin_desc_count  (lin_desc_count[3]),
+    .lin_desc0_start      (lin_desc0_start[3]),
+    .lin_desc0_kind       (lin_desc0_kind[3]),
+    .lin_desc0_position   (lin_desc0_position[3]),
+    .lin_desc0_length     (lin_desc0_length[3]),
+    .lin_desc0_record     (lin_desc0_record[3]),
+    .lin_desc0_header     (lin_desc0_header[3]),
+    .lin_desc0_record_seq (lin_desc0_record_seq[3]),
+    .lin_desc0_key256     (lin_desc0_key256[3]),
+    .lin_desc0_notify     (lin_desc0_notify[3]),
+    .lin_desc1_start      (lin_desc1_start[3]),
+    .lin_desc1_kind       (lin_desc1_kind[3]),
+    .lin_desc1_position   (lin_desc1_position[3]),
+    .lin_desc1_length     (lin_desc1_length[3]),
+    .lin_desc1_record     (lin_desc1_record[3]),
+    .lin_desc1_header     (lin_desc1_header[3]),
+    .lin_desc1_record_seq (lin_desc1_record_seq[3]),
+    .lin_desc1_key256     (lin_desc1_key256[3]),
+    .lin_desc1_notify     (lin_desc1_notify[3]),
     .lin_beat_pop    (lin_beat_pop[3]),
     .lin_desc_pop    (lin_desc_pop[3]),
     .lout_valid      (lout_valid[3]),
@@ -671,9 +688,9 @@ module tlsrx #(
     .cfg_valid       (cfg_valid[3]),
     .cfg_ready       (cfg_ready[3]),
     .cfg_entry       (cfg_entry),
-    .cfg_key         (stage_key),
-    .cfg_hash        (stage_hash),
-    .cfg_iv          (stage_iv)
+    .cfg_key         (stage_key[3]),
+    .cfg_hash        (stage_hash[3]),
+    .cfg_iv          (stage_iv[3])
   );
 
   // ==========================================================================

@@ -27,9 +27,10 @@ module tlsrx_ahb (
   input  logic [127:0] access_context,
 
   // STAGING
-  output logic [255:0] stage_key,
-  output logic [127:0] stage_hash,
-  output logic [95:0]  stage_iv,
+  // One copy of the key, H and IV words for each lane, so that each copy can stand beside its lane.
+  output logic [3:0][255:0] stage_key,
+  output logic [3:0][127:0] stage_hash,
+  output logic [3:0][95:0]  stage_iv,
   output logic [31:0]  stage_seq,
   output logic [63:0]  stage_record
 );
@@ -44,7 +45,7 @@ module tlsrx_ahb (
   } phase_t;
 
   phase_t       phase;
-  logic [2:0][31:0] iv_words;
+  logic [3:0][2:0][31:0] iv_words;
   logic [3:0][31:0] context_words;
   logic         command_is_read;
 
@@ -93,9 +94,9 @@ module tlsrx_ahb (
       12'h010: read_value = {31'd0, core_in_reset};
       12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C: read_value = 32'd0;
       12'h040, 12'h044, 12'h048, 12'h04C: read_value = 32'd0;
-      12'h050: read_value = iv_words[0];
-      12'h054: read_value = iv_words[1];
-      12'h058: read_value = iv_words[2];
+      12'h050: read_value = iv_words[0][0];
+      12'h054: read_value = iv_words[0][1];
+      12'h058: read_value = iv_words[0][2];
       12'h060: read_value = stage_seq;
       12'h064: read_value = stage_record[31:0];
       12'h068: read_value = stage_record[63:32];
@@ -188,26 +189,40 @@ module tlsrx_ahb (
   end
 
   // REGISTER FILE
-  assign stage_iv = {iv_words[0], iv_words[1], iv_words[2]};
   assign command_is_read = access_write && access_register == 2'd3 && access_data[11:8] == 4'd5;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_stage_iv
+    assign stage_iv[lane] = {iv_words[lane][0], iv_words[lane][1], iv_words[lane][2]};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (fabric_write) begin
+        for (int k = 0; k < 8; k++) begin
+          if (address == 12'h020 + 12'(4 * k)) begin
+            stage_key[lane][255 - 32 * k -: 32] <= hwdata;
+          end
+        end
+        for (int k = 0; k < 4; k++) begin
+          if (address == 12'h040 + 12'(4 * k)) begin
+            stage_hash[lane][127 - 32 * k -: 32] <= hwdata;
+          end
+        end
+        for (int k = 0; k < 3; k++) begin
+          if (address == 12'h050 + 12'(4 * k)) begin
+            iv_words[lane][k] <= hwdata;
+          end
+        end
+      end else if (!rst_n) begin
+        stage_key[lane] <= '0;
+        stage_hash[lane] <= '0;
+        iv_words[lane] <= '0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (fabric_write) begin
-      for (int k = 0; k < 8; k++) begin
-        if (address == 12'h020 + 12'(4 * k)) begin
-          stage_key[255 - 32 * k -: 32] <= hwdata;
-        end
-      end
-      for (int k = 0; k < 4; k++) begin
-        if (address == 12'h040 + 12'(4 * k)) begin
-          stage_hash[127 - 32 * k -: 32] <= hwdata;
-        end
-      end
-      for (int k = 0; k < 3; k++) begin
-        if (address == 12'h050 + 12'(4 * k)) begin
-          iv_words[k] <= hwdata;
-        end
-      end
       if (address == 12'h060) begin
         stage_seq <= hwdata;
       end
@@ -218,9 +233,6 @@ module tlsrx_ahb (
         stage_record[63:32] <= hwdata;
       end
     end else if (!rst_n) begin
-      stage_key <= '0;
-      stage_hash <= '0;
-      iv_words <= '0;
       stage_seq <= '0;
       stage_record <= '0;
     end

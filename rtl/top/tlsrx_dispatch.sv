@@ -38,32 +38,32 @@ module tlsrx_dispatch
 
   // LANE INPUT PORTS
   output logic [3:0]         lin_valid,
-  output logic [127:0]       lin_data,
-  output logic [5:0]         lin_entry,
-  output logic               lin_sop,
-  output logic               lin_eop,
-  output logic [3:0]         lin_bytes,
-  output logic [31:0]        lin_seq,
-  output logic [15:0]        lin_dup,
-  output logic [1:0]         lin_desc_count,
-  output logic [3:0]         lin_desc0_start,
-  output logic [1:0]         lin_desc0_kind,
-  output logic [14:0]        lin_desc0_position,
-  output logic [14:0]        lin_desc0_length,
-  output logic [63:0]        lin_desc0_record,
-  output logic [39:0]        lin_desc0_header,
-  output logic [31:0]        lin_desc0_record_seq,
-  output logic               lin_desc0_key256,
-  output logic               lin_desc0_notify,
-  output logic [3:0]         lin_desc1_start,
-  output logic [1:0]         lin_desc1_kind,
-  output logic [14:0]        lin_desc1_position,
-  output logic [14:0]        lin_desc1_length,
-  output logic [63:0]        lin_desc1_record,
-  output logic [39:0]        lin_desc1_header,
-  output logic [31:0]        lin_desc1_record_seq,
-  output logic               lin_desc1_key256,
-  output logic               lin_desc1_notify,
+  output logic [3:0][127:0]  lin_data,
+  output logic [3:0][5:0]    lin_entry,
+  output logic [3:0]         lin_sop,
+  output logic [3:0]         lin_eop,
+  output logic [3:0][3:0]    lin_bytes,
+  output logic [3:0][31:0]   lin_seq,
+  output logic [3:0][15:0]   lin_dup,
+  output logic [3:0][1:0]    lin_desc_count,
+  output logic [3:0][3:0]    lin_desc0_start,
+  output logic [3:0][1:0]    lin_desc0_kind,
+  output logic [3:0][14:0]   lin_desc0_position,
+  output logic [3:0][14:0]   lin_desc0_length,
+  output logic [3:0][63:0]   lin_desc0_record,
+  output logic [3:0][39:0]   lin_desc0_header,
+  output logic [3:0][31:0]   lin_desc0_record_seq,
+  output logic [3:0]         lin_desc0_key256,
+  output logic [3:0]         lin_desc0_notify,
+  output logic [3:0][3:0]    lin_desc1_start,
+  output logic [3:0][1:0]    lin_desc1_kind,
+  output logic [3:0][14:0]   lin_desc1_position,
+  output logic [3:0][14:0]   lin_desc1_length,
+  output logic [3:0][63:0]   lin_desc1_record,
+  output logic [3:0][39:0]   lin_desc1_header,
+  output logic [3:0][31:0]   lin_desc1_record_seq,
+  output logic [3:0]         lin_desc1_key256,
+  output logic [3:0]         lin_desc1_notify,
   input  logic [3:0]         lin_beat_pop,
   input  logic [3:0][1:0]    lin_desc_pop
 );
@@ -72,7 +72,8 @@ module tlsrx_dispatch
   localparam int DESCRIPTOR_CREDITS = 8;
 
   // LANE INPUT REGISTERS
-  // One set of data registers feeds all four lanes, and only lin_valid is per lane.
+  // Each lane has its own copy of the data registers, and all copies load every beat. One shared set
+  // spanned all four lanes and left its nets over the slew limit along the lanes' pin edges.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lin_valid <= 4'd0;
@@ -84,33 +85,35 @@ module tlsrx_dispatch
   end
 
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      lin_data <= beat_data;
-      lin_entry <= beat_entry;
-      lin_sop <= beat_sop;
-      lin_eop <= beat_eop;
-      lin_bytes <= beat_bytes;
-      lin_seq <= beat_seq;
-      lin_dup <= beat_dup;
-      lin_desc_count <= beat_descriptor_count;
-      lin_desc0_start <= beat_descriptor0.start;
-      lin_desc0_kind <= beat_descriptor0.kind;
-      lin_desc0_position <= beat_descriptor0.position;
-      lin_desc0_length <= beat_descriptor0.length;
-      lin_desc0_record <= beat_descriptor0.record;
-      lin_desc0_header <= {8'd20 + 8'(beat_descriptor0.record_type), 16'h0303, 1'b0, beat_descriptor0.length};
-      lin_desc0_record_seq <= beat_descriptor0.record_start;
-      lin_desc0_key256 <= beat_descriptor0.key256;
-      lin_desc0_notify <= beat_descriptor0.notify;
-      lin_desc1_start <= beat_descriptor1.start;
-      lin_desc1_kind <= beat_descriptor1.kind;
-      lin_desc1_position <= beat_descriptor1.position;
-      lin_desc1_length <= beat_descriptor1.length;
-      lin_desc1_record <= beat_descriptor1.record;
-      lin_desc1_header <= {8'd20 + 8'(beat_descriptor1.record_type), 16'h0303, 1'b0, beat_descriptor1.length};
-      lin_desc1_record_seq <= beat_descriptor1.record_start;
-      lin_desc1_key256 <= beat_descriptor1.key256;
-      lin_desc1_notify <= beat_descriptor1.notify;
+    for (int i = 0; i < 4; i++) begin
+      if (beat_valid) begin
+        lin_data[i] <= beat_data;
+        lin_entry[i] <= beat_entry;
+        lin_sop[i] <= beat_sop;
+        lin_eop[i] <= beat_eop;
+        lin_bytes[i] <= beat_bytes;
+        lin_seq[i] <= beat_seq;
+        lin_dup[i] <= beat_dup;
+        lin_desc_count[i] <= beat_descriptor_count;
+        lin_desc0_start[i] <= beat_descriptor0.start;
+        lin_desc0_kind[i] <= beat_descriptor0.kind;
+        lin_desc0_position[i] <= beat_descriptor0.position;
+        lin_desc0_length[i] <= beat_descriptor0.length;
+        lin_desc0_record[i] <= beat_descriptor0.record;
+        lin_desc0_header[i] <= {8'd20 + 8'(beat_descriptor0.record_type), 16'h0303, 1'b0, beat_descriptor0.length};
+        lin_desc0_record_seq[i] <= beat_descriptor0.record_start;
+        lin_desc0_key256[i] <= beat_descriptor0.key256;
+        lin_desc0_notify[i] <= beat_descriptor0.notify;
+        lin_desc1_start[i] <= beat_descriptor1.start;
+        lin_desc1_kind[i] <= beat_descriptor1.kind;
+        lin_desc1_position[i] <= beat_descriptor1.position;
+        lin_desc1_length[i] <= beat_descriptor1.length;
+        lin_desc1_record[i] <= beat_descriptor1.record;
+        lin_desc1_header[i] <= {8'd20 + 8'(beat_descriptor1.record_type), 16'h0303, 1'b0, beat_descriptor1.length};
+        lin_desc1_record_seq[i] <= beat_descriptor1.record_start;
+        lin_desc1_key256[i] <= beat_descriptor1.key256;
+        lin_desc1_notify[i] <= beat_descriptor1.notify;
+      end
     end
   end
 
@@ -158,7 +161,7 @@ module tlsrx_dispatch
         send = lin_valid[i];
 
         beats = beat_used[i] + {4'd0, arrive} - {4'd0, lin_beat_pop[i]};
-        descriptors = descriptor_used[i] + (arrive ? 4'd2 : 4'd0) - (send ? 4'd2 - 4'(lin_desc_count) : 4'd0)
+        descriptors = descriptor_used[i] + (arrive ? 4'd2 : 4'd0) - (send ? 4'd2 - 4'(lin_desc_count[i]) : 4'd0)
                     - 4'(lin_desc_pop[i]);
 
         open = segment_open[i];
@@ -244,7 +247,7 @@ module tlsrx_dispatch
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int i = 0; i < 4; i++) begin
-        assert (first_beat_history[3][i] == (lin_valid[i] && lin_sop))
+        assert (first_beat_history[3][i] == (lin_valid[i] && lin_sop[i]))
           else $error("first beat of lane %0d missed the five-cycle dispatch latency", i);
       end
     end
