@@ -10,18 +10,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails and M5/M6 straps feed the cells of the cross and the channels; the lane
 # obstructions cut them. M7 crosses everything and lands on the lane M6 pins. M8 and
-# M9 carry the supply from the bumps, with one M9 strap under each bump column.
+# M9 carry the supply from the bumps, with a VDD and a VSS strap on M9 in each bump column.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+# The lanes draw about 1.7 W/mm2 under the top's grid, so M8 and M9 carry more metal than a
+# block of cells alone needs: with single straps of 1.6 um and one net to a bump column, top-6
+# read 9.9% of drop on VDD over the lanes.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 5.0
 set core_lx [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$bump_pitch - 1.6}] \
-  -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_first_x - $core_lx}] \
-  -starts_with [expr {$bump_first_net == "VDD" ? "POWER" : "GROUND"}]
+foreach net {VDD VSS} side {-1 1} {
+  foreach strap $bump_straps {
+    add_pdn_stripe -grid top -layer M9 -width $bump_strap_width -pitch $bump_pitch -nets $net \
+      -offset [expr {$bump_first_x + $side * $bump_strap_offset + $strap - $core_lx}]
+  }
+}
 
 # Via cut pitches keep the V6 and V8 arrays at the spacing that the rule deck asks.
 add_pdn_connect -grid top -layers {M1 M2}
