@@ -75,14 +75,17 @@ export LANE_INPUT_BUFFER = BUFx4_ASAP7_75t_L
 
 # CLOCK TREE
 # The trunk and the H-tree to the lanes are built by hand before the tree; the tree builder
-# then takes only the top's register groups of each clock.
+# then takes only the top's register groups of each clock. BUFx16f is in its list because a
+# BUFx12f left one routed net at 51 ps of slew (top-6).
 export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
-export CLOCK_TRUNK_LINK = 120
+# Links of 120 um left 53 ps of slew at the foot of the vertical trunk (top-7 trial); the run of
+# 277 um down the vertical arm takes four links at 90.
+export CLOCK_TRUNK_LINK = 90
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export LANE_CLOCK_REPORT ?= $(PROJECT_DIR)/build/pnr/lane/clock_slow.log
 export CTS_ARGS = -clk_nets {clock_registers_west clock_registers clock_registers_east clk_fabric} -sink_clustering_size 30 \
   -sink_clustering_max_diameter 40 -distance_between_buffers 60 \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
