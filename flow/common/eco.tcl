@@ -10,16 +10,21 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
-# CONSTRAINTS AND EXTRACTED WIRES
+# EXTRACTED WIRES AND CONSTRAINTS
+# The constraints come after the extraction, because the port delays count from the mean clock
+# arrival at the registers, which the constraints measure as they are read.
+set spef $::env(RESULTS_DIR)/eco.spef
+define_process_corner -ext_model_index 0 X
+proc extract_wires { } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::spef
+  read_spef $::spef
+  file delete $::spef
+}
+extract_wires
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-set spef $::env(RESULTS_DIR)/eco.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
-file delete $spef
 
 proc report_violations { when } {
   set figures [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min] \
@@ -63,118 +68,173 @@ proc net_pins { } {
   return $pins
 }
 
-remove_fillers
-set cells_before [cell_state]
-set pins_before [net_pins]
+# ROUNDS
+# Each round repairs on extracted wires, routes what changed and extracts again, since new buffers
+# and detours change the wires that the repairs were judged on. Rounds stop once nothing misses.
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+for { set round 1 } { $round <= $rounds } { incr round } {
+  remove_fillers
+  set cells_before [cell_state]
+  set pins_before [net_pins]
 
-# REPAIR
-# The repairs time changed nets by the placement estimate and the others by their extraction.
-# They keep the logic, and size no cell down, so that as few wires as possible are redone.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_size_down
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  # REPAIR
+  # The repairs time changed nets by the placement estimate and the others by their extraction.
+  # They keep the logic, and size no cell down, so that as few wires as possible are redone.
+  global_route -start_incremental
+  # Margins are smaller than the flow's: the repair reads extracted wires here, and a routed
+  # database should change only where it misses.
+  repair_design -slew_margin 10
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_size_down
+  repair_timing -hold -hold_margin 0
 
-# HOLD LEFT OVER
-# Hold repair can leave a few ends short. Each gets a delay cell right in front of its pin,
-# for as long as that gains and setup keeps its slack.
-set hold_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
-for { set round 0 } { $round < 4 && [worst_slack -min] < 0 } { incr round } {
-  set added 0
-  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-    set pin [get_property $path endpoint]
-    set inst [$block findInst [get_full_name [get_property $pin instance]]]
-    if { $inst == "NULL" || [get_property $pin slack_max] < 50 } {
+  # CLOCK SLEW
+  # The tree builder's estimate leaves a few clock nets within a picosecond or two of the limit
+  # once they are routed, and repair_design leaves clock nets alone. The driver of each clock net
+  # that comes within 2 ps of the limit gets the next larger buffer of its kind, trunk buffers
+  # aside.
+  set clock_slew_target [expr {$::env(CLOCK_SLEW_MAX) - 2.0}]
+  set stronger {BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  set upsized 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } {
       continue
     }
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell [get_name $hold_cell] -load_pins [get_full_name $pin] \
-      -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
-      -buffer_name eco_hold -net_name eco_hold_net
-    incr added
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if { $pin != "" } {
+          set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $worst <= $clock_slew_target || $driver == "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    if { [$inst isDoNotTouch] || ![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> size flavor] } {
+      continue
+    }
+    set next [lsearch -exact $stronger $size]
+    if { $next < 0 || $next == [llength $stronger] - 1 } {
+      continue
+    }
+    set master [[ord::get_db] findMaster [lindex $stronger [expr {$next + 1}]]$flavor]
+    if { $master == "NULL" } {
+      continue
+    }
+    utl::info FLW 975 [format "Clock net %s reaches %.1f ps: %s from %s to %s." [$net getName] $worst \
+      [$inst getName] [[$inst getMaster] getName] [$master getName]]
+    $inst swapMaster $master
+    incr upsized
   }
-  utl::info FLW 972 "Hold round $round: $added delay cells in front of ends that miss."
-  if { $added == 0 } {
+  utl::info FLW 976 "$upsized clock drivers upsized."
+
+  # HOLD LEFT OVER
+  # Hold repair can leave a few ends short. Each gets a delay cell right in front of its pin,
+  # for as long as that gains and setup keeps its slack.
+  set hold_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
+  for { set pass 0 } { $pass < 4 && [worst_slack -min] < 0 } { incr pass } {
+    set added 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+      set pin [get_property $path endpoint]
+      set inst [$block findInst [get_full_name [get_property $pin instance]]]
+      if { $inst == "NULL" || [get_property $pin slack_max] < 50 } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell [get_name $hold_cell] -load_pins [get_full_name $pin] \
+        -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+        -buffer_name eco_hold -net_name eco_hold_net
+      incr added
+    }
+    utl::info FLW 972 "Hold pass $pass: $added delay cells in front of ends that miss."
+    if { $added == 0 } {
+      break
+    }
+  }
+
+  # LEGAL PLACES
+  # Cells that neither changed nor were added are locked, so that legalization moves only the
+  # new and resized ones.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $cells_before $name] && [$inst getPlacementStatus] == "PLACED"
+         && [lindex [dict get $cells_before $name] 0] == [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # WIRES TO REDO
+  # A net loses its wires where its pins changed or one of its cells was added, resized or moved.
+  set cells_after [cell_state]
+  set pins_after [net_pins]
+  set touched [dict create]
+  dict for {name state} $cells_after {
+    if { [dict exists $cells_before $name] && [dict get $cells_before $name] == $state } {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      if { [$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial] } {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  dict for {name pins} $pins_after {
+    if { ![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins } {
+      dict set touched $name 1
+    }
+  }
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 973 "[dict size $touched] nets to route again."
+
+  # ROUTE
+  # The flow's limit on router iterations holds here too: near the foot of the vertical arm an ECO
+  # route kept three violations for twenty minutes. What is left is reported and fails the export.
+  global_route -end_incremental
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+  if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  detailed_route {*}$route_args
+
+  set violations 0
+  if { [file exists $::env(REPORTS_DIR)/eco_route_drc.rpt] } {
+    set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $report]]
+    close $report
+  }
+  if { $violations > 0 } {
+    write_db $::env(RESULTS_DIR)/6_1_fill_failed.odb
+    utl::error FLW 974 "The ECO route left $violations violations; see eco_route_drc.rpt and 6_1_fill_failed.odb."
+  }
+
+  # FILL
+  # Each round ends on the filled database, which is what the next round or the result reads.
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  extract_wires
+  lassign [report_violations "After round $round"] setup tns hold slews loads
+  if { $setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0 } {
     break
   }
 }
 
-# LEGAL PLACES
-# Cells that neither changed nor were added are locked, so that legalization moves only the
-# new and resized ones.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $cells_before $name] && [$inst getPlacementStatus] == "PLACED"
-       && [lindex [dict get $cells_before $name] 0] == [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# WIRES TO REDO
-# A net loses its wires where its pins changed or one of its cells was added, resized or moved.
-set cells_after [cell_state]
-set pins_after [net_pins]
-set touched [dict create]
-dict for {name state} $cells_after {
-  if { [dict exists $cells_before $name] && [dict get $cells_before $name] == $state } {
-    continue
-  }
-  foreach iterm [[$block findInst $name] getITerms] {
-    if { [$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial] } {
-      dict set touched [[$iterm getNet] getName] 1
-    }
-  }
-}
-dict for {name pins} $pins_after {
-  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins } {
-    dict set touched $name 1
-  }
-}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 973 "[dict size $touched] nets to route again."
-
-# ROUTE
-# The flow's limit on router iterations holds here too: near the foot of the vertical arm an ECO
-# route kept three violations for twenty minutes. What is left is reported and fails the export.
-global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
-
-set violations 0
-if { [file exists $::env(REPORTS_DIR)/eco_route_drc.rpt] } {
-  set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $report]]
-  close $report
-}
-if { $violations > 0 } {
-  write_db $::env(RESULTS_DIR)/6_1_fill_failed.odb
-  utl::error FLW 974 "The ECO route left $violations violations; see eco_route_drc.rpt and 6_1_fill_failed.odb."
-}
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-write_result
-
 # RESULT
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
-file delete $spef
+write_result
 report_violations "After the ECO"
