@@ -15,9 +15,10 @@ endif
 include tools/sim.mk
 
 # FINAL VIEWS
-# Each level's routed database, netlist and SPEF, as the layout flow writes them.
+# Each level's routed database, netlist and SPEF, as the layout flow writes them, after the ECO
+# stage where it runs.
 CHECK_LANE_RESULTS ?= $(CHECK_PNR_DIR)/lane/results/asap7/tlsrx_lane/base
-CHECK_TOP_RESULTS ?= $(CHECK_PNR_DIR)/top/results/asap7/tlsrx/base
+CHECK_TOP_RESULTS ?= $(CHECK_PNR_DIR)/top/results/asap7/tlsrx/$(if $(filter 1,$(TOP_ECO)),eco,base)
 CHECK_LANE_DB ?= $(CHECK_LANE_RESULTS)/6_final.odb
 CHECK_LANE_NETLIST ?= $(CHECK_LANE_RESULTS)/6_final.v
 CHECK_LANE_SPEF ?= $(CHECK_LANE_RESULTS)/6_final.spef

@@ -10,10 +10,10 @@ SIGNOFF_CORNER ?= SS
 SIGNOFF_ROLE ?= slow
 PNR_ABSTRACT_SOURCE ?= 6_final
 
-# The ECO stage stays off unless violations remain on a routed level. With LANE_ECO=1 or
-# TOP_ECO=1 the views and the export take its database.
+# The ECO stage takes the top's routed database to its export (TOP_ECO=1), and passes it through
+# unchanged where nothing misses. The lane's export takes its own routed database (LANE_ECO=0).
 LANE_ECO ?= 0
-TOP_ECO ?= 0
+TOP_ECO ?= 1
 
 LANE_NETLIST ?= $(CURDIR)/build/synth/tlsrx_lane/synth.v
 LANE_SDC ?= $(CURDIR)/constraints/tlsrx_lane.sdc
@@ -41,8 +41,12 @@ $(1)_FLOW := $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 endef
 
 $(eval $(call pnr_level,lane,tlsrx_lane,flow/lane,$(LANE_NETLIST),$(LANE_SDC),$(LANE_ECO),))
+# The top's arm has about ten times its cells' area free, so its repairs price area low: at
+# laypnr's default price, repair_timing stopped 19 ps short on the top-7 trial's ECO (RSZ-9933).
+TOP_PNR_SETTINGS = PNR_AREA_PER_PERIOD=20
 $(eval $(call pnr_level,top,tlsrx,flow/top,$(TOP_NETLIST),$(TOP_SDC),$(TOP_ECO),\
-  LANE_ABSTRACT_DIR=$(lane_FINAL) LANE_CLOCK_REPORT=$(lane_WORK)/clock_slow.log LANE_GDS=$(lane_EXPORT)/final.gds))
+  LANE_ABSTRACT_DIR=$(lane_FINAL) LANE_CLOCK_REPORT=$(lane_WORK)/clock_slow.log LANE_GDS=$(lane_EXPORT)/final.gds \
+  $(TOP_PNR_SETTINGS)))
 
 # CONTENT HASHES
 # laypnr runs the stages of the OpenROAD flow scripts in place of openroad. A stage
@@ -223,7 +227,14 @@ LANE_VIEWS = tlsrx_lane.lef tlsrx_lane_slow.lib tlsrx_lane_typical.lib tlsrx_lan
 $(eval $(call pnr_stages,lane,tlsrx_lane,flow/lane,$(LANE_NETLIST),$(LANE_SDC),,,$(LANE_VIEWS)))
 $(eval $(call pnr_stages,top,tlsrx,flow/top,$(TOP_NETLIST),$(TOP_SDC),\
   $(lane_FINAL)/tlsrx_lane.lef $(lane_FINAL)/tlsrx_lane_slow.lib $(lane_FINAL)/tlsrx_lane_fast.lib \
-  $(lane_WORK)/clock_slow.log,tlsrx_lane,,$(lane_EXPORT)/final.gds))
+  $(lane_WORK)/clock_slow.log $(top_WORK)/settings.txt,tlsrx_lane,,$(lane_EXPORT)/final.gds))
+
+# The top's settings above count among its synthesis stage's inputs.
+$(top_WORK)/synth.hash: $(top_WORK)/settings.txt
+$(top_WORK)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(TOP_PNR_SETTINGS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # FLOORPLAN CHECKS
 # $(1) level, $(2) flow folder
