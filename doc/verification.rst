@@ -274,12 +274,15 @@ other cycle only halves the lane's ready, which no data check sees.
        run four times, one lane further each time, so every lane sees each of them. Then swapped
        pairs of pieces on every lane whose joins all fall on a block boundary. Then 16 flows in
        fragment table entries 44 to 47 of every lane hold two pieces ahead at once and take turns
-       segment by segment, so each lane reloads their slot flags from the table. Last, on every lane
+       segment by segment, so each lane reloads their slot flags from the table. Then on every lane
        a record that completes on one flow, with a 12-byte piece of another flow right behind it
-       that links two fragments while the record's tag is checked.
+       that links two fragments while the record's tag is checked. Then records whose header comes
+       alone, ahead of their pieces: on flows of entries 7 and 10 taking turns, with three pieces
+       ahead so all four slots are in use, and on flows 48 to 51 with two, so the first bytes join
+       slot 0 from slot 2.
      - Duplicates marked and unchanged, every tag passes where the record arrived whole, code 3 and
        requests with reasons 1 and 2, offload again after ``CONFIRM``, the record number of a status
-       beat whose tag check overlaps a join.
+       beat whose tag check overlaps a join, a verdict for every record of the last two scenarios.
      - R2, R5, R8
    * - ``resync``
      - ``rsync_ready`` held low while nine flows lose a record header, then released. A lost header with
@@ -294,10 +297,12 @@ other cycle only halves the lane's ready, which no data check sees.
      - A KeyUpdate on one flow (a record under the new key fails), ``PASS`` mid-record, ``SET_KEY`` and
        ``ARM`` at a later boundary. ``ARM`` without ``PASS`` at a boundary and mid-record on another
        flow. A flow programmed with ``W!`` while other flows' segments are in flight. ``PASS`` after a
-       record's header and a fragment of its tag alone.
+       record's header and a fragment of its tag alone. Last, 100 records of 40 bytes on flow 25 while
+       flow 29 of the same lane takes ``SET_KEY`` 300 times with ``W!``.
      - Records between ``PASS`` and the armed record pass unchanged without status, code 3 for the
        records cut short, record numbers after the re-arm, no status for the record whose fragment
-       held only tag bytes.
+       held only tag bytes. Code 1 and the plaintext of every short record while key writes meet its
+       tag check and keystream.
      - R3
    * - ``short_segments``
      - Segments of 1 to 16 bytes rotating over 32 flows on four lanes, of one flow back to back, of
@@ -357,6 +362,33 @@ Two mutants of the top's control draw needed a scenario of their own:
   data check sees the delay. With the one-beat segments of ``short_segments`` the figure falls to
   17.0 bits per cycle, below its floor of 17.8.
 
+Sign-off applies a mutant of the lane's own draw to all four lanes, because they share one netlist.
+Five of them needed a scenario of their own:
+
+- Slot 3's valid flag of fragment table entry 7 stuck at 0. A ``reorder`` scenario on flows of
+  entries 7 and 10 sends a record's header alone, then three pieces ahead from the back, so the
+  record's first bytes land in slot 3, and fills each gap by extending the fragment before it. The
+  two entries take turns on every lane, so the flags come back from the table before every piece.
+  Without slot 3 the record of entry 7 never reaches its verdict and the run stalls.
+- The write enable of fragment table entry 10 with its entry compare inverted, so that entry 10
+  takes the flag writes of every other entry and loses its own. In the same scenario flow 40 sends
+  an unexpected status beat with code 3 for its earlier record after it is armed again.
+- The join search with the upper bit of the run's record tag stuck at 0, for the pair of slot 2
+  followed by slot 0 only. A record's first fragment takes slot 0 unless pieces ahead came before
+  it. The last ``reorder`` scenario sends the header alone, two pieces ahead into slots 0 and 1, then
+  the first bytes into slot 2, which grow until they reach slot 0. The record numbers are 2 or 3
+  modulo 4. The join never happens, so the record gets no verdict.
+- The tag check's key size register inverted at its output, hold path included, so it toggles in
+  every cycle of a check. The AES request for the J0 block comes in a cycle where the toggled value is
+  right, unless a read of the key memory waits one cycle, and only a configuration write makes the
+  tag check's read wait. The last ``rearm`` scenario runs 100 records of 40 bytes on flow 25 while
+  flow 29 of the same lane takes ``SET_KEY`` 300 times. Some key writes fall on a tag check's read,
+  and that record gets code 2.
+- The keystream queue's bypass without its ``store_empty`` term drops a block pushed in a cycle
+  when the head is taken and another block waits in the store. The back-to-back short records of the
+  same ``rearm`` scenario bring the queue into that state, and a later beat of flow 25 is decrypted
+  with the wrong keystream. No other run reaches it.
+
 Survivors that change no output:
 
 - ``context_in.state == ARMED`` in the walker with state bit 2 stuck at 0 also matches ``CONFIRMED``,
@@ -366,6 +398,22 @@ Survivors that change no output:
 - An AES slot that is still running may take the other slot's last round output into its result
   register. Its own last round writes that register again in the cycle that marks it finished, and
   only a finished slot is read.
+- ``desc_room`` of a lane's input queue stuck at 1. A descriptor row takes the port fields only while
+  fewer than eight descriptors are held behind the stream's pointer, and the lane never holds more
+  than six. The source presents a beat only while ``in_lane_ready`` is high, and the dispatch stage
+  raises it only when its count for the lane is at most 4. That count reserves two descriptors for
+  every beat accepted up to two cycles before and keeps each descriptor until the lane returns it,
+  so beyond it are only the beats accepted in that cycle and the one before. A single such beat
+  carries at most two descriptors. Two such beats both continue a segment with more than 16 bytes
+  left, because ``in_lane_ready`` falls after a cycle in which the segment could end, and a beat
+  other than a segment's first carries at most one: the opening clear comes only with a segment's
+  first beat, and the run of the current record appears later only in the beat after its header,
+  where no further header can end because a plausible record is at least 17 bytes long.
+
+The lane mutant that drops ``!key_capture`` from the planner's end-of-load condition (the netlist
+shares it between ``state``, ``loaded`` and ``cache_valid``) is open: it ends a load one cycle early
+when a reread of the key for a waiting counter block is captured in the last cycle of the load, which
+no check of the testbench measures.
 
 Regenerating the cases
 ----------------------

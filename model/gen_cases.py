@@ -490,8 +490,9 @@ def reorder():
         "adjacent swaps, go-back-N, straddling resends, a forged duplicate ahead, joins with a growing",
         "successor, a fifth fragment, an abandoned record with open fragments, and segments in the tag",
         "region ahead of the expected sequence number. Then block-aligned joins on every lane,",
-        "pieces held ahead on four flows of every lane at once, taking turns segment by segment, and",
-        "on every lane a join right behind a record's verdict.",
+        "pieces held ahead on four flows of every lane at once, taking turns segment by segment,",
+        "on every lane a join right behind a record's verdict, all four slots in use on two flows of",
+        "every lane taking turns, and a record's first bytes arriving after two pieces ahead.",
     ])
     case.param("timeout", 400000)
     case.param("out_ready_pct", 50)
@@ -576,6 +577,38 @@ def reorder():
     for stream, other in zip(finished, linking):
         stream.send(stream.offset(1), len(stream.data))
         other.send(400, len(other.data))
+    case.barrier()
+
+    # All four slots in use on flows of entries 7 and 10 of every lane. After the header alone, three
+    # pieces arrive ahead from the back, so the record's first bytes land in slot 3, and every gap is
+    # then filled by extending the fragment before it. The lane takes segments of the two entries in
+    # turn, so each entry's slot flags come back from the table between its pieces.
+    spread = [Stream(case, 4 * entry + lane) for entry in (7, 10) for lane in range(4)]
+    for stream in spread:
+        stream.add_record(800)
+        stream.program()
+        stream.arm()
+    case.fence()
+    for start, stop in [(0, 5), (600, 700), (400, 500), (200, 300), (5, 100), (100, 200), (300, 400),
+                        (500, 600), (700, None)]:
+        for stream in spread:
+            stream.send(start, stop or len(stream.data))
+        case.settle()
+
+    # Pieces ahead before a record's first ciphertext byte, so the record's first fragment lands in
+    # slot 2 and joins the fragment in slot 0. The record numbers are 2 or 3 modulo 4, so the upper
+    # bit of the slots' record tags is set.
+    late_head = [Stream(case, 48 + lane, record=(case.random.getrandbits(46) << 2) | 2 | (lane & 1))
+                 for lane in range(4)]
+    for stream in late_head:
+        stream.add_record(500)
+        stream.program()
+        stream.arm()
+    case.fence()
+    for start, stop in [(0, 5), (100, 200), (300, 400), (5, 50), (50, 100), (200, 300), (400, None)]:
+        for stream in late_head:
+            stream.send(start, stop or len(stream.data))
+        case.settle()
 
     case.barrier()
     case.end()
@@ -714,8 +747,8 @@ def resync():
 def rearm():
     case = Case("rearm", [
         "Key change and re-arm under traffic: PASS, SET_KEY and ARM at a later record boundary after a",
-        "KeyUpdate, a re-arm without PASS at a boundary and inside a record, and a flow programmed",
-        "while other flows' segments are in flight.",
+        "KeyUpdate, a re-arm without PASS at a boundary and inside a record, a flow programmed",
+        "while other flows' segments are in flight, and SET_KEY repeated under short records.",
     ])
     case.param("timeout", 400000)
 
@@ -785,6 +818,28 @@ def rearm():
     case.wait(200)
     case.command(tag_only.flow, engine.PASS)
     tag_only.send(second + 5, second + 200)
+    case.barrier()
+
+    # KEY WRITES DURING TAG CHECKS
+    # Short records on flow 25 while flow 29 of the same lane takes SET_KEY again and again under that
+    # traffic. A key write holds the key memory for one cycle, and some of them fall on the cycle in
+    # which a tag check reads it, so those checks wait a cycle.
+    busy = Stream(case, 25)
+    for _ in range(100):
+        busy.add_record(40)
+    busy.program()
+    busy.arm()
+    case.fence()
+    for start, stop in busy.cuts([busy.offset(4)]):
+        busy.send(start, stop)
+    spare = Stream(case, 29)
+    case.lines.append("# flow 29 is programmed under traffic")
+    mark = len(case.lines)
+    spare.program()
+    for _ in range(300):
+        case.command(spare.flow, engine.SET_KEY)
+    for k in range(mark, len(case.lines)):
+        case.lines[k] = case.lines[k].replace("W ", "W! ", 1)
     case.barrier()
     case.end()
     return case
