@@ -346,15 +346,17 @@ Power
 
 The lane grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of 0.288 um at a 5.4 um
 pitch, and power pins on M6. The SRAMs' M4 supply bars are reached from the M5 straps. At the top,
-M7 straps (0.544 um at 10.8 um) cross everything and land on the lane M6 pins, and M8 straps (1.6 um
-at 25 um) cross them. The bumps stand on a 50 um grid centred on the die, with VDD and VSS
-alternating along both rows and columns, and a 16 um pad each. Each bump column has two M9 straps
-of 1.6 um, VDD 6 um west of the column's centre line and VSS 6 um east of it, and each pad is
-centred on the strap of its net. So every point of the die has a strap of each net within 50 um.
-With one net to a column, the west end of the arm lay 82 um from the nearest VDD column, and
-top-6 read 2.72% of drop on VDD there. The sign-off takes three feed points along the strap under
-each pad (``make power-sources``). The via arrays between M6 and M7 and between M8 and M9 use cut
-pitches of 0.078 and 0.114 um, which keep them at the rule deck's spacing.
+M7 straps (0.544 um at 10.8 um) cross everything and land on the lane M6 pins, and M8 straps (2 um,
+a VDD and a VSS strap every 12.5 um) cross them. The bumps are 16 um pads. VDD and VSS each stand
+on a 50 um square grid, and the two grids are offset by 25 um in x and y, placed symmetrically
+about the die's centre, so bump columns alternate between the rails every 25 um. Under each
+column run two M9 straps of its rail, 2 um wide (the layer's widest) and 5 um apart. The lanes draw
+about 1.7 W/mm2 under the top's grid. With single 1.6 um M9 straps, one rail to a column and M8 of
+1.6 um at 25 um, top-6 read 9.9% of drop on VDD over the lanes, and with half the bumps of each
+rail of the present pattern a first top-7 grid read 4.06%. The sign-off takes six feed points a
+bump, three along each strap under the pad (``make power-sources``). The via arrays between M6 and
+M7 and between M8 and M9 use cut pitches of 0.078 and 0.114 um, which keep them at the rule deck's
+spacing.
 
 The 3% static IR drop is shared as 1% in the lane and 2% at the top, because the drops add. Each
 SRAM counts 4 mW (``fakeram_256x128`` and ``fakeram7_64x256``), 3 mW (``fakeram_256x64``) or 2 mW
@@ -454,7 +456,7 @@ freeze, each for a miss in a report:
      - Top-7 trial ECO: ``rsync_valid`` missed setup by 1.4 ps from the single port synchronizer,
        whose gates stood at ports on three edges of the die.
 
-With the copies the top synthesizes to 47,248 cells, under the specification's bound of 48,000
+With the copies the top synthesizes to 47,199 cells, under the specification's bound of 48,000
 (1.5 times 32,000), and the corrected planned size of the top (Sizes, above) is about 47,000.
 
 The final outlines follow from the routed layouts of that RTL. The lane is 266.76 by 133.38 um, at

@@ -10,7 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails and M5/M6 straps feed the cells of the cross and the channels; the lane
 # obstructions cut them. M7 crosses everything and lands on the lane M6 pins. M8 and
-# M9 carry the supply from the bumps, with a VDD and a VSS strap on M9 in each bump column.
+# M9 carry the supply from the bumps, with a pair of M9 straps under each bump column.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -22,10 +22,10 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offs
 # read 9.9% of drop on VDD over the lanes.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 5.0
 set core_lx [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-foreach net {VDD VSS} side {-1 1} {
+foreach net {VDD VSS} {
   foreach strap $bump_straps {
     add_pdn_stripe -grid top -layer M9 -width $bump_strap_width -pitch $bump_pitch -nets $net \
-      -offset [expr {$bump_first_x + $side * $bump_strap_offset + $strap - $core_lx}]
+      -offset [expr {[dict get $bump_first_x $net] + $strap - $core_lx}]
   }
 }
 
