@@ -110,7 +110,7 @@ A dash means the figure was not recorded for that run.
      - lane_signoff_4.rst
    * - top-6
      - top a8e6748 with lane-6 views, flow fd68676
-     - routed, GDS, sign-off
+     - routed, GDS, sign-off FAIL (ir)
      - +8.4
      - 0
      - met
@@ -118,3 +118,43 @@ A dash means the figure was not recorded for that run.
      - 0
      - 565.38 x 565.38
      - top_signoff_1.rst
+   * - top-7a
+     - trial: kept reset bypass, staging copies
+     - routed, ECO
+     - +30.9
+     - 0
+     - met
+     - -
+     - -
+     - 565.38 x 565.38
+     - top_closure_2.rst
+   * - top-7b
+     - trial: and lane input copies (faulty credit)
+     - routed, ECO
+     - +6.4
+     - 0
+     - met
+     - -
+     - -
+     - 565.38 x 565.38
+     - top_closure_2.rst
+   * - top-7c
+     - trial: and port reset synchronizers, trunk links of 90 um
+     - routed, ECO
+     - -47.0
+     - -880
+     - met
+     - -
+     - -
+     - 565.38 x 565.38
+     - top_closure_2.rst
+   * - top-7
+     - top 4c8e4e6, 47,199 cells, with lane-6 views, flow 22aa58c
+     - routed, ECO, GDS, sign-off
+     - +5.3
+     - 0
+     - +5.7
+     - -
+     - TOP7_DRC
+     - 565.38 x 565.38
+     - top_signoff_2.rst

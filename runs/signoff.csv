@@ -2,6 +2,7 @@ name,figure,value
 tlsrx_lane,bench_aes128_bits_per_cycle,46.54
 tlsrx_lane,bench_aes256_bits_per_cycle,34.13
 tlsrx_lane,bench_cycles,114706
+tlsrx_lane,bench_notified_bits_per_cycle,18.74
 tlsrx_lane,bench_single_lane_bits_per_cycle,11.63
 tlsrx_lane,cell_area_um2,10286.3
 tlsrx_lane,core_area_um2,34720.8
