@@ -40,7 +40,29 @@ proc write_result { } {
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 }
 
-if { $setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0 } {
+# DELAY CELLS ON LONG NETS
+# The layout tool's timer gives an HB delay cell no output slew, so the flow's hold repair can leave
+# one on a long net: on top-7 an HB1xp67 drove 62 um, which sign-off read at 224 ps. Each HB cell
+# that drives more than 10 um of wire becomes a BUFx2 of its flavour, and the repairs below use no HB
+# cell. The hold passes at the end of a round put their delay cells right at the pin they pad.
+proc long_net_delay_cells { } {
+  set block [ord::get_db_block]
+  set found {}
+  foreach inst [$block getInsts] {
+    if { ![string match HB* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if { $net != "NULL" && [$net getWire] != "NULL"
+         && [[$net getWire] getLength] > 10 * [$block getDbUnitsPerMicron] } {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+set_dont_use [get_lib_cells */HB*]
+
+if { $setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0 && [llength [long_net_delay_cells]] == 0 } {
   utl::info FLW 971 "Nothing to repair; the routed database passes through unchanged."
   write_result
   return
@@ -76,6 +98,14 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   remove_fillers
   set cells_before [cell_state]
   set pins_before [net_pins]
+
+  set swapped 0
+  foreach inst [long_net_delay_cells] {
+    regexp {(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> flavor
+    $inst swapMaster [[ord::get_db] findMaster BUFx2$flavor]
+    incr swapped
+  }
+  utl::info FLW 977 "$swapped delay cells on long nets became buffers."
 
   # REPAIR
   # The repairs time changed nets by the placement estimate and the others by their extraction.
@@ -230,7 +260,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
 
   extract_wires
   lassign [report_violations "After round $round"] setup tns hold slews loads
-  if { $setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0 } {
+  if { $setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0 && [llength [long_net_delay_cells]] == 0 } {
     break
   }
 }
