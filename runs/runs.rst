@@ -100,14 +100,14 @@ A dash means the figure was not recorded for that run.
      - top_signoff_1.rst
    * - lane-6
      - lane a8e6748, flow fe1c3d3
-     - routed, GDS, sign-off PASS
+     - routed, GDS, sign-off PASS (twice)
      - +41.7
      - 0
      - met
      - -
      - 0
      - 266.76 x 133.38
-     - lane_signoff_4.rst
+     - lane_signoff_4.rst, lane_signoff_5.rst
    * - top-6
      - top a8e6748 with lane-6 views, flow fd68676
      - routed, GDS, sign-off FAIL (ir)
@@ -149,7 +149,7 @@ A dash means the figure was not recorded for that run.
      - 565.38 x 565.38
      - top_closure_2.rst
    * - top-7
-     - top 4c8e4e6, 47,199 cells, with lane-6 views, flow 22aa58c
+     - top 4c8e4e6, 47,199 cells, with lane-6 views, flow 3912880
      - routed, ECO, GDS, sign-off
      - +5.3
      - 0

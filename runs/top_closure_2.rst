@@ -59,10 +59,22 @@ free. The top's repairs now price area low (tools/README.rst, Layout), and top-7
 The ECO stage reads the constraints after the extraction, because the port delays count from the
 register nearest the mean clock arrival, which the constraints pick when they are read. Read
 before, they took a register 95 ps early. The stage runs in rounds that each end on the filled
-database: on the first run of top-7, a hold repair had turned a buffer into ``HB1xp67`` on a
-62 um net, and sign-off's electrical check read 223 ps there, which a second round mended.
+database.
 
-A sign-off run of slack, electrical, crossings, size and structure on top-7 before that mend
-(``--only``, report in ``runs/excerpts/top7_quick.txt``) passed slack 48 of 48 (setup +4.7 ps, hold
-+7.0 ps), size (47,199 cells) and structure, and the reset crossing of ``rst_core_n``; crossings
-failed only on the stale pending row of that crossing, and electrical on the two pins above.
+A sign-off run of slack, electrical, crossings, size and structure on top-7 (``--only``, report in
+``runs/excerpts/top7_quick.txt``) passed slack 48 of 48 (setup +4.7 ps, hold +7.0 ps), size (47,199
+cells) and structure, and the reset crossing of ``rst_core_n``; crossings failed only on the stale
+pending row of that crossing. Electrical failed on two pins, 223 ps at the input of
+``load_slew74000`` and at the output of ``load_slew73458``, which the flow's hold repair had made an
+``HB1xp67`` on a 62 um net. The layout tool's timer gives an HB delay cell no output slew (it read
+24.9 ps at the far end where sign-off reads 224), so neither the flow nor the ECO saw the miss. The
+ECO stage now turns each HB cell that drives more than 10 um of wire into a BUFx2 and repairs hold
+without HB cells: 155 cells on top-7, with hold still met by 5.7 ps in the ECO's report.
+
+The IR drop over the lanes was judged with ``--only power,ir`` on two grids
+(``runs/excerpts/top7_ir.txt``): 4.06% on VDD with one bump of each rail per 5,000 um2, and 3.58% on
+VDD and 3.55% on VSS with one per 2,500 um2, against the top's 2%. The worst points are the lane
+instances, where each lane's 59.55 mW is counted, and a lane's drop follows the distance from its
+centre to the nearest strap of the rail: with the interleaved grids the VDD columns pass about 1 um
+from the east lanes' centres (13.8 and 14.7 mV) and 24 um from the west lanes' (24.4 and 25.1 mV),
+and the VSS columns the other way round. Every other point of the top stays under 10.4 mV (1.5%).
