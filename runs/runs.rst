@@ -150,11 +150,11 @@ A dash means the figure was not recorded for that run.
      - top_closure_2.rst
    * - top-7
      - top 4c8e4e6, 47,199 cells, with lane-6 views, flow 3912880
-     - routed, ECO, GDS, sign-off
+     - routed, ECO, GDS, sign-off OPEN (ir)
      - +5.3
      - 0
      - +5.7
      - -
-     - TOP7_DRC
+     - 0
      - 565.38 x 565.38
      - top_signoff_2.rst
