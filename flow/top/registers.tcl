@@ -2,8 +2,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SHARED LANE INPUT REGISTERS
-# One top register drives the same input pin of all four lanes (lane data, descriptors,
-# configuration, combine results). Its output net spans the four lanes whatever its place
+# One top register drives the same input pin of all four lanes (combine results and the
+# configuration entry; the lane data, descriptors and staged keys have a copy for each lane,
+# about 140 registers on top-7). Its output net spans the four lanes whatever its place
 # inside them, so the placer leaves it by its fan-in at the west end of the arm, 400 um from
 # the east lanes. These registers are held in a strip around the points that are equally far
 # from their four lane pins, in the middle of the arm. The strip lets other cells in, stays
