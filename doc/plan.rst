@@ -358,7 +358,9 @@ bump, three along each strap under the pad (``make power-sources``). The via arr
 M7 and between M8 and M9 use cut pitches of 0.078 and 0.114 um, which keep them at the rule deck's
 spacing.
 
-The 3% static IR drop is shared as 1% in the lane and 2% at the top, because the drops add. Each
+The 3% static IR drop is shared as 0.75% in the lane and 2.25% at the top, because the drops add.
+The lane's share is smaller because its grid reaches every cell within a few microns of an M6
+strap, while the top's M9 straps carry the current of all four lanes to the bumps. Each
 SRAM counts 4 mW (``fakeram_256x128`` and ``fakeram7_64x256``), 3 mW (``fakeram_256x64``) or 2 mW
 (``fakeram7_256x32``).
 
@@ -462,4 +464,6 @@ With the copies the top synthesizes to 47,199 cells, under the specification's b
 The final outlines follow from the routed layouts of that RTL. The lane is 266.76 by 133.38 um, at
 51.8% utilization counted as cells, taps and macros over the core (Floorplan, above). The top is
 565.38 um square: two lane widths, the 10.15 um vertical arm and the edge channels of 10.80 and
-10.91 um across, and the same down, which leaves a horizontal arm of 277 um.
+10.91 um across, and the same down, which leaves a horizontal arm of 277 um. These outlines
+are goals of the specification from the freeze on: at most 35,600 um2 for the lane (35,580 um2
+drawn) and 320,000 um2 for the top (319,655 um2 drawn).

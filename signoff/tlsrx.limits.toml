@@ -72,7 +72,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.25
 clock_slew_ps = 50
 
 [routing]
@@ -90,3 +90,7 @@ min = 46.0
 [[goal]]
 figure = "bench_aes256_bits_per_cycle"
 min = 34.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 320000

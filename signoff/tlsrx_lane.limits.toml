@@ -18,7 +18,7 @@ period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.75
 clock_slew_ps = 50
 
 [routing]
@@ -29,3 +29,7 @@ top_supply_layer = "M6"
 fakeram7_64x256 = 4.0
 fakeram_256x128 = 4.0
 fakeram7_256x32 = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 35600
