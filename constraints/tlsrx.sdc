@@ -27,17 +27,7 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # LONG-LIFE RULES
-set aging [expr {$sdc_role eq "slow" ? 1.06 : 1.0}]
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05 -net_delay
-set_timing_derate -late [expr {1.05 * $aging}] -cell_delay
-
-# The SRAMs have only a typical view, so their arcs take another 10% each way.
-set_timing_derate -early [expr {0.95 * 0.90}] -cell_delay [get_lib_cells */fakeram*]
-set_timing_derate -late [expr {1.05 * $aging * 1.10}] -cell_delay [get_lib_cells */fakeram*]
-
-set_max_transition 80 [current_design]
-set_max_transition -clock_path 50 [all_clocks]
+source [file join [file dirname [info script]] long_life.sdc]
 
 # TEST
 # Scan enable and test mode are static in each mode and take its values.
