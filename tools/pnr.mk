@@ -19,6 +19,8 @@ LANE_NETLIST ?= $(CURDIR)/build/synth/tlsrx_lane/synth.v
 LANE_SDC ?= $(CURDIR)/constraints/tlsrx_lane.sdc
 TOP_NETLIST ?= $(CURDIR)/build/synth/tlsrx/synth.v
 TOP_SDC ?= $(CURDIR)/constraints/tlsrx.sdc
+# Both levels' constraints source this file from their own folder, so it goes beside each copy.
+LONG_LIFE_SDC = $(CURDIR)/constraints/long_life.sdc
 
 export SIGNOFF_MODE SIGNOFF_CORNER SIGNOFF_ROLE
 
@@ -75,21 +77,24 @@ CTS_HOOKS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/sram_cl
 LEVEL_FLOORPLAN = pins.tcl macros.tcl registers.tcl pdn.tcl bumps.tcl parasitics.tcl
 LEVEL_PLACE = steiner.tcl
 LEVEL_CTS = pre_cts.tcl post_cts.tcl clock_trunk.tcl clock_balance.tcl
+ROUTE_HOOKS = flow/common/trunk_layers.tcl
+LEVEL_ROUTE = global_route.tcl steiner.tcl
 
 # STAGES
 # $(1) level, $(2) design name, $(3) flow folder, $(4) netlist, $(5) SDC, $(6) views of blocks,
 # $(7) cells of hardened blocks, $(8) views that the level hands on, $(9) streams of blocks
 define pnr_stages
-$(call content_hash,$$($(1)_WORK)/synth.hash,$(4) $(5) $(6))
+$(call content_hash,$$($(1)_WORK)/synth.hash,$(4) $(5) $(LONG_LIFE_SDC) $(6))
 $(call content_hash,$$($(1)_WORK)/floorplan.hash,$(3)/config.mk $$(wildcard $(addprefix $(3)/,$(LEVEL_FLOORPLAN))) $(FLOORPLAN_HOOKS),$$($(1)_WORK)/synth.hash)
 $(call content_hash,$$($(1)_WORK)/place.hash,$(3)/config.mk $(PLACE_HOOKS) $$(wildcard $(addprefix $(3)/,$(LEVEL_PLACE))),$$($(1)_WORK)/floorplan.hash)
 $(call content_hash,$$($(1)_WORK)/cts.hash,$(3)/config.mk $(CTS_HOOKS) $$(wildcard $(addprefix $(3)/,$(LEVEL_CTS))),$$($(1)_WORK)/place.hash)
-$(call content_hash,$$($(1)_WORK)/route.hash,$(3)/config.mk,$$($(1)_WORK)/cts.hash)
+$(call content_hash,$$($(1)_WORK)/route.hash,$(3)/config.mk $(ROUTE_HOOKS) $$(wildcard $(addprefix $(3)/,$(LEVEL_ROUTE))),$$($(1)_WORK)/cts.hash)
 
 $$($(1)_RESULTS)/1_synth.odb: $$($(1)_WORK)/synth.hash
 	mkdir -p $$(@D)
 	cp $(4) $$(@D)/1_2_yosys.v
 	cp $(5) $$(@D)/1_2_yosys.sdc
+	cp $(LONG_LIFE_SDC) $$(@D)/
 	$$($(1)_FLOW) do-1_synth
 
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_WORK)/floorplan.hash $$($(1)_RESULTS)/1_synth.odb

@@ -14,13 +14,13 @@ TOP_SOURCES = $(wildcard rtl/top/*_pkg.sv) $(LANE_SOURCES) $(filter-out %_pkg.sv
 synth-lane: $(SYNTH_DIR)/tlsrx_lane/synth.v
 synth-top: $(SYNTH_DIR)/tlsrx/synth.v
 
-$(SYNTH_DIR)/tlsrx_lane/synth.v: tools/synth.tcl constraints/tlsrx_lane.sdc $(LANE_SOURCES)
+$(SYNTH_DIR)/tlsrx_lane/synth.v: tools/synth.tcl constraints/tlsrx_lane.sdc constraints/long_life.sdc $(LANE_SOURCES)
 	@rm -rf $(@D) && mkdir -p $(@D)
 	$(SYNTH_ENV) gatesyn tools/synth.tcl tlsrx_lane $(@D) constraints/tlsrx_lane.sdc $(LANE_SOURCES) \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/cells_by_unit.txt
 
-$(SYNTH_DIR)/tlsrx/synth.v: tools/synth.tcl constraints/tlsrx.sdc $(TOP_SOURCES)
+$(SYNTH_DIR)/tlsrx/synth.v: tools/synth.tcl constraints/tlsrx.sdc constraints/long_life.sdc $(TOP_SOURCES)
 	@rm -rf $(@D) && mkdir -p $(@D)
 	$(SYNTH_ENV) BLACKBOX=tlsrx_lane gatesyn tools/synth.tcl tlsrx $(@D) constraints/tlsrx.sdc $(TOP_SOURCES) \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
