@@ -79,6 +79,9 @@ export CLOCK_WIRE_LAYER = M5
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_LINK = 45
 
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/trunk_layers.tcl
+
 # REPAIR
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0.0
