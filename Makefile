@@ -1,4 +1,4 @@
-.PHONY: all synth synth-lane synth-top model unit ci signoff
+.PHONY: all synth synth-lane synth-top model unit ci signoff handoff
 
 all: synth
 
@@ -13,6 +13,7 @@ synth-lane synth-top:
 endif
 
 -include tools/pnr.mk
+-include tools/handoff.mk
 
 # EQUIVALENCE RULES
 -include tools/eq.mk
