@@ -50,6 +50,12 @@ cases:
   which the model takes the queue as empty. Requests of different lanes that could meet at a full
   queue are separated by ``F`` and a wait.
 
+Neither case is tested by the bench. The interface note lets the first depend on the combine unit's
+queue and the second on which request reaches the full queue first, so a case file could hold only
+one of the outcomes that the note allows. The message model (Protocol models, Message model) holds a
+join's slots until its result returns and lets another flow's request fill the resync queue, so its
+states include both orders. We did not run it for this note.
+
 Bytes that the model writes out as plaintext are ``ciphertext xor keystream`` of the record they belong
 to, and each verdict is the GCM tag check over the record as first received. Duplicate bytes (also
 forged ones) never enter a record.
@@ -184,10 +190,11 @@ with ``$fopen``, ``$fgets`` and ``$sscanf``.
        received.
    * - ``C n``
      - Wait ``n`` core cycles.
-   * - ``K name [floor]``, ``M 1``, ``M 0``
-     - Name of the next figure and its floor in bits per cycle (decimal, optional), start and stop of
-       its window. At ``M 0`` the testbench prints ``FIGURE name value``, the payload bits of data beats
-       leaving in the window over its core cycles, and fails the run if the value is below the floor.
+   * - ``K name [floor [ceiling]]``, ``M 1``, ``M 0``
+     - Name of the next figure, its floor and its ceiling in bits per cycle (decimal, optional), start
+       and stop of its window. At ``M 0`` the testbench prints ``FIGURE name value``, the payload bits
+       of data beats leaving in the window over its core cycles, and fails the run if the value is
+       below the floor or above the ceiling.
    * - ``X flow seq bytes sop eop plain dup data``
      - Expected data beat, in flow order: ``seq`` hex, ``bytes`` decimal as ``out_bytes``, ``sop`` and
        ``eop`` 0 or 1, ``plain`` and ``dup`` as 4 hex digits (bit i is byte i), ``data`` 32 hex digits.
@@ -226,7 +233,9 @@ A port monitor runs beside every run. It checks that ``in_ready``, ``in_lane_rea
 ``rsync_valid`` are low at every ``clk_core`` edge while ``rst_core_n`` is low, from the first edge of
 a reset on, and for 16 cycles after its release, so no beat is taken in the first cycles of a core
 reset. It also checks that a beat or request held by a low ready stays unchanged, that control outputs
-are never unknown, and the two-cycle ERROR response and ``hreadyout`` during a fabric reset.
+are never unknown, and the two-cycle ERROR response and ``hreadyout`` during a fabric reset. Last, it
+checks that ``in_lane_ready[i]`` is low in the cycle after lane ``i`` took the last beat of a
+segment, the one cycle of a lane's timing that the interface note fixes.
 
 The testbench also measures, for each lane, the longest run of cycles in which ``in_lane_ready`` stays
 high while a segment of the lane is open with at least four beats still to send. A lane with room in
@@ -247,11 +256,13 @@ other cycle only halves the lane's ready, which no data check sees.
      - 16 AES-128 flows, then 16 AES-256 flows, four a lane, one 16 KB record a flow (length 16401) in
        1,448 and 8,948-byte segments. Two flows wrap their sequence numbers. 525 KB of payload.
      - Every record passes. ``FIGURE aes128_bits_per_cycle`` and ``FIGURE aes256_bits_per_cycle`` over
-       the middle of each phase, at or above 46.0 and 34.0. Activity for power.
+       the middle of each phase, at or above 46.0 and 34.0 and at most 46.8 and 34.3 (below). Activity
+       for power.
      - R1, R7
    * - ``single_lane``
      - One AES-128 flow, three 16 KB records in order in 1,448-byte segments.
-     - ``FIGURE single_lane_bits_per_cycle`` at or above 11.0, just under one lane's rate (below).
+     - ``FIGURE single_lane_bits_per_cycle`` at or above 11.6, one lane's rate, and at most 11.7
+       (below).
      - R1, R7
    * - ``tagfail``
      - Corrupted tags and ciphertext, in order on one flow and out of order on an AES-256 flow (an
@@ -262,8 +273,10 @@ other cycle only halves the lane's ready, which no data check sees.
    * - ``ahb``
      - Every register, unmapped, unaligned, byte and halfword accesses, ``STATUS_CLEAR``, ``READ`` in
        ``IDLE``, ``ARMED`` and ``OFFLOAD`` with a fragment open and closed. ``PASS`` between records and
-       on an ``IDLE`` flow, ``ARM`` on a flow without a valid context.
-     - Read values, write-only registers reading 0, ERROR responses, ``CTX0`` to ``CTX3``.
+       on an ``IDLE`` flow, ``ARM`` on a flow without a valid context. The testbench then sends
+       writes each followed at once by a read (below).
+     - Read values, write-only registers reading 0, ERROR responses, ``CTX0`` to ``CTX3``, read data
+       right behind a write.
      -
    * - ``reorder``
      - Eight flows on four lanes, ``out_ready`` high 50%: adjacent swaps, go-back-N after a loss,
@@ -279,11 +292,14 @@ other cycle only halves the lane's ready, which no data check sees.
        that links two fragments while the record's tag is checked. Then records whose header comes
        alone, ahead of their pieces: on flows of entries 7 and 10 taking turns, with three pieces
        ahead so all four slots are in use, and on flows 48 to 51 with two, so the first bytes join
-       slot 0 from slot 2.
+       slot 0 from slot 2. Last, flows that leave offload or are re-armed while a join of their
+       record is in the combine unit (below).
      - Duplicates marked and unchanged, every tag passes where the record arrived whole, code 3 and
        requests with reasons 1 and 2, offload again after ``CONFIRM``, the record number of a status
-       beat whose tag check overlaps a join, a verdict for every record of the last two scenarios.
-     - R2, R5, R8
+       beat whose tag check overlaps a join, a verdict for every record of the two scenarios before
+       the last. Code 1 for a record that fully arrived before its flow left offload, code 3 and a
+       clean verdict for the next record where the flow was re-armed.
+     - R2, R5, R8, R16
    * - ``resync``
      - ``rsync_ready`` held low while nine flows lose a record header, then released. A lost header with
        the host's answer two records late under traffic on three other flows. A planted false
@@ -315,23 +331,126 @@ other cycle only halves the lane's ready, which no data check sees.
      - Offload on four flows, a reset at a quiet point, traffic before and after re-programming two of
        the flows with ``SET_KEY`` and ``ARM``.
      - Which registers keep their values, contexts invalid after a core reset (traffic passes
-       unchanged), offload kept after a fabric reset, offload again after re-programming.
+       unchanged), offload kept after a fabric reset, offload again after re-programming. The
+       testbench adds a reset sweep over one core-side access, and in ``reset_core`` a second one
+       over a write with a read right behind it (below).
      - R6
 
-Rows R9 and R10 concern synthesis and the clock tree and have no run. The AES block count per record
-(R7) and the header-to-dispatch latency (R11) are not visible at the ports, so the case files carry
-no expectation for them. The latency is checked in every run by an assertion in the dispatch stage,
-which the simulator evaluates and which fails the run.
+Rows R9 and R10 concern synthesis and the clock tree and have no run. The header-to-dispatch latency
+(R11) is not visible at the ports, so the case files carry no expectation for it. It is checked in
+every run by an assertion in the dispatch stage, which the simulator evaluates and which fails the
+run. The AES block count per record (R7) is not visible either, but the floor of
+``single_lane_bits_per_cycle`` sees it (below).
 
 One lane takes one AES block every 11 cycles with AES-128 (15 with AES-256), and a 16 KB record costs
 1,026 blocks (1,025 counter blocks and J0) for 16,406 bytes of payload. One lane's rate is therefore at
-most 16,406 * 8 / (1,026 * 11) = 11.6 bits per cycle, a quarter of the 46.5 bits per cycle of four
-busy lanes.
+most 16,406 * 8 / (1,026 * 11) = 11.63 bits per cycle, a quarter of the 46.5 bits per cycle of four
+busy lanes. The floor of ``single_lane_bits_per_cycle`` is the interface note's 11.6. One extra AES
+pass for each 1,448-byte segment, the fault of R7, costs 12 blocks a record and gives 11.49, so the
+floor sees the block count.
+
+The same rate bounds the figures from above. A window can also count blocks that were computed
+before it opened and waited in a lane's keystream and output queues, at most 16 a lane. Over the
+present windows of 29,880, 32,546 and 44,374 cycles that adds 0.07, 0.25 and 0.18 bits per cycle, so
+the ceilings are 11.7 for ``single_lane``, and 46.8 and 34.3 for the two phases of ``workload``. A
+case with the single-lane ceiling lowered to 11.5 fails with ``FIGURE single_lane_bits_per_cycle
+11.63 is above its ceiling 11.50``.
 
 A segment end of a flow with fragments holds its lane until the lane's notice has been applied. The
 one-beat segments of ``short_segments`` pay that cost at every segment end, and the four lanes
 together reach 18.7 bits per cycle, about 27 cycles for each segment end on a lane. The floor of
 17.8 allows about 1.5 cycles more for each segment end.
+
+The port monitor's check of ``in_lane_ready`` fails when the dispatch stage keeps a lane's ready for
+one more cycle after a segment end. ``tagfail`` and ``short_segments`` both stop with that finding.
+
+Joins in flight
+~~~~~~~~~~~~~~~
+
+The last scenario of ``reorder`` covers R16, in which a flow leaves offload while the join that
+completes its record is still in the combine unit. The record's header comes alone, a piece ahead
+reaches the record's end, and then the record's first two blocks fill the gap, so one join with
+n = 1,023 goes out. Its ten multiplications keep the combine unit busy for about 100 cycles. After a
+wait of 90 cycles the flow's next segment starts beyond the record's end on flows 56 to 59, one a
+lane, whose four joins queue in the combine unit together. On flows 52 to 55 a ``PASS`` comes first,
+one lane at a time. The record must get code 1 and no code 3. This is the bench's form of the
+``CLEAR_COMPLETE`` trace of the message model.
+
+On flows 60 to 63 a third piece leaves a hole of one block, so the record is incomplete when ``ARM``
+at the next record abandons it, again with the join in the combine unit. The lane must drop the
+join's result, because the armed record's first fragment takes the same slot. That record's first
+block comes alone and the rest only once the result has returned, so a result written into the slot
+would spoil the record's hash. The record gets code 3, and the next record code 1. No run reached
+the lane's drop of a pending join before.
+
+The join's timing is not visible at the ports. We checked it in a simulation outside sign-off on
+26 December 2026 that printed the state of the lanes and the combine unit. On all eight flows of
+entries 13 and 14 the lane took the clear of the next segment while the join was in the combine
+unit, and on the four flows of entry 15 the join's result came back after the clear and was dropped.
+In the same way we saw the scenario fail on two changed copies of the lane. With the clear abandoning
+a record that already went to its tag check, flow 59 gets an unexpected code 3. Without the drop of
+the pending join, flow 60 gets code 2 for its next record.
+
+Back-to-back transfers
+~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench ends the ``ahb`` run with writes each followed at once by a read, whose address phase
+falls in the write's data phase. The slave registers every address phase and decodes it in the first
+data cycle, so such a read differs from a later one only at the bridge. A core-side request may start
+there while the acknowledge of the one before is still high, and the bridge then waits in its
+``PENDING`` state until it falls. No run reached that state before. The read data is the interface
+note's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Read right behind it
+     - Read data
+   * - ``ARG_SEQ``, ``IV0``
+     - the same register
+     - the value written
+   * - ``KEY0``
+     - ``KEY0``
+     - 0
+   * - ``ID``, ``CTX0``
+     - the same register
+     - unchanged
+   * - ``STATUS_CLEAR`` (3)
+     - ``STATUS_CLEAR``
+     - 0
+   * - ``COMMAND``, ``CONFIRM`` of a flow without a context
+     - ``STATUS``
+     - 2, the answer is ignored
+   * - ``STATUS``
+     - ``STATUS``
+     - unchanged (2)
+   * - ``STATUS_CLEAR`` (2)
+     - ``STATUS``
+     - 0
+   * - ``RESYNC_DEFERRED``
+     - ``RESYNC_DEFERRED``
+     - unchanged
+   * - ``COMMAND``, ``READ``
+     - ``COMMAND``
+     - 0, and ``CTX0`` of the named flow in a later read
+   * - ``COMMAND``, ``READ``
+     - ``CTX0``
+     - the named flow's valid bit
+
+The core-side pairs run eight times, so that they meet the acknowledge at different phases of the
+two clocks. In ``reset_core`` the testbench also sweeps the core reset over a ``READ`` with a read of
+``COMMAND`` right behind it, one core cycle further each time, as it does over a single access. A
+``READ`` must get OKAY exactly when ``CTX0`` shows it performed, and a read that gets OKAY must return
+0. One of the offsets meets the bridge in ``PENDING`` while the core side is in reset. With the bridge
+changed so that it leaves ``PENDING`` without raising its request, the ``ahb`` run fails with a bus
+hang on the first read of ``STATUS_CLEAR``. With the slave changed to answer OKAY to an access that
+the core reset cut short, and the sweep over a single access left out because it fails first, the
+new sweep fails at its first offset.
+
+The top's coverage run of 26 December 2026 reaches ``PENDING`` and both of its exits. The bridge never
+stays there for a second cycle at the bench's clock periods, because the acknowledge before has
+always fallen by the next fabric cycle, so that branch stays uncovered.
 
 Mutants
 -------
@@ -351,9 +470,9 @@ Two mutants of the top's control draw needed a scenario of their own:
 
 - The tag check of lane 3 loads the record number in every cycle of a check instead of when it is
   idle. The number then follows the read data of the fragment memory's head words, which only a
-  join reads while a check runs. The last ``reorder`` scenario puts such a join right behind a
-  verdict on every lane, and the status beat of lane 3 then carries the joined fragment's head word
-  as its record number.
+  join reads while a check runs. The ``reorder`` scenario on flows 40 to 47 puts such a join right
+  behind a verdict on every lane, and the status beat of lane 3 then carries the joined fragment's
+  head word as its record number.
 - In lane 2 the walk that finds a flow's contiguous end for the notice loses its early stop. The
   mutant is named after the notice's open flag, but the netlist shares that condition with the
   walk's state and end, so every walk takes four steps. A step without a match leaves the end where
@@ -375,9 +494,9 @@ Five of them needed a scenario of their own:
   an unexpected status beat with code 3 for its earlier record after it is armed again.
 - The join search with the upper bit of the run's record tag stuck at 0, for the pair of slot 2
   followed by slot 0 only. A record's first fragment takes slot 0 unless pieces ahead came before
-  it. The last ``reorder`` scenario sends the header alone, two pieces ahead into slots 0 and 1, then
-  the first bytes into slot 2, which grow until they reach slot 0. The record numbers are 2 or 3
-  modulo 4. The join never happens, so the record gets no verdict.
+  it. The ``reorder`` scenario on flows 48 to 51 sends the header alone, two pieces ahead into slots
+  0 and 1, then the first bytes into slot 2, which grow until they reach slot 0. The record numbers
+  are 2 or 3 modulo 4. The join never happens, so the record gets no verdict.
 - The tag check's key size register inverted at its output, hold path included, so it toggles in
   every cycle of a check. The AES request for the J0 block comes in a cycle where the toggled value is
   right, unless a read of the key memory waits one cycle, and only a configuration write makes the
@@ -411,9 +530,27 @@ Survivors that change no output:
   where no further header can end because a plausible record is at least 17 bytes long.
 
 The lane mutant that drops ``!key_capture`` from the planner's end-of-load condition (the netlist
-shares it between ``state``, ``loaded`` and ``cache_valid``) is open: it ends a load one cycle early
-when a reread of the key for a waiting counter block is captured in the last cycle of the load, which
-no check of the testbench measures.
+shares it between ``state``, ``loaded`` and ``cache_valid``) is open. It ends a load one cycle early
+when a reread of the key for a waiting counter block is captured in the last cycle of the load. The
+interface note and the plan fix no cycle of a lane's timing but the fall of ``in_lane_ready`` after a
+segment end, which the port monitor checks. The tightest bounds they give are rates: one block every
+11 or 15 cycles, and 11.6 bits per cycle for one lane, which now bound ``single_lane`` from both
+sides and ``workload`` from above. The mutant cannot break them, because it makes the lane faster,
+never slower, and it never speeds up the round loop. The reread happens only while a counter block
+waits for that loop, and whatever the lane decrypts next waits behind that block. Only a segment that
+needs no counter block (duplicates or tag bytes) could send its notice, and so raise
+``in_lane_ready``, one cycle earlier, which the interface note allows. In simulations of the present
+bench outside sign-off on 26 December 2026, with and without the change, the mutant's condition arose
+4 times in ``reorder`` and 3 times in ``short_segments``, and every egress beat and every change of
+``in_lane_ready`` came in the same cycle in both. No bound of the specification can catch it, so it
+stays open.
+
+The mutants runs of 26 December 2026 on the present RTL and bench catch 27 of 30 and 20 of 20 at the
+top, and 30 of 30 and 18 of 20 at the lane. The survivors are the four listed above that change no
+output (walker, resync queue and AES slot at the top, ``desc_room`` at the lane) and the
+``key_capture`` mutant. The joins in flight, the back-to-back transfers and the bounds on the figures
+catch none of them. Each of those was seen to fail on a changed copy of the design or a changed case
+instead (above).
 
 Regenerating the cases
 ----------------------

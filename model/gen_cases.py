@@ -23,12 +23,36 @@ RECORD_16K = 16384
 FIGURE_FLOORS = {
     "aes128_bits_per_cycle": 46.0,
     "aes256_bits_per_cycle": 34.0,
-    "single_lane_bits_per_cycle": 11.0,
+    "single_lane_bits_per_cycle": 11.6,
     "notified_bits_per_cycle": 17.8,
 }
 
+# A lane computes one block every 11 cycles with AES-128 and every 15 with AES-256, and a 16 KB record
+# of 16,406 bytes takes 1,026 blocks. A window can also count up to 16 blocks a lane that were
+# computed before it opened and waited in the lane's keystream and output queues. Each ceiling is
+# that bound over the window's length in the present run, rounded up.
+FIGURE_CEILINGS = {
+    "aes128_bits_per_cycle": 46.8,
+    "aes256_bits_per_cycle": 34.3,
+    "single_lane_bits_per_cycle": 11.7,
+}
+
+
+def figure_line(figure):
+    bounds = [f"{FIGURE_FLOORS[figure]:.1f}"]
+    if figure in FIGURE_CEILINGS:
+        bounds.append(f"{FIGURE_CEILINGS[figure]:.1f}")
+    return ("K", figure, *bounds)
+
 ETHERNET_SEGMENT = 1448
 JUMBO_SEGMENT = 8948
+
+# Blocks of the piece ahead whose join is in flight when its flow leaves offload, and core cycles from
+# the filling piece to the flow's next segment. Each 1 bit of the count costs the combine unit a
+# multiplication. A command takes about JOIN_COMMAND cycles of that wait.
+JOIN_BLOCKS = 1023
+JOIN_WAIT = 90
+JOIN_COMMAND = 40
 
 
 # CASE WRITER
@@ -260,7 +284,7 @@ def workload(flows_per_lane=4, records_per_flow=1):
         case.fence()
         for r in range(rounds):
             if r == 1:
-                case.emit("K", figure, f"{FIGURE_FLOORS[figure]:.1f}")
+                case.emit(*figure_line(figure))
                 case.emit("M", 1)
             if r == rounds - 2:
                 case.emit("M", 0)
@@ -288,7 +312,7 @@ def single_lane(records=3):
     plan = stream.cuts([ETHERNET_SEGMENT])
     for k, (start, stop) in enumerate(plan):
         if k == 2:
-            case.emit("K", "single_lane_bits_per_cycle", f"{FIGURE_FLOORS['single_lane_bits_per_cycle']:.1f}")
+            case.emit(*figure_line("single_lane_bits_per_cycle"))
             case.emit("M", 1)
         if k == len(plan) - 2:
             case.emit("M", 0)
@@ -492,7 +516,8 @@ def reorder():
         "region ahead of the expected sequence number. Then block-aligned joins on every lane,",
         "pieces held ahead on four flows of every lane at once, taking turns segment by segment,",
         "on every lane a join right behind a record's verdict, all four slots in use on two flows of",
-        "every lane taking turns, and a record's first bytes arriving after two pieces ahead.",
+        "every lane taking turns, and a record's first bytes arriving after two pieces ahead. Last,",
+        "flows that leave offload or are re-armed while a join of their record is in the combine unit.",
     ])
     case.param("timeout", 400000)
     case.param("out_ready_pct", 50)
@@ -610,9 +635,82 @@ def reorder():
             stream.send(start, stop or len(stream.data))
         case.settle()
 
+    joins_in_flight(case)
     case.barrier()
     case.end()
     return case
+
+
+def joins_in_flight(case):
+    # A record's last gap is filled while a piece ahead reaches its end, so the join of the two goes to
+    # the combine unit, and the flow leaves offload while the record, which has fully arrived, waits
+    # for the join's result and its verdict. The record's header comes alone and the filling piece is
+    # its first two blocks, so this join is the only one. Its 1,023 blocks cost the combine unit ten
+    # multiplications, about 100 cycles. The waits let the lane send the join before the flow's next
+    # segment starts. On flows of entry 14 that segment lies beyond the record's end, and the four
+    # lanes' joins queue in the combine unit. On flows of entry 13 PASS comes first, one lane at a
+    # time.
+    gap = [Stream(case, 56 + lane) for lane in range(4)]
+    passed = [Stream(case, 52 + lane) for lane in range(4)]
+    for stream in gap + passed:
+        stream.add_record(16 * (JOIN_BLOCKS + 2) - 1)
+        for _ in range(3):
+            stream.add_record(300)
+        stream.program()
+        stream.arm()
+    case.fence()
+    fill = 5 + 32
+    for stream in gap + passed:
+        stream.send(0, 5)
+        stream.send(fill, stream.offset(1))
+    case.settle()
+
+    for stream in gap:
+        stream.send(5, fill)
+    case.fence()
+    case.wait(JOIN_WAIT)
+    for stream in gap:
+        stream.send(stream.offset(1, 50), len(stream.data))
+    case.barrier()
+
+    for stream in passed:
+        stream.send(5, fill)
+        case.command(stream.flow, engine.PASS)
+        case.wait(JOIN_WAIT - JOIN_COMMAND)
+        stream.send(stream.offset(1), len(stream.data))
+        case.barrier()
+
+    # On flows of entry 15 the record's first two blocks and its piece ahead arrive apart, and a third
+    # piece leaves a hole of one block. The filling piece then joins the first fragment twice, the
+    # second time with the piece ahead, and ARM at the next record abandons the record while that
+    # join is in the combine unit. The lane must drop the join's result, because the armed record's
+    # first fragment takes the same slot. That fragment's first block comes alone, and the rest once
+    # the result has returned, so the lane reads the slot's hash back after any write of the result.
+    rearmed = [Stream(case, 60 + lane) for lane in range(4)]
+    ahead = fill + 32
+    hole = ahead + 16 * JOIN_BLOCKS
+    for stream in rearmed:
+        stream.add_record(16 * (JOIN_BLOCKS + 8) - 1)
+        for _ in range(3):
+            stream.add_record(300)
+        stream.program()
+        stream.arm()
+    case.fence()
+    for stream in rearmed:
+        stream.send(0, fill)
+        stream.send(ahead, hole)
+        stream.send(hole + 16, stream.offset(1))
+    case.settle()
+
+    for stream in rearmed:
+        case.arguments(stream.at(stream.offset(1)), stream.number(1))
+        stream.send(fill, ahead)
+        case.command(stream.flow, engine.ARM)
+        stream.send(stream.offset(1), stream.offset(1, 21))
+        case.fence()
+        case.wait(3 * JOIN_WAIT)
+        stream.send(stream.offset(1, 21), len(stream.data))
+        case.barrier()
 
 
 def resync():
@@ -903,7 +1001,7 @@ def short_segments():
         stream.send(100, 116)
     case.settle()
     window_end = 116 + 16 * 128
-    case.emit("K", "notified_bits_per_cycle", f"{FIGURE_FLOORS['notified_bits_per_cycle']:.1f}")
+    case.emit(*figure_line("notified_bits_per_cycle"))
     case.emit("M", 1)
     interleave([sends(stream, stream.cuts([16], 116, window_end)) for stream in ahead])
     case.emit("M", 0)

@@ -3,12 +3,17 @@ module tlsrx_tb;
   // REGISTERS AND CODES
   localparam logic [31:0] ADDR_ID           = 32'h000;
   localparam logic [31:0] ADDR_STATUS       = 32'h004;
+  localparam logic [31:0] ADDR_STATUS_CLEAR = 32'h008;
+  localparam logic [31:0] ADDR_DEFERRED     = 32'h00C;
   localparam logic [31:0] ADDR_CORE_RESET   = 32'h010;
+  localparam logic [31:0] ADDR_KEY0         = 32'h020;
+  localparam logic [31:0] ADDR_IV0          = 32'h050;
   localparam logic [31:0] ADDR_ARG_SEQ      = 32'h060;
   localparam logic [31:0] ADDR_COMMAND      = 32'h070;
   localparam logic [31:0] ADDR_CTX0         = 32'h080;
   localparam logic [31:0] ID_VALUE          = 32'h544C5331;
   localparam int          OP_SET_KEY        = 1;
+  localparam int          OP_CONFIRM        = 4;
   localparam int          OP_READ           = 5;
 
   localparam int STEP_SEGMENT = 1;
@@ -149,6 +154,7 @@ module tlsrx_tb;
     .rst_fabric_n  (rst_fabric_n),
     .in_valid      (in_valid),
     .in_ready      (in_ready),
+    .in_eop        (in_eop),
     .in_flow       (in_flow),
     .in_lane_ready (in_lane_ready),
     .out_valid     (out_valid),
@@ -272,12 +278,14 @@ module tlsrx_tb;
   longint measure_start;
   string  figure_name;
   real    figure_floor;
+  real    figure_ceiling;
   int     figure_count;
   string  figure_short;
   int     mark_start [$];
   int     mark_bound [$];
   string  mark_name [$];
   real    mark_floor [$];
+  real    mark_ceiling [$];
 
   // HOST STATE
   bit     ahb_busy;
@@ -475,9 +483,13 @@ module tlsrx_tb;
       end else if (tag == "M") begin
         add_step(STEP_MEASURE, decimal_value(words[1]), 0, 0, line_number, section_items);
       end else if (tag == "K") begin
-        // An optional floor follows the name, and the run fails when the figure comes out below it.
+        // An optional floor and ceiling follow the name, and the run fails when the figure comes out
+        // below the floor or above the ceiling.
         add_step(STEP_NAME, 0, 0, 0, line_number, section_items);
-        step_name[step_name.size() - 1] = (words.size() > 2) ? {words[1], " ", words[2]} : words[1];
+        step_name[step_name.size() - 1] = words[1];
+        for (int i = 2; i < words.size() && i < 4; i++) begin
+          step_name[step_name.size() - 1] = {step_name[step_name.size() - 1], " ", words[i]};
+        end
       end else if (tag == "X") begin
         add_item(ITEM_DATA, decimal_value(words[1]), line_number);
         item_seq[item_seq.size() - 1] = hex_value(words[2]);
@@ -785,9 +797,11 @@ module tlsrx_tb;
       int    start;
       string name;
       real   floor;
+      real   ceiling;
       start = mark_start.pop_front();
       name = mark_name.pop_front();
       floor = mark_floor.pop_front();
+      ceiling = mark_ceiling.pop_front();
       void'(mark_bound.pop_front());
       if (start != 0) begin
         measuring = 1'b1;
@@ -804,6 +818,9 @@ module tlsrx_tb;
         $display("BENCH INFO window %s: %0d bytes in %0d core cycles", name, measure_bytes, core_cycle - measure_start);
         if (figure < floor) begin
           figure_short = $sformatf("FIGURE %s %0.2f is below its floor %0.2f", name, figure, floor);
+        end
+        if (ceiling > 0.0 && figure > ceiling) begin
+          figure_short = $sformatf("FIGURE %s %0.2f is above its ceiling %0.2f", name, figure, ceiling);
         end
         figure_count++;
       end
@@ -1159,6 +1176,91 @@ module tlsrx_tb;
   task automatic ahb_read(input logic [31:0] address, output logic [31:0] value, output bit error);
     int cycles;
     ahb_transfer(1'b0, address, '0, 3'b010, 3'b000, 1'b1, value, error, cycles);
+  endtask
+
+  // A write whose data phase carries the address phase of a read, as a master does back to back.
+  task automatic ahb_write_read(input logic [31:0] write_address, input logic [31:0] value,
+                                input logic [31:0] read_address, output bit write_error, output bit read_error,
+                                output logic [31:0] read_value);
+    int guard;
+    ahb_busy = 1'b1;
+    @(posedge clk_fabric);
+    #(fabric_drive_ns);
+    ahb_started = 1'b1;
+    hsel = 1'b1;
+    haddr = write_address;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    hsize = 3'b010;
+    hburst = 3'b000;
+    hprot = 4'(next_random(host_random));
+
+    // Write address phase
+    guard = 0;
+    do begin
+      @(posedge clk_fabric);
+      guard++;
+      if (guard > AHB_GUARD) begin
+        fail($sformatf("AHB bus hang: hready low in the address phase of %h", write_address));
+      end
+    end while (hready !== 1'b1);
+    #(fabric_drive_ns);
+    haddr = read_address;
+    hwrite = 1'b0;
+    hwdata = value;
+
+    // Write data phase and read address phase, which ends with it
+    guard = 0;
+    forever begin
+      @(posedge clk_fabric);
+      guard++;
+      if (hreadyout === 1'b1) begin
+        write_error = hresp === 1'b1;
+        break;
+      end
+      if (guard > AHB_GUARD) begin
+        fail($sformatf("AHB bus hang: no response to the write of %h", write_address));
+      end
+    end
+    #(fabric_drive_ns);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    haddr = '0;
+    hwdata = '0;
+
+    // Read data phase
+    guard = 0;
+    forever begin
+      @(posedge clk_fabric);
+      guard++;
+      if (hreadyout === 1'b1) begin
+        read_error = hresp === 1'b1;
+        read_value = hrdata;
+        break;
+      end
+      if (guard > AHB_GUARD) begin
+        fail($sformatf("AHB bus hang: no response to the read of %h", read_address));
+      end
+    end
+    ahb_started = 1'b0;
+    ahb_busy = 1'b0;
+  endtask
+
+  task automatic expect_write_read(input logic [31:0] write_address, input logic [31:0] value,
+                                   input logic [31:0] read_address, input logic [31:0] expected, input logic [31:0] mask,
+                                   input string where);
+    bit write_error;
+    bit read_error;
+    logic [31:0] got;
+    ahb_write_read(write_address, value, read_address, write_error, read_error, got);
+    if (write_error || read_error) begin
+      fail($sformatf("%s: write of %h to %h got %s, read of %h right behind it got %s", where, value, write_address,
+                     answer_name(write_error), read_address, answer_name(read_error)));
+    end
+    if ((got & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: read of %h right behind the write gave %h, expected %h under mask %h", where, read_address,
+                     got, expected, mask));
+    end
   endtask
 
   task automatic expect_write(input logic [31:0] address, input logic [31:0] value, input bit want_error, input string where);
@@ -1604,6 +1706,91 @@ module tlsrx_tb;
     ingress_enable = 1'b1;
   endtask
 
+  // The same sweep over a READ of the keyed flow with a read of COMMAND right behind it, so the reset also
+  // meets the second request while the bridge waits for the first one's acknowledge to fall.
+  task automatic sweep_back_to_back();
+    int keyed;
+    int other;
+    int steps;
+    int length;
+    int okay_count;
+    string name;
+    bit error;
+    logic [31:0] value;
+
+    name = "core (back-to-back)";
+    keyed = -1;
+    other = -1;
+    for (int flow = 255; flow >= 0; flow--) begin
+      if (!flow_named[flow]) begin
+        if (keyed < 0) begin
+          keyed = flow;
+        end else if (other < 0) begin
+          other = flow;
+        end
+      end
+    end
+
+    // Pair length without reset
+    sweep_setup(keyed, other, name);
+    length = 0;
+    fork
+      begin
+        bit write_error;
+        bit read_error;
+        ahb_write_read(ADDR_COMMAND, (OP_READ << 8) | keyed, ADDR_COMMAND, write_error, read_error, value);
+        if (write_error || read_error || value !== 32'h0) begin
+          fail($sformatf("sweep %s: pair without reset got %s and %s, read %h", name, answer_name(write_error),
+                         answer_name(read_error), value));
+        end
+      end
+      begin
+        wait (ahb_started);
+        while (ahb_started) begin
+          @(posedge clk_fabric);
+          length++;
+        end
+      end
+    join
+    steps = int'($ceil(length * fabric_ns / period_ns)) + 2;
+    $display("BENCH INFO %s reset sweep over %0d core cycles of a %0d fabric cycle pair", name, steps, length);
+    okay_count = 0;
+
+    for (int offset = 0; offset < steps; offset++) begin
+      bit write_error;
+      bit read_error;
+      string where;
+      where = $sformatf("sweep %s offset %0d", name, offset);
+      sweep_setup(keyed, other, name);
+      fork
+        begin
+          ahb_write_read(ADDR_COMMAND, (OP_READ << 8) | keyed, ADDR_COMMAND, write_error, read_error, value);
+        end
+        begin
+          wait (ahb_started);
+          #(offset * period_ns + 0.13);
+          assert_reset(RESET_CORE, RESET_MIN_NS);
+        end
+      join
+      if (!read_error && value !== 32'h0) begin
+        fail($sformatf("%s: read of COMMAND behind the READ gave %h", where, value));
+      end
+      okay_count += !write_error;
+
+      // First cycle after release: CTX0 tells whether the READ was performed
+      ahb_read(ADDR_CTX0, value, error);
+      if (error) begin
+        fail($sformatf("%s: CTX0 read got ERROR", where));
+      end
+      if (value[31] !== !write_error) begin
+        fail($sformatf("%s: READ got %s but CTX0 is %h", where, answer_name(write_error), value));
+      end
+    end
+    $display("BENCH INFO %s reset sweep: %0d of %0d READs OKAY", name, okay_count, steps);
+    wait_core_side_up({"sweep ", name});
+    ingress_enable = 1'b1;
+  endtask
+
   task automatic sweep_setup(input int keyed, input int other, input string name);
     wait_core_side_up({"sweep ", name});
     if (!flow_valid[keyed]) begin
@@ -1641,6 +1828,61 @@ module tlsrx_tb;
     expect_read(ADDR_ARG_SEQ, 32'h5A5A_F0F0, 32'hFFFF_FFFF, 1'b0, "ARG_SEQ write back");
     expect_read(32'h0000_0FFC, 32'h0, 32'h0, 1'b1, "unmapped read");
     expect_write(32'h0000_0FFC, 32'h0, 1'b1, "unmapped write");
+    back_to_back();
+  endtask
+
+  // BACK-TO-BACK TRANSFERS
+  // Each read has its address phase in the data phase of the write before it. The core-side pairs start
+  // a bridge request while the acknowledge of the one before may still be high, so they run eight times
+  // to meet that acknowledge at different phases of the two clocks.
+  task automatic back_to_back();
+    int keyed;
+    int unkeyed;
+    logic [31:0] deferred;
+    logic [31:0] context_word;
+    bit error;
+
+    keyed = pick_flow(1'b1, -1);
+    unkeyed = pick_flow(1'b0, -1);
+    if (keyed < 0 || unkeyed < 0) begin
+      fail("back-to-back: no flow with a valid context, or none without");
+    end
+
+    // Fabric side
+    expect_write_read(ADDR_ARG_SEQ, 32'h1357_9BDF, ADDR_ARG_SEQ, 32'h1357_9BDF, 32'hFFFF_FFFF, "back-to-back ARG_SEQ");
+    expect_write_read(ADDR_IV0, 32'h2468_ACE0, ADDR_IV0, 32'h2468_ACE0, 32'hFFFF_FFFF, "back-to-back IV0");
+    expect_write_read(ADDR_KEY0, 32'hFFFF_FFFF, ADDR_KEY0, 32'h0, 32'hFFFF_FFFF, "back-to-back KEY0");
+    expect_write_read(ADDR_ID, 32'h0, ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "back-to-back ID");
+    ahb_read(ADDR_CTX0, context_word, error);
+    if (error) begin
+      fail("back-to-back: CTX0 read got ERROR");
+    end
+    expect_write_read(ADDR_CTX0, ~context_word, ADDR_CTX0, context_word, 32'hFFFF_FFFF, "back-to-back CTX0");
+
+    // Core side
+    ahb_read(ADDR_DEFERRED, deferred, error);
+    if (error) begin
+      fail("back-to-back: RESYNC_DEFERRED read got ERROR");
+    end
+    for (int round = 0; round < 8; round++) begin
+      string where;
+      where = $sformatf("back-to-back round %0d", round);
+      expect_write_read(ADDR_STATUS_CLEAR, 32'h3, ADDR_STATUS_CLEAR, 32'h0, 32'hFFFF_FFFF, {where, " STATUS_CLEAR"});
+      expect_write_read(ADDR_COMMAND, (OP_CONFIRM << 8) | unkeyed, ADDR_STATUS, 32'h2, 32'hFFFF_FFFF,
+                        {where, " STATUS right behind an ignored CONFIRM"});
+      expect_write_read(ADDR_STATUS, 32'h0, ADDR_STATUS, 32'h2, 32'hFFFF_FFFF, {where, " STATUS"});
+      expect_write_read(ADDR_STATUS_CLEAR, 32'h2, ADDR_STATUS, 32'h0, 32'hFFFF_FFFF,
+                        {where, " STATUS right behind STATUS_CLEAR"});
+      expect_write_read(ADDR_DEFERRED, ~deferred, ADDR_DEFERRED, deferred, 32'hFFFF_FFFF, {where, " RESYNC_DEFERRED"});
+      expect_write_read(ADDR_COMMAND, (OP_READ << 8) | unkeyed, ADDR_COMMAND, 32'h0, 32'hFFFF_FFFF, {where, " COMMAND"});
+      expect_read(ADDR_CTX0, 32'h0, 32'h8000_0000, 1'b0, {where, " CTX0 after READ of a flow without a context"});
+      expect_write_read(ADDR_COMMAND, (OP_READ << 8) | keyed, ADDR_COMMAND, 32'h0, 32'hFFFF_FFFF, {where, " COMMAND"});
+      expect_read(ADDR_CTX0, 32'h8000_0000, 32'h8000_0000, 1'b0, {where, " CTX0 after READ of a keyed flow"});
+      expect_write_read(ADDR_COMMAND, (OP_READ << 8) | unkeyed, ADDR_CTX0, 32'h0, 32'h8000_0000,
+                        {where, " CTX0 right behind READ of a flow without a context"});
+      expect_write_read(ADDR_COMMAND, (OP_READ << 8) | keyed, ADDR_CTX0, 32'h8000_0000, 32'h8000_0000,
+                        {where, " CTX0 right behind READ of a keyed flow"});
+    end
   endtask
 
   // RUNNING SECTIONS
@@ -1676,9 +1918,11 @@ module tlsrx_tb;
           mark_bound.push_back(pushed_segment.size());
           mark_name.push_back(step_a[step] != 0 ? "" : figure_name);
           mark_floor.push_back(step_a[step] != 0 ? 0.0 : figure_floor);
+          mark_ceiling.push_back(step_a[step] != 0 ? 0.0 : figure_ceiling);
           if (step_a[step] == 0) begin
             figure_name = "";
             figure_floor = 0.0;
+            figure_ceiling = 0.0;
           end
         end
         STEP_NAME: begin
@@ -1686,6 +1930,7 @@ module tlsrx_tb;
           split_words(step_name[step], words);
           figure_name = words[0];
           figure_floor = (words.size() > 1) ? words[1].atoreal() : 0.0;
+          figure_ceiling = (words.size() > 2) ? words[2].atoreal() : 0.0;
         end
         STEP_PARAM: begin
           if (step_a[step] == 1) begin
@@ -1765,6 +2010,7 @@ module tlsrx_tb;
     measure_start = 0;
     figure_name = "";
     figure_floor = 0.0;
+    figure_ceiling = 0.0;
     figure_count = 0;
     figure_short = "";
     ahb_busy = 1'b0;
@@ -1873,6 +2119,9 @@ module tlsrx_tb;
       int kind;
       kind = test_name == "reset_core" ? RESET_CORE : test_name == "reset_fabric" ? RESET_FABRIC : RESET_BOTH;
       sweep(kind);
+      if (kind == RESET_CORE) begin
+        sweep_back_to_back();
+      end
       liveness("after the sweep");
     end
 

@@ -5,6 +5,7 @@ module tlsrx_tb_ports (
   input  logic         rst_fabric_n,
   input  logic         in_valid,
   input  logic         in_ready,
+  input  logic         in_eop,
   input  logic [7:0]   in_flow,
   input  logic [3:0]   in_lane_ready,
   input  logic         out_valid,
@@ -40,6 +41,7 @@ module tlsrx_tb_ports (
   logic [206:0] out_last;
   logic [63:0]  rsync_last;
   bit  error_first;
+  int  ended_lane;
 
   initial begin
     failed = 1'b0;
@@ -53,6 +55,7 @@ module tlsrx_tb_ports (
     out_last = '0;
     rsync_last = '0;
     error_first = 1'b0;
+    ended_lane = -1;
   end
 
   function automatic void report(string message);
@@ -117,6 +120,14 @@ module tlsrx_tb_ports (
     if (core_acted && in_valid === 1'b1 && in_lane_ready[in_flow[1:0]] !== 1'b1) begin
       report($sformatf("port: bench presented flow %0d while in_lane_ready is %b", in_flow, in_lane_ready));
     end
+
+    // A lane's ready falls in the cycle after it took a segment's last beat
+    if (core_acted && core_since_assert == 0 && ended_lane >= 0 && in_lane_ready[ended_lane] !== 1'b0) begin
+      report($sformatf("port: in_lane_ready[%0d] still high in the cycle after the lane took a segment's last beat",
+                       ended_lane));
+    end
+    ended_lane = (core_since_assert == 0 && in_valid === 1'b1 && in_ready === 1'b1 && in_eop === 1'b1
+                  && in_lane_ready[in_flow[1:0]] === 1'b1) ? int'(in_flow[1:0]) : -1;
 
     // Egress held while not taken
     if (core_acted && core_since_assert == 0 && out_held) begin
