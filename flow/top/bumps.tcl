@@ -1,35 +1,61 @@
-# Supply bumps: VDD and VSS each on a 50 um square grid, the two grids offset by 25 um in x and y and
-# placed symmetrically about the die's centre, so that bump columns alternate between the rails
-# every 25 um. Each bump is a 16 um pad over its column's pair of M9 straps (2 um wide, the layer's
-# widest, 5 um apart). With one bump of each rail per 5,000 um2, top-7's first grid read 4.06% of
-# drop over the lanes, which draw about 1.7 W/mm2; here each rail has one per 2,500 um2.
-set bump_pitch 50.0
+# Supply bumps in columns, each column holding both rails, which alternate every 25 um along it and
+# between neighbouring columns. The sign-off's drop analysis feeds each lane's current into its M6
+# pins at the lane's centre column, so a column stands over the centre of each lane, and the others
+# keep the same spacing across the die. Each bump is a 16 um pad over its column's four M9 straps
+# (2 um wide, the layer's widest, 1.2 um apart, where the rule deck asks 1 um for metal of that
+# width): two of
+# each rail, interleaved, so that both rails have metal within 2 um of the column's centre.
 set bump_pad 16.0
 set bump_margin 20.0
+set bump_row_pitch 25.0
+set bump_column_target 46.0
 set bump_strap_width 2.0
-set bump_straps {-2.5 2.5}
+set bump_straps [dict create VDD {-4.8 1.6} VSS {-1.6 4.8}]
 
-set die [[ord::get_db_block] getDieArea]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
 set die_lx [expr {[$die xMin] / double($dbu)}]
 set die_ly [expr {[$die yMin] / double($dbu)}]
 set die_ux [expr {[$die xMax] / double($dbu)}]
 set die_uy [expr {[$die yMax] / double($dbu)}]
-set bump_center_x [expr {($die_lx + $die_ux) / 2.0}]
-set bump_center_y [expr {($die_ly + $die_uy) / 2.0}]
 
-# Each rail's grid origin, as an offset from the die's centre.
-set bump_grids [dict create VDD [expr {-$bump_pitch / 4.0}] VSS [expr {$bump_pitch / 4.0}]]
-
-# Each entry is net, x and y in microns.
-set bumps {}
-dict for {net offset} $bump_grids {
-  set first_x [expr {$bump_center_x + $offset - floor(($bump_center_x + $offset - $die_lx - $bump_margin) / $bump_pitch) * $bump_pitch}]
-  set first_y [expr {$bump_center_y + $offset - floor(($bump_center_y + $offset - $die_ly - $bump_margin) / $bump_pitch) * $bump_pitch}]
-  dict set bump_first_x $net $first_x
-  for { set x $first_x } { $x <= $die_ux - $bump_margin } { set x [expr {$x + $bump_pitch}] } {
-    for { set y $first_y } { $y <= $die_uy - $bump_margin } { set y [expr {$y + $bump_pitch}] } {
-      lappend bumps [list $net $x $y]
-    }
+# LANE COLUMNS
+# The centre x of the west and the east lanes.
+set lane_columns {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "tlsrx_lane" } {
+    set box [$inst getBBox]
+    lappend lane_columns [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   }
+}
+set lane_columns [lsort -real -unique $lane_columns]
+if { [llength $lane_columns] != 2 } {
+  error "expected the lanes in two columns, found centres at $lane_columns"
+}
+lassign $lane_columns lane_west lane_east
+set lane_span [expr {$lane_east - $lane_west}]
+
+# BUMP COLUMNS
+# Whole steps between the lane columns, continued outwards while a pad stays inside the margin.
+set bump_column_pitch [expr {$lane_span / round($lane_span / $bump_column_target)}]
+set first_column [expr {$lane_west - floor(($lane_west - $die_lx - $bump_margin) / $bump_column_pitch) * $bump_column_pitch}]
+set bump_columns {}
+for { set x $first_column } { $x <= $die_ux - $bump_margin + 0.001 } { set x [expr {$x + $bump_column_pitch}] } {
+  lappend bump_columns $x
+}
+
+# Rows about the die's centre. Each entry of bumps is net, x and y in microns.
+set centre_y [expr {($die_ly + $die_uy) / 2.0}]
+set first_row [expr {$centre_y - $bump_row_pitch / 2.0 - floor(($centre_y - $bump_row_pitch / 2.0 - $die_ly - $bump_margin) / $bump_row_pitch) * $bump_row_pitch}]
+set bumps {}
+set column 0
+foreach x $bump_columns {
+  set row 0
+  for { set y $first_row } { $y <= $die_uy - $bump_margin + 0.001 } { set y [expr {$y + $bump_row_pitch}] } {
+    set net [expr {($row + $column) % 2 == 0 ? "VDD" : "VSS"}]
+    lappend bumps [list $net $x $y]
+    incr row
+  }
+  incr column
 }

@@ -10,23 +10,36 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails and M5/M6 straps feed the cells of the cross and the channels; the lane
 # obstructions cut them. M7 crosses everything and lands on the lane M6 pins. M8 and
-# M9 carry the supply from the bumps, with a pair of M9 straps under each bump column.
+# M9 carry the supply from the bumps, with four M9 straps under each bump column.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-# The lanes draw about 1.7 W/mm2 under the top's grid, so M8 and M9 carry more metal than a
-# block of cells alone needs: with single straps of 1.6 um and one net to a bump column, top-6
-# read 9.9% of drop on VDD over the lanes.
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 5.0
-set core_lx [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-foreach net {VDD VSS} {
-  foreach strap $bump_straps {
-    add_pdn_stripe -grid top -layer M9 -width $bump_strap_width -pitch $bump_pitch -nets $net \
-      -offset [expr {[dict get $bump_first_x $net] + $strap - $core_lx}]
-  }
+
+# The drop analysis feeds a lane's current into each of its M6 pins at the lane's centre
+# column, and M6 has 1.3 ohm/um there. With the nearest M7 strap 4.7 um away, that stretch of
+# M6 alone took 15 mV of top-7's 25 mV. So the M7 pairs repeat at a whole fraction of the
+# distance between the two lane columns, with a VDD and a VSS strap side by side on each
+# column, and each lane column has a second pair outside the first, which shares the current
+# that runs along M7 to the M8 straps. M7 is limited to 0.544 um. Same-net straps closer than
+# about 0.15 um were dropped by the grid generator, so the outer pair keeps 0.3 um.
+set core_lx [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set core_ly [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set m7_pitch [expr {$lane_span / round($lane_span / 10.8)}]
+set inner [expr {$lane_west - 0.35 - $core_lx}]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.156 -pitch $m7_pitch -starts_with POWER \
+  -offset [expr {$inner - floor($inner / $m7_pitch) * $m7_pitch}]
+foreach column $lane_columns {
+  add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.956 -pitch $lane_span -starts_with POWER \
+    -offset [expr {$column - 1.25 - $core_lx}] -number_of_straps 1
+}
+
+# M8 carries each column's current across to the M9 straps, 2 um wide and 10 um apart per rail.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 5.0
+foreach column $bump_columns {
+  add_pdn_stripe -grid top -layer M9 -width $bump_strap_width -spacing 1.2 -pitch 6.4 -starts_with POWER \
+    -offset [expr {$column - 4.8 - $core_lx}] -number_of_straps 2
 }
 
 # Via cut pitches keep the V6 and V8 arrays at the spacing that the rule deck asks.
