@@ -8,6 +8,7 @@ if { [info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE)
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source [file join [file dirname [info script]] trunk_layers.tcl]
 set block [ord::get_db_block]
 
 # EXTRACTED WIRES AND CONSTRAINTS
@@ -37,7 +38,6 @@ lassign [report_violations "Before the ECO"] setup tns hold slews loads
 
 proc write_result { } {
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 }
 
 # DELAY CELLS ON LONG NETS
@@ -62,10 +62,14 @@ proc long_net_delay_cells { } {
 }
 set_dont_use [get_lib_cells */HB*]
 
-if { $setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0 && [llength [long_net_delay_cells]] == 0 } {
-  utl::info FLW 971 "Nothing to repair; the routed database passes through unchanged."
-  write_result
-  return
+# Whether a mode has anything left to repair. The flow times func alone; shift only adds hold
+# checks, on the chains' links and on the reset pins, which it times as inputs.
+proc mode_clean { mode } {
+  lassign [report_violations "In $mode"] setup tns hold slews loads
+  if { $mode == "shift" } {
+    return [expr {$hold >= 0}]
+  }
+  return [expr {$setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0 && [llength [long_net_delay_cells]] == 0}]
 }
 
 # STATE BEFORE THE EDITS
@@ -94,174 +98,200 @@ proc net_pins { } {
 # Each round repairs on extracted wires, routes what changed and extracts again, since new buffers
 # and detours change the wires that the repairs were judged on. Rounds stop once nothing misses.
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
-for { set round 1 } { $round <= $rounds } { incr round } {
-  remove_fillers
-  set cells_before [cell_state]
-  set pins_before [net_pins]
-
-  set swapped 0
-  foreach inst [long_net_delay_cells] {
-    regexp {(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> flavor
-    $inst swapMaster [[ord::get_db] findMaster BUFx2$flavor]
-    incr swapped
+foreach eco_mode {func shift} {
+  if { $eco_mode == "shift" } {
+    # SHIFT MODE
+    # The func constraints go with the result. set_mode then renames the session's one mode, which
+    # drops them, and the shift constraints are read in their place.
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+    set ::SIGNOFF_MODE shift
+    set_mode shift
+    read_sdc $::env(ECO_SDC)
+    set_propagated_clock [all_clocks]
   }
-  utl::info FLW 977 "$swapped delay cells on long nets became buffers."
-
-  # REPAIR
-  # The repairs time changed nets by the placement estimate and the others by their extraction.
-  # They keep the logic, and size no cell down, so that as few wires as possible are redone.
-  global_route -start_incremental
-  # Margins are smaller than the flow's: the repair reads extracted wires here, and a routed
-  # database should change only where it misses.
-  repair_design -slew_margin 10
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_size_down
-  repair_timing -hold -hold_margin 0
-
-  # CLOCK SLEW
-  # The tree builder's estimate leaves a few clock nets within a picosecond or two of the limit
-  # once they are routed, and repair_design leaves clock nets alone. The driver of each clock net
-  # that comes within 2 ps of the limit gets the next larger buffer of its kind, trunk buffers
-  # aside.
-  set clock_slew_target [expr {$::env(CLOCK_SLEW_MAX) - 2.0}]
-  set stronger {BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-  set upsized 0
-  foreach net [$block getNets] {
-    if { [$net getSigType] != "CLOCK" } {
-      continue
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    if { [mode_clean $eco_mode] } {
+      break
     }
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] } {
-        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        if { $pin != "" } {
-          set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    remove_fillers
+    set cells_before [cell_state]
+    set pins_before [net_pins]
+
+    set swapped 0
+    foreach inst [expr {$eco_mode == "func" ? [long_net_delay_cells] : {}}] {
+      regexp {(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> flavor
+      # The flow's repairs mark their buffers dont_touch, delay cells among them.
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster BUFx2$flavor]
+      $inst setDoNotTouch $held
+      incr swapped
+    }
+    utl::info FLW 977 "$swapped delay cells on long nets became buffers."
+
+    # REPAIR
+    # The repairs time changed nets by the placement estimate and the others by their extraction.
+    # They keep the logic, and size no cell down, so that as few wires as possible are redone.
+    global_route -start_incremental
+    # Margins are smaller than the flow's: the repair reads extracted wires here, and a routed
+    # database should change only where it misses.
+    # In shift only the asynchronous and scan inputs are padded, further below. Both of the flow's
+    # corners carry the slow constraints, and there a shift hold repair padded functional inputs
+    # that func then missed by 120 ps (top-8 trial), where at FF only the reset synchronizers miss.
+    if { $eco_mode == "func" } {
+      repair_design -slew_margin 10
+      repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_size_down
+      repair_timing -hold -hold_margin 0
+    }
+
+    # CLOCK SLEW
+    # The tree builder's estimate leaves a few clock nets within a picosecond or two of the limit
+    # once they are routed, and repair_design leaves clock nets alone. The driver of each clock net
+    # that comes within 2 ps of the limit gets the next larger buffer of its kind, trunk buffers
+    # aside.
+    if { $eco_mode == "func" } {
+      set clock_slew_target [expr {$::env(CLOCK_SLEW_MAX) - 2.0}]
+      set stronger {BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+      set upsized 0
+      foreach net [$block getNets] {
+        if { [$net getSigType] != "CLOCK" } {
+          continue
+        }
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+          if { [$iterm isInputSignal] } {
+            set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if { $pin != "" } {
+              set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            }
+          }
+        }
+        set driver [$net getFirstOutput]
+        if { $worst <= $clock_slew_target || $driver == "NULL" } {
+          continue
+        }
+        set inst [$driver getInst]
+        if { [$inst isDoNotTouch] || ![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> size flavor] } {
+          continue
+        }
+        set next [lsearch -exact $stronger $size]
+        if { $next < 0 || $next == [llength $stronger] - 1 } {
+          continue
+        }
+        set master [[ord::get_db] findMaster [lindex $stronger [expr {$next + 1}]]$flavor]
+        if { $master == "NULL" } {
+          continue
+        }
+        utl::info FLW 975 [format "Clock net %s reaches %.1f ps: %s from %s to %s." [$net getName] $worst \
+          [$inst getName] [[$inst getMaster] getName] [$master getName]]
+        $inst swapMaster $master
+        incr upsized
+      }
+      utl::info FLW 976 "$upsized clock drivers upsized."
+    }
+
+    # HOLD LEFT OVER
+    # Hold repair can leave a few ends short. Each gets a delay cell right in front of its pin,
+    # for as long as that gains and setup keeps its slack.
+    set hold_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
+    for { set pass 0 } { $pass < 4 && [worst_slack -min] < 0 } { incr pass } {
+      set added 0
+      foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+        set pin [get_property $path endpoint]
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if { $inst == "NULL" || [get_property $pin slack_max] < 50 } {
+          continue
+        }
+        if { $eco_mode == "shift" && ![regexp {/(RESETN|SETN|SI)$} [get_full_name $pin]] } {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell [get_name $hold_cell] -load_pins [get_full_name $pin] \
+          -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+          -buffer_name eco_hold -net_name eco_hold_net
+        incr added
+      }
+      utl::info FLW 972 "Hold pass $pass: $added delay cells in front of ends that miss."
+      if { $added == 0 } {
+        break
+      }
+    }
+
+    # LEGAL PLACES
+    # Cells that neither changed nor were added are locked, so that legalization moves only the
+    # new and resized ones.
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if { [dict exists $cells_before $name] && [$inst getPlacementStatus] == "PLACED"
+           && [lindex [dict get $cells_before $name] 0] == [[$inst getMaster] getName] } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement
+
+    # WIRES TO REDO
+    # A net loses its wires where its pins changed or one of its cells was added, resized or moved.
+    set cells_after [cell_state]
+    set pins_after [net_pins]
+    set touched [dict create]
+    dict for {name state} $cells_after {
+      if { [dict exists $cells_before $name] && [dict get $cells_before $name] == $state } {
+        continue
+      }
+      foreach iterm [[$block findInst $name] getITerms] {
+        if { [$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial] } {
+          dict set touched [[$iterm getNet] getName] 1
         }
       }
     }
-    set driver [$net getFirstOutput]
-    if { $worst <= $clock_slew_target || $driver == "NULL" } {
-      continue
-    }
-    set inst [$driver getInst]
-    if { [$inst isDoNotTouch] || ![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> size flavor] } {
-      continue
-    }
-    set next [lsearch -exact $stronger $size]
-    if { $next < 0 || $next == [llength $stronger] - 1 } {
-      continue
-    }
-    set master [[ord::get_db] findMaster [lindex $stronger [expr {$next + 1}]]$flavor]
-    if { $master == "NULL" } {
-      continue
-    }
-    utl::info FLW 975 [format "Clock net %s reaches %.1f ps: %s from %s to %s." [$net getName] $worst \
-      [$inst getName] [[$inst getMaster] getName] [$master getName]]
-    $inst swapMaster $master
-    incr upsized
-  }
-  utl::info FLW 976 "$upsized clock drivers upsized."
-
-  # HOLD LEFT OVER
-  # Hold repair can leave a few ends short. Each gets a delay cell right in front of its pin,
-  # for as long as that gains and setup keeps its slack.
-  set hold_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
-  for { set pass 0 } { $pass < 4 && [worst_slack -min] < 0 } { incr pass } {
-    set added 0
-    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-      set pin [get_property $path endpoint]
-      set inst [$block findInst [get_full_name [get_property $pin instance]]]
-      if { $inst == "NULL" || [get_property $pin slack_max] < 50 } {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      insert_buffer -buffer_cell [get_name $hold_cell] -load_pins [get_full_name $pin] \
-        -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
-        -buffer_name eco_hold -net_name eco_hold_net
-      incr added
-    }
-    utl::info FLW 972 "Hold pass $pass: $added delay cells in front of ends that miss."
-    if { $added == 0 } {
-      break
-    }
-  }
-
-  # LEGAL PLACES
-  # Cells that neither changed nor were added are locked, so that legalization moves only the
-  # new and resized ones.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $cells_before $name] && [$inst getPlacementStatus] == "PLACED"
-         && [lindex [dict get $cells_before $name] 0] == [[$inst getMaster] getName] } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-
-  # WIRES TO REDO
-  # A net loses its wires where its pins changed or one of its cells was added, resized or moved.
-  set cells_after [cell_state]
-  set pins_after [net_pins]
-  set touched [dict create]
-  dict for {name state} $cells_after {
-    if { [dict exists $cells_before $name] && [dict get $cells_before $name] == $state } {
-      continue
-    }
-    foreach iterm [[$block findInst $name] getITerms] {
-      if { [$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial] } {
-        dict set touched [[$iterm getNet] getName] 1
+    dict for {name pins} $pins_after {
+      if { ![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins } {
+        dict set touched $name 1
       }
     }
-  }
-  dict for {name pins} $pins_after {
-    if { ![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins } {
-      dict set touched $name 1
+    foreach name [dict keys $touched] {
+      set net [$block findNet $name]
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
-  }
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
+    utl::info FLW 973 "[dict size $touched] nets to route again."
+
+    # ROUTE
+    # The flow's limit on router iterations holds here too: near the foot of the vertical arm an ECO
+    # route kept three violations for twenty minutes. What is left is reported and fails the export.
+    global_route -end_incremental
+    set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+    if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
+      lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
     }
-  }
-  utl::info FLW 973 "[dict size $touched] nets to route again."
+    detailed_route {*}$route_args
 
-  # ROUTE
-  # The flow's limit on router iterations holds here too: near the foot of the vertical arm an ECO
-  # route kept three violations for twenty minutes. What is left is reported and fails the export.
-  global_route -end_incremental
-  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-  if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  }
-  detailed_route {*}$route_args
+    set violations 0
+    if { [file exists $::env(REPORTS_DIR)/eco_route_drc.rpt] } {
+      set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+      set violations [regexp -all -line {^violation type} [read $report]]
+      close $report
+    }
+    if { $violations > 0 } {
+      write_db $::env(RESULTS_DIR)/6_1_fill_failed.odb
+      utl::error FLW 974 "The ECO route left $violations violations; see eco_route_drc.rpt and 6_1_fill_failed.odb."
+    }
 
-  set violations 0
-  if { [file exists $::env(REPORTS_DIR)/eco_route_drc.rpt] } {
-    set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
-    set violations [regexp -all -line {^violation type} [read $report]]
-    close $report
-  }
-  if { $violations > 0 } {
-    write_db $::env(RESULTS_DIR)/6_1_fill_failed.odb
-    utl::error FLW 974 "The ECO route left $violations violations; see eco_route_drc.rpt and 6_1_fill_failed.odb."
-  }
+    # FILL
+    # Each round ends on the filled database, which is what the next round or the result reads.
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
 
-  # FILL
-  # Each round ends on the filled database, which is what the next round or the result reads.
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-
-  extract_wires
-  lassign [report_violations "After round $round"] setup tns hold slews loads
-  if { $setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0 && [llength [long_net_delay_cells]] == 0 } {
-    break
+    extract_wires
+    report_violations "After $eco_mode round $round"
   }
 }
 

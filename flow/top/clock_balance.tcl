@@ -1,9 +1,12 @@
 set block [ord::get_db_block]
 
 # REGISTER TAP DELAYS
-# The top's registers are balanced to the lanes' flops: the mean arrival of each tap's
-# registers is brought to that at the lane clock pins plus the lanes' own mean insertion
-# delay, which the lane's clock report gives, by delay buffers ahead of the tap.
+# The top's registers are balanced to the lanes' flops: delay buffers ahead of each tap bring
+# the mean arrival of its registers as near as they get to that at the lane clock pins plus the
+# lanes' own mean insertion delay, which the lane's clock report gives. A buffer stays out where
+# the tap's latest register would come within 25 ps of the insertion delay limit: the routed
+# tree ran up to 20 ps later than this estimate, and a tap balanced by its mean alone left its
+# latest register 11 ps over the limit (top-8 trials).
 set report [open $::env(LANE_CLOCK_REPORT)]
 if { ![regexp {mean ([0-9.]+) ps} [read $report] -> lane_latency] } {
   utl::error FLW 952 "$::env(LANE_CLOCK_REPORT) gives no mean insertion delay."
@@ -59,6 +62,11 @@ proc sink_arrival { sinks } {
   return [mean [lmap pin $sinks { get_property $pin arrival_max_rise }]]
 }
 
+proc sink_latest { sinks } {
+  return [tcl::mathfunc::max {*}[lmap pin $sinks { get_property $pin arrival_max_rise }]]
+}
+set latest_limit [expr {$::env(CLOCK_LATENCY_MAX) - 25.0}]
+
 set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -68,26 +76,34 @@ foreach name {clock_registers_west clock_registers clock_registers_east} {
   set tap [$block findInst "${name}_buf"]
   set sinks [tap_sinks $tap]
   set arrival [sink_arrival $sinks]
-  set step 0
   set added 0
   unset_dont_touch [get_cells "${name}_buf"]
-  while { $added < 20 && $arrival + $step / 2.0 < $target } {
+  while { $added < 20 } {
+    set input [[$tap findITerm A] getNet]
     set buffer [odb::dbInst_create $block $delay_master "${name}_delay_$added"]
     lassign [[$tap findITerm A] getAvgXY] found x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block "${name}_delay_${added}_net"]
     $output setSigType CLOCK
-    [$buffer findITerm A] connect [[$tap findITerm A] getNet]
+    [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output
     [$tap findITerm A] disconnect
     [$tap findITerm A] connect $output
-    set_dont_touch [get_cells [$buffer getName]]
-    incr added
     estimate_parasitics -placement
     set later [sink_arrival $sinks]
-    set step [expr {$later - $arrival}]
+    if { $later - $target > $target - $arrival || [sink_latest $sinks] > $latest_limit } {
+      # One buffer too many: it comes out again.
+      [$tap findITerm A] disconnect
+      [$tap findITerm A] connect $input
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      break
+    }
+    set_dont_touch [get_cells [$buffer getName]]
     set arrival $later
+    incr added
   }
   set_dont_touch [get_cells "${name}_buf"]
   utl::info FLW 953 [format "%s: %d delay buffers, %d registers at %.1f ps, aiming at %.1f ps\

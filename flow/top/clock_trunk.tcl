@@ -11,7 +11,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A site is free when a row holds the whole cell and nothing fixed overlaps it. Rows near the
+# lanes stop short of them, so a place by a lane's pin need not lie on a row.
 proc trunk_site_free { x y width height } {
+  set in_row 0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if { [$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x + $width } {
+      set in_row 1
+      break
+    }
+  }
+  if { !$in_row } {
+    return 0
+  }
   foreach box $::trunk_blocked {
     lassign $box low_x low_y high_x high_y
     if { $x < $high_x && $x + $width > $low_x && $y < $high_y && $y + $height > $low_y } {
@@ -120,20 +133,36 @@ set centre [trunk_run clock_trunk $root $centre_x [expr {$port_y - $reach}] $cen
 
 # H-TREE
 # From the centre across to each lane column, then up and down to the lane pins, so that
-# every lane sees the same number of buffers and length of wire.
+# every lane sees the same number of buffers and length of wire. The lane clock pins stand on
+# the lanes' centre columns, under the M7 power straps that feed the lanes, so the runs to them
+# keep 3 um towards the die's centre, where M7 is free. Along the straps the router took the
+# last 69 um into each pin on M5 (top-8 trial).
+set column_offset [expr {3 * $dbu}]
 set corners {}
-foreach side {west east} x [list [lindex $lane_xs 0] [lindex $lane_xs end]] {
+foreach side {west east} pin_column [list [lindex $lane_xs 0] [lindex $lane_xs end]] \
+    x [list [expr {[lindex $lane_xs 0] + $column_offset}] [expr {[lindex $lane_xs end] - $column_offset}]] {
   set corner [trunk_run clock_$side $centre $centre_x $centre_y $x $centre_y]
   dict set corners $side [list $corner $x]
   foreach pin $lane_pins {
     lassign $pin iterm pin_x pin_y
-    if { $pin_x != $x } {
+    if { $pin_x != $pin_column } {
       continue
     }
     set half [expr {$pin_y > $centre_y ? "north" : "south"}]
     set end [trunk_run clock_${side}_$half $corner $x $centre_y $x $pin_y]
     $iterm disconnect
     $iterm connect $end
+
+    # The lane pins are on M5, and the router still ran the last link of the west lanes on M5
+    # all the way into the pin (top-8 trial). M5 is closed along that link, from 2 um past its
+    # buffer to 2.5 um before the pin, so that the link keeps to M7. M3 stays open: the cells
+    # under the link reach their pins on it, and closing it left the router six M2 spacing faults.
+    set link_start [[[$end getFirstOutput] getInst] getLocation]
+    set start_y [expr {[lindex $link_start 1] + ($pin_y > $centre_y ? 2 : -2) * $dbu}]
+    set near_y [expr {$pin_y > $centre_y ? $pin_y - 2.5 * $dbu : $pin_y + 2.5 * $dbu}]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+      [expr {round(min($x, $pin_x) - 0.5 * $dbu)}] [expr {round(min($start_y, $near_y))}] \
+      [expr {round(max($x, $pin_x) + 0.5 * $dbu)}] [expr {round(max($start_y, $near_y))}]
   }
 }
 

@@ -67,7 +67,7 @@ export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/steiner.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/steiner.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/steiner.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export SCAN_MAX_CHAIN = 800
 
 # SHARED LANE INPUTS
@@ -78,8 +78,8 @@ export LANE_INPUT_BUFFER = BUFx4_ASAP7_75t_L
 # then takes only the top's register groups of each clock. BUFx16f is in its list because a
 # BUFx12f left one routed net at 51 ps of slew (top-6).
 export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
-# Links of 120 um left 53 ps of slew at the foot of the vertical trunk (top-7 trial); the run of
-# 277 um down the vertical arm takes four links at 90.
+# Links of 120 um left 53 ps of slew at the foot of the vertical trunk (top-7 trial), and links of
+# 92 um 52.8 ps (top-8 trial); the run of 277 um down the vertical arm takes four links at 90.
 export CLOCK_TRUNK_LINK = 90
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export LANE_CLOCK_REPORT ?= $(PROJECT_DIR)/build/pnr/lane/clock_slow.log
@@ -102,7 +102,9 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
 # fifth of the slew limit in hand for them.
 export SLEW_MARGIN = 20
 export HOLD_SLACK_MARGIN = 5
-export SETUP_SLACK_MARGIN = 0
+# Routing moved the slack of single paths by up to 70 ps between layouts of one placement (top-8
+# trials), so repair before routing keeps 20 ps in hand.
+export SETUP_SLACK_MARGIN = 20
 
 # CLOCK CHECKS
 # Insertion delay from clk_core to the top's registers, which are balanced to the lanes'
