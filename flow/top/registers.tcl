@@ -124,3 +124,49 @@ utl::info FLW 961 [format "%d shared lane input registers, each with a north and
   columns over %.1f %.1f %.1f %.1f um." [dict size $members] \
   [expr {$x_low / double($dbu)}] [expr {($y_middle - $strip_half_height) / double($dbu)}] \
   [expr {$x_high / double($dbu)}] [expr {($y_middle + $strip_half_height) / double($dbu)}]]
+
+# RESYNC OUTPUT REGISTERS
+# The resync ports stand on the north edge, over the north-west lane, 225 um above the resync
+# queue in the arm. With the output registers beside the queue, their paths to the ports missed
+# the flat timing of rsync_data by 15 ps (top-7). They are held at the arm's north edge beside the
+# foot of the vertical arm instead, so that only the lane's height lies between them and their
+# ports. In the edge channel by the ports (top-8 trials) the ready input reached them too soon:
+# its hold padding then broke setup, and the resync reset synchronizer followed them to the reset
+# pin and missed hold in shift.
+set rsync_registers {}
+foreach bterm [$block getBTerms] {
+  if { [string match rsync_data* [$bterm getName]] && [$bterm getNet] != "NULL" } {
+    set register [lane_input_register [$bterm getNet]]
+    if { $register != "NULL" } {
+      lappend rsync_registers $register
+    }
+  }
+}
+if { [llength $rsync_registers] < 40 } {
+  utl::error FLW 962 "Found [llength $rsync_registers] resync output registers, expected 43."
+}
+
+# A box 37 um wide and 22 um deep under the north-west lane's inner corner, west of the foot's
+# keep-out.
+set north_west NULL
+foreach lane [$block getInsts] {
+  if { [[$lane getMaster] getName] != "tlsrx_lane" } {
+    continue
+  }
+  if { $north_west == "NULL" || [[$lane getBBox] yMin] > [[$north_west getBBox] yMin] ||
+       ([[$lane getBBox] yMin] == [[$north_west getBBox] yMin] && [[$lane getBBox] xMin] < [[$north_west getBBox] xMin]) } {
+    set north_west $lane
+  }
+}
+set lane_box [$north_west getBBox]
+set resync_box [list [expr {[$lane_box xMax] - 47 * $dbu}] [expr {[$lane_box yMin] - 24 * $dbu}] \
+  [expr {[$lane_box xMax] - 10 * $dbu}] [expr {[$lane_box yMin] - 2 * $dbu}]]
+set region [odb::dbRegion_create $block resync_outputs]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}$resync_box
+set group [odb::dbGroup_create $region resync_outputs]
+foreach register $rsync_registers {
+  $group addInst $register
+}
+utl::info FLW 963 [format "%d resync output registers held over %.1f %.1f %.1f %.1f um." \
+  [llength $rsync_registers] {*}[lmap value $resync_box { expr {$value / double($dbu)} }]]
