@@ -136,7 +136,8 @@ models note.
      - high
      - Fragments of a record that has fully arrived are not cleared. Their slots are freed only
        after the combine result has returned and the verdict has been sent.
-     - resync (loss), reorder (abandoned record), message model
+     - resync (loss), reorder (abandoned record; pass-through and re-arm while the record's join is
+       in the combine unit), message model
    * - A resync request that finds the resync queue full is dropped with only a sticky status
        bit, so its flow stays in pass-through.
      - medium
