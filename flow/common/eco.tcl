@@ -27,9 +27,23 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
+# SLEW ON CONSTANT NETS
+# The timer here stops transitions at the nets that case analysis holds constant, the scan enable
+# and test mode trees, while the sign-off's timer carries them through: top-8's first sign-off
+# found 97 ps on a test mode net that this session read as 33 ps. Slew and load are therefore
+# judged and repaired with the case analysis lifted, which changes no timing path.
+set case_ports [get_ports -quiet {scan_en test_mode}]
+proc without_case_analysis { script } {
+  unset_case_analysis $::case_ports
+  set result [uplevel 1 $script]
+  set_case_analysis [expr {[info exists ::SIGNOFF_MODE] && $::SIGNOFF_MODE == "shift"}] $::case_ports
+  return $result
+}
+
 proc report_violations { when } {
   set figures [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    [without_case_analysis { sta::max_slew_violation_count }] \
+    [without_case_analysis { sta::max_capacitance_violation_count }]]
   utl::info FLW 970 [format "%s: setup %.1f ps (TNS %.0f ps), hold %.1f ps, %d slew and %d load violations." \
     $when {*}$figures]
   return $figures
@@ -139,7 +153,7 @@ foreach eco_mode {func shift} {
     # corners carry the slow constraints, and there a shift hold repair padded functional inputs
     # that func then missed by 120 ps (top-8 trial), where at FF only the reset synchronizers miss.
     if { $eco_mode == "func" } {
-      repair_design -slew_margin 10
+      without_case_analysis { repair_design -slew_margin 10 }
       repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_size_down
       repair_timing -hold -hold_margin 0
     }
