@@ -136,10 +136,14 @@ ci-early-top:
 # SIGN-OFF
 # Every level from its sources to GDS, then each whole sign-off run, one at a time, and the
 # project's own checks. The export targets put each level's final DEF, GDS and views where the
-# sign-off configurations name them. Only SIGNOFF PASS passes here, since this is the run that
-# signs the design off; an open verdict still lists its misses in the log.
+# sign-off configurations name them. The sign-off runs with the release bars, and only SIGNOFF PASS
+# passes here, since this is the run that signs the design off and releases it; an open verdict
+# still lists its misses in the log.
 SIGNOFF_DIR = build/signoff
-SIGNOFF_WHOLE_JOBS = 4
+SIGNOFF_WHOLE_JOBS = 12
+# --record on the command line writes the run's figures to runs/signoff.csv, after a change that
+# moves them.
+SIGNOFF_OPTIONS =
 SIGNOFF_STEPS = synth-lane synth-top layout-lane layout-top verdict-lane verdict-top checks
 
 $(eval $(call step_rules,$(SIGNOFF_DIR),signoff-))
@@ -166,10 +170,10 @@ signoff-layout-top:
 	$(MAKE) pnr-top-final pnr-top-export PNR_THREADS=$(THREADS)
 
 signoff-verdict-lane:
-	$(call signoff_verdict,signoff/tlsrx_lane.toml,$(SIGNOFF_DIR)/tlsrx_lane,-j $(SIGNOFF_WHOLE_JOBS),PASS)
+	$(call signoff_verdict,signoff/tlsrx_lane.toml,$(SIGNOFF_DIR)/tlsrx_lane,--release $(SIGNOFF_OPTIONS) -j $(SIGNOFF_WHOLE_JOBS),PASS)
 
 signoff-verdict-top:
-	$(call signoff_verdict,signoff/tlsrx.toml,$(SIGNOFF_DIR)/tlsrx,-j $(SIGNOFF_WHOLE_JOBS),PASS)
+	$(call signoff_verdict,signoff/tlsrx.toml,$(SIGNOFF_DIR)/tlsrx,--release $(SIGNOFF_OPTIONS) -j $(SIGNOFF_WHOLE_JOBS),PASS)
 
 signoff-checks:
 	$(MAKE) checks check-scan-enable CHECK_THREADS=$(THREADS)
