@@ -158,3 +158,93 @@ A dash means the figure was not recorded for that run.
      - 0
      - 565.38 x 565.38
      - top_signoff_2.rst
+   * - lane-8
+     - lane a8e6748, flow cd79059 (trunk layers)
+     - routed, GDS, sign-off PASS
+     - +42.4
+     - 0
+     - met
+     - -
+     - 0
+     - 266.76 x 133.38
+     - top_closure_3.rst
+   * - top-8a
+     - trial: new grid, trunk layers, resync registers in the north channel
+     - routed, ECO stopped (ODB-0368)
+     - +11.1
+     - 0
+     - met
+     - -
+     - -
+     - 565.38 x 565.38
+     - top_closure_3.rst
+   * - top-8b
+     - trial: ECO clears dont_touch around its swaps
+     - routed, ECO
+     - +11.0
+     - 0
+     - +6.0
+     - -
+     - -
+     - 565.38 x 565.38
+     - top_closure_3.rst
+   * - top-8c
+     - trial: pin buffers, trunk links of 92 um
+     - routed, ECO, power,ir
+     - +6.3
+     - 0
+     - +2.6
+     - -
+     - -
+     - 565.38 x 565.38
+     - top_closure_3.rst
+   * - top-8d
+     - trial: links of 90 um, ECO shift pass
+     - routed, ECO
+     - +5.2
+     - 0
+     - +2.3
+     - -
+     - -
+     - 565.38 x 565.38
+     - top_closure_3.rst
+   * - top-8e
+     - trial: lane runs beside the lane columns
+     - routed, ECO
+     - -65.4
+     - -3,206
+     - +6.8
+     - -
+     - -
+     - 565.38 x 565.38
+     - top_closure_3.rst
+   * - top-8f
+     - trial: resync registers at the arm's north edge, 20 ps setup margin
+     - routed, ECO
+     - +29.6
+     - 0
+     - +6.7
+     - -
+     - -
+     - 565.38 x 565.38
+     - top_closure_3.rst
+   * - top-8g
+     - trial: M3 and M5 closed along the lane links
+     - detailed routing stopped (6 M2 faults)
+     - -
+     - -
+     - -
+     - -
+     - 6
+     - 565.38 x 565.38
+     - top_closure_3.rst
+   * - top-8
+     - top 4c8e4e6, 47,199 cells, with lane-8 views, flow c83e237
+     - routed, ECO, GDS, sign-off (top_signoff_3.rst)
+     - +33.6
+     - 0
+     - +6.7
+     - -
+     - 0
+     - 565.38 x 565.38
+     - top_closure_3.rst, top_signoff_3.rst
