@@ -318,6 +318,9 @@ square, and the horizontal arm between the lanes is 277 um tall. Every channel i
   after routing (RTL freeze, below).
 - AHB-Lite, resync, clock, reset and test pins are on the north edge. Their nets reach the arm on
   M7 over the north lanes, whose obstructions stop at M6.
+- The resync output registers stand at the arm's north edge under the north-west lane's inner
+  corner, so that only the lane's height lies between them and their ports. Beside the resync
+  queue they missed the output budget in flat timing by 15 ps (top-7).
 - Signals use M1 to M7. M8 and M9 carry only power.
 
 Clock tree
@@ -325,10 +328,18 @@ Clock tree
 
 ``clk_core`` enters at the north edge over the vertical arm and runs down it to the centre of the
 horizontal arm, then as an H-tree to the four lane clock pins and to three tap points for the top's
-own registers. Trunk buffers are BUFx16f, at most 120 um apart, on M6 and M7. The tree builder
-makes the leaves below the taps, and delay buffers balance the top's registers to the lanes'
-arrival. Clock nets above the last buffer level are routed on M5 and M6 in the lane and on M6 and
-M7 at the top.
+own registers. Trunk buffers are BUFx16f, at most 90 um apart. The runs to the lane clock pins keep
+3 um beside the lanes' centre columns, where the M7 power straps that feed the lanes stand, and
+the vertical layers under each last link are closed but for the 2.5 um before the pin, so that the
+link stays on M7. The tree builder makes the leaves below the taps, and delay buffers ahead of each
+tap bring the mean arrival of its registers near the lanes' mean, as long as its latest register
+stays 25 ps inside the insertion delay budget.
+
+Clock nets above the last buffer level, those that reach no register clock pin, are routed on M5
+and M6 in the lane and on M6 and M7 at the top. Each gets that layer range before global routing,
+nets into clock gates included, which the router would otherwise count as leaves. The only wire
+allowed off those layers is the way into a cell or block pin: a piece at most 2 um long that
+comes within 0.5 um of one of the net's own pins, as the clock check counts it.
 
 The budget is 590 ps of insertion delay at SS with the aging derate, from ``clk_core`` to any
 flip-flop or SRAM clock pin, lanes included. It is split as 250 ps from the pin to a lane clock
@@ -345,18 +356,30 @@ Power
 -----
 
 The lane grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of 0.288 um at a 5.4 um
-pitch, and power pins on M6. The SRAMs' M4 supply bars are reached from the M5 straps. At the top,
-M7 straps (0.544 um at 10.8 um) cross everything and land on the lane M6 pins, and M8 straps (2 um,
-a VDD and a VSS strap every 12.5 um) cross them. The bumps are 16 um pads. VDD and VSS each stand
-on a 50 um square grid, and the two grids are offset by 25 um in x and y, placed symmetrically
-about the die's centre, so bump columns alternate between the rails every 25 um. Under each
-column run two M9 straps of its rail, 2 um wide (the layer's widest) and 5 um apart. The lanes draw
-about 1.7 W/mm2 under the top's grid. With single 1.6 um M9 straps, one rail to a column and M8 of
-1.6 um at 25 um, top-6 read 9.9% of drop on VDD over the lanes, and with half the bumps of each
-rail of the present pattern a first top-7 grid read 4.06%. The sign-off takes six feed points a
-bump, three along each strap under the pad (``make power-sources``). The via arrays between M6 and
-M7 and between M8 and M9 use cut pitches of 0.078 and 0.114 um, which keep them at the rule deck's
-spacing.
+pitch, and power pins on M6. The SRAMs' M4 supply bars are reached from the M5 straps.
+
+The top's grid is designed around the lanes' load, about 60 mW each at 1.7 W/mm2. The sign-off's
+drop analysis feeds a lane's whole current into each of its M6 pins at the lane's centre column,
+and on top-7 that current ran up to 4.7 um along the 0.288 um M6 pin (1.3 ohm/um) to the nearest
+M7 strap, which alone took 15 mV of the worst 25 mV. So the grid stands on the lane columns:
+
+- M7 (0.544 um, the layer's widest) has a VDD and a VSS strap side by side, 0.156 um apart, in
+  pairs that repeat at 10.65 um, a 26th of the distance between the two lane columns, so that a pair
+  stands on each column. Each lane column has a second pair 1.25 um out, which shares the current
+  that runs along M7.
+- M8 straps of 2 um, a VDD and a VSS strap every 10 um, cross M7 and carry each column's current to
+  M9.
+- The bumps are 16 um pads in columns 46.15 um apart (a sixth of the distance between the lane
+  columns), one column over each lane's centre. In each column the rails alternate every 25 um, and
+  neighbouring columns are offset by one bump, so each rail has a bump per 2,300 um2. Under each
+  column run four M9 straps of 2 um, VDD and VSS interleaved, 1.2 um apart, so that both rails have
+  metal within 2 um of the column's centre.
+
+The sign-off takes six feed points a bump, three along each of the two straps of its rail under
+the pad (``make power-sources``). The via arrays between M6 and M7 and between M8 and M9 use cut
+pitches of 0.078 and 0.114 um, which keep them at the rule deck's spacing. With this grid the
+worst drop at the top fell from 25.1 mV (3.58%) on top-7 to 7.4 mV (1.05%) on VDD, at the lanes'
+centres (top-8's closure record).
 
 The 3% static IR drop is shared as 0.75% in the lane and 2.25% at the top, because the drops add.
 The lane's share is smaller because its grid reaches every cell within a few microns of an M6
