@@ -141,9 +141,6 @@ ci-early-top:
 # still lists its misses in the log.
 SIGNOFF_DIR = build/signoff
 SIGNOFF_WHOLE_JOBS = 12
-# --record on the command line writes the run's figures to runs/signoff.csv, after a change that
-# moves them.
-SIGNOFF_OPTIONS =
 SIGNOFF_STEPS = synth-lane synth-top layout-lane layout-top verdict-lane verdict-top checks
 
 $(eval $(call step_rules,$(SIGNOFF_DIR),signoff-))
@@ -170,13 +167,24 @@ signoff-layout-top:
 	$(MAKE) pnr-top-final pnr-top-export PNR_THREADS=$(THREADS)
 
 signoff-verdict-lane:
-	$(call signoff_verdict,signoff/tlsrx_lane.toml,$(SIGNOFF_DIR)/tlsrx_lane,--release $(SIGNOFF_OPTIONS) -j $(SIGNOFF_WHOLE_JOBS),PASS)
+	$(call signoff_verdict,signoff/tlsrx_lane.toml,$(SIGNOFF_DIR)/tlsrx_lane,--release -j $(SIGNOFF_WHOLE_JOBS),PASS)
 
 signoff-verdict-top:
-	$(call signoff_verdict,signoff/tlsrx.toml,$(SIGNOFF_DIR)/tlsrx,--release $(SIGNOFF_OPTIONS) -j $(SIGNOFF_WHOLE_JOBS),PASS)
+	$(call signoff_verdict,signoff/tlsrx.toml,$(SIGNOFF_DIR)/tlsrx,--release -j $(SIGNOFF_WHOLE_JOBS),PASS)
 
 signoff-checks:
 	$(MAKE) checks check-scan-enable CHECK_THREADS=$(THREADS)
+
+# RECORD
+# The release bars compare each run's figures with runs/signoff.csv and cannot write it. After a
+# change that moves the figures, a whole run of its own on the built layouts records them, and the
+# file is committed before make signoff.
+.PHONY: record-lane record-top
+record-lane:
+	$(call signoff_verdict,signoff/tlsrx_lane.toml,$(SIGNOFF_DIR)/tlsrx_lane_record,--record -j $(SIGNOFF_WHOLE_JOBS),PASS)
+
+record-top:
+	$(call signoff_verdict,signoff/tlsrx.toml,$(SIGNOFF_DIR)/tlsrx_record,--record -j $(SIGNOFF_WHOLE_JOBS),PASS)
 
 # SUPPLY BUMPS
 # The top's sign-off reads its feed points from signoff/tlsrx.power.toml, made from the bump pattern
