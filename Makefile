@@ -169,7 +169,14 @@ signoff-layout-top:
 signoff-verdict-lane:
 	$(call signoff_verdict,signoff/tlsrx_lane.toml,$(SIGNOFF_DIR)/tlsrx_lane,--release -j $(SIGNOFF_WHOLE_JOBS),PASS)
 
+# The top's power and IR drop count each lane at the power of the lane's own sign-off report. With
+# no report the sign-off counted the lanes at 0 mW and still passed, so the top waits for one.
+LANE_REPORT = $(SIGNOFF_DIR)/tlsrx_lane/report.json
+lane_report_check = @python3 -c "import json, sys; sys.exit(json.load(open('$(LANE_REPORT)'))['verdict'] != 'PASS')" || \
+  { echo "$(LANE_REPORT) is missing or not a PASS; the top's power needs it"; exit 1; }
+
 signoff-verdict-top:
+	$(lane_report_check)
 	$(call signoff_verdict,signoff/tlsrx.toml,$(SIGNOFF_DIR)/tlsrx,--release -j $(SIGNOFF_WHOLE_JOBS),PASS)
 
 signoff-checks:
@@ -184,6 +191,7 @@ record-lane:
 	$(call signoff_verdict,signoff/tlsrx_lane.toml,$(SIGNOFF_DIR)/tlsrx_lane_record,--record -j $(SIGNOFF_WHOLE_JOBS),PASS)
 
 record-top:
+	$(lane_report_check)
 	$(call signoff_verdict,signoff/tlsrx.toml,$(SIGNOFF_DIR)/tlsrx_record,--record -j $(SIGNOFF_WHOLE_JOBS),PASS)
 
 # SUPPLY BUMPS
