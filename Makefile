@@ -169,11 +169,16 @@ signoff-layout-top:
 signoff-verdict-lane:
 	$(call signoff_verdict,signoff/tlsrx_lane.toml,$(SIGNOFF_DIR)/tlsrx_lane,--release -j $(SIGNOFF_WHOLE_JOBS),PASS)
 
-# The top's power and IR drop count each lane at the power of the lane's own sign-off report. With
-# no report the sign-off counted the lanes at 0 mW and still passed, so the top waits for one.
+# The top's power and IR drop count each lane at the power of the lane's own sign-off report, if
+# the files that report names are unchanged. With no matching report the sign-off counted the lanes
+# at 0 mW and still passed, so the top waits for a passing report whose files all match.
 LANE_REPORT = $(SIGNOFF_DIR)/tlsrx_lane/report.json
-lane_report_check = @python3 -c "import json, sys; sys.exit(json.load(open('$(LANE_REPORT)'))['verdict'] != 'PASS')" || \
-  { echo "$(LANE_REPORT) is missing or not a PASS; the top's power needs it"; exit 1; }
+lane_report_check = @python3 -c "import hashlib, json, sys; report = json.load(open('$(LANE_REPORT)')); \
+  stale = [name for name, digest in report['inputs'].items() \
+           if hashlib.sha256(open(name, 'rb').read()).hexdigest() != digest]; \
+  print('changed since the lane report:', *stale) if stale else None; \
+  sys.exit(report['verdict'] != 'PASS' or bool(stale))" || \
+  { echo "$(LANE_REPORT) is missing, not a PASS or out of date; the top's power needs it"; exit 1; }
 
 signoff-verdict-top:
 	$(lane_report_check)

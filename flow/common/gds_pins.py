@@ -37,5 +37,9 @@ for cell_name in cells.split():
         added += uncovered.count()
     print(f"{cell_name}: pin shapes checked against the metal")
 
-layout.write(out_file)
+# Without a timestamp the same layout streams to the same bytes, so that a sign-off report of the
+# lane, which names its GDS by checksum, still matches it after the export runs again.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_file, options)
 print(f"{added} pin shapes copied onto their metal, written to {out_file}")
