@@ -19,7 +19,7 @@ Before and after
    * - Top static IR drop, VDD and VSS
      - 25.1 (3.58%) and 24.8 (3.55%), at the lanes' centres
      - 7.4 (1.05%) and 7.4 (1.05%), at the lanes' centres
-     - top-7 whole sign-off; ``--only power,ir`` on top-8c, whose grid top-8 keeps
+     - top-7 whole sign-off; top-8 whole sign-off (top-8c's power,ir run read the same)
    * - Lane trunk wire off M5-M6 beyond pin access
      - 6 nets, up to 7.36 um
      - none; 37.0 um in pin access stubs
@@ -78,13 +78,13 @@ maps below take the worst drop of any terminal in each 1 um square, on one scale
 .. list-table::
 
    * - .. image:: pictures/ir_vdd_top7.png
-     - .. image:: pictures/ir_vdd_top8c.png
+     - .. image:: pictures/ir_vdd_top8.png
    * - VDD, top-7 (25.1 mV)
-     - VDD, top-8c (7.4 mV), the grid that top-8 keeps
+     - VDD, top-8 (7.4 mV, whole sign-off)
    * - .. image:: pictures/ir_vss_top7.png
-     - .. image:: pictures/ir_vss_top8c.png
+     - .. image:: pictures/ir_vss_top8.png
    * - VSS, top-7 (24.8 mV)
-     - VSS, top-8c (7.4 mV)
+     - VSS, top-8 (7.4 mV, whole sign-off)
 
 The lane itself measured 0.38% on both rails in lane-8's sign-off, under its 0.75%.
 
