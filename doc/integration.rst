@@ -169,8 +169,8 @@ Power
      - Value
      - Run
    * - One engine
-     - 277.74 mW
-     - top-8c, sign-off power
+     - 277.95 mW
+     - top-8, sign-off
    * - Each lane within it
      - 59.56 mW, counted as in the lane's own run
      - lane-8, sign-off
@@ -211,7 +211,7 @@ engine's bumps, and its own drop to the bumps comes on top of the 3%.
    * - Top, worst point (at the lane instances)
      - 2.25%
      - VDD 1.05% (7.4 mV), VSS 1.05% (7.4 mV)
-     - top-8c, sign-off ir, the grid of top-8
+     - top-8, sign-off
 
 The drop analysis feeds each lane's current into the lane's M6 pins at its centre column, so the
 top's grid stands on those columns (Bistort-TLSRX implementation plan, Power). On top-7, whose

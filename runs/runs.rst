@@ -240,7 +240,7 @@ A dash means the figure was not recorded for that run.
      - top_closure_3.rst
    * - top-8
      - top 4c8e4e6, 47,199 cells, with lane-8 views, flow c83e237
-     - routed, ECO, GDS, sign-off (top_signoff_3.rst)
+     - routed, ECO, GDS, sign-off PASS
      - +33.6
      - 0
      - +6.7
