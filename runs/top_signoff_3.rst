@@ -3,7 +3,8 @@ Sign-off of lane-8 and top-8 from a clean checkout
 
 ``make signoff`` rebuilds both levels from a clean checkout, runs the sign-off command on each with
 the release bars and runs the project's own checks. We ran it on a fresh clone of commit 625643e,
-with ``build/`` an empty folder, as ``make signoff THREADS=8 SIGNOFF_WHOLE_JOBS=12``.
+with ``build/`` an empty folder, as ``make signoff THREADS=8 SIGNOFF_WHOLE_JOBS=12
+SIGNOFF_OPTIONS=--record`` (that commit's Makefile passed ``SIGNOFF_OPTIONS`` to both verdict steps).
 
 Rebuild
 -------
