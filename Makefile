@@ -14,6 +14,7 @@ endif
 
 -include tools/pnr.mk
 -include tools/handoff.mk
+-include tools/eco.mk
 
 # EQUIVALENCE RULES
 -include tools/eq.mk
