@@ -407,82 +407,146 @@ dict for {clock_net group} $by_clock {
 report_state "After the edit"
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -fields {fanout cap slew} -digits 1
+
+# SLEW ON CONSTANT NETS
+# As in the routed-database repair of release 1.0: the timer here stops transitions at the nets
+# that case analysis holds constant, while the sign-off's timer carries them through, so slew and
+# load are judged with the case analysis of scan_en and test_mode lifted.
+set case_ports [get_ports -quiet {scan_en test_mode}]
+proc without_case_analysis { script } {
+  unset_case_analysis $::case_ports
+  set result [uplevel 1 $script]
+  set_case_analysis [expr {$::eco_mode == "shift"}] $::case_ports
+  return $result
+}
+set eco_mode func
+
+proc violations { } {
+  return [list [worst_slack -max] [worst_slack -min] \
+    [without_case_analysis { sta::max_slew_violation_count }] \
+    [without_case_analysis { sta::max_capacitance_violation_count }]]
+}
 
 # REPAIR
-# Only the change is repaired: start cells are held as they are, so the repairs size new cells and
-# put buffers on the nets that the edit changed or added.
-set held {}
-foreach inst [$block getInsts] {
-  if { [dict exists $cells_before [$inst getName]] && ![$inst isDoNotTouch] } {
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
-}
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning
-# The router's hold repair also pads ends that meet hold narrowly, all over the design, unless the
-# margin is just under zero; on the first trial that put 587 buffers on start cells' paths.
-if { [worst_slack -min] < 0 } {
-  repair_timing -hold -hold_margin -0.1
-}
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
-legalize_new
-check_placement
-report_state "After repair"
-
-# WIRES TO REDO
-set cells_after [cell_state]
-set pins_after [net_pins]
-set touched [dict create]
-dict for {name state} $cells_after {
-  if { [dict exists $cells_before $name] && [dict get $cells_before $name] == $state } {
-    continue
-  }
-  foreach iterm [[$block findInst $name] getITerms] {
-    if { [$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial] } {
-      dict set touched [[$iterm getNet] getName] 1
+# Only the change is repaired: start cells are held as they are, since the repairs also shift
+# neighbours when they legalize their buffers, so they size new cells and put buffers on nets.
+proc repair_change { } {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [dict exists $::cells_before [$inst getName]] && ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      lappend held $inst
     }
   }
-}
-dict for {name pins} $pins_after {
-  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins } {
-    dict set touched $name 1
+  if { $::eco_mode == "func" } {
+    without_case_analysis { repair_design -slew_margin 10 }
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning
   }
-}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if { $net != "NULL" && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+  # The router's hold repair also pads ends that meet hold narrowly, all over the design, unless
+  # the margin is just under zero; on the first trial that put 587 buffers on start cells' paths.
+  if { [worst_slack -min] < 0 } {
+    repair_timing -hold -hold_margin -0.1
   }
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  legalize_new
+  check_placement
 }
-utl::info FLW 989 "[dict size $touched] nets to route again."
 
-# ROUTE
-global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -verbose 1]
-if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+# WIRES TO REDO
+# A net loses its wires where its pins changed or one of its cells was added or resized.
+proc reroute_changes { } {
+  set block [ord::get_db_block]
+  set cells_now [cell_state]
+  set pins_now [net_pins]
+  set touched [dict create]
+  dict for {name state} $cells_now {
+    if { [dict exists $::cells_routed $name] && [dict get $::cells_routed $name] == $state } {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      if { [$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial] } {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  dict for {name pins} $pins_now {
+    if { ![dict exists $::pins_routed $name] || [dict get $::pins_routed $name] != $pins } {
+      dict set touched $name 1
+    }
+  }
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if { $net != "NULL" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 989 "[dict size $touched] nets to route again."
+
+  global_route -end_incremental
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -verbose 1]
+  if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  detailed_route {*}$route_args
+  set violations 0
+  if { [file exists $::env(REPORTS_DIR)/eco1_route_drc.rpt] } {
+    set drc [open $::env(REPORTS_DIR)/eco1_route_drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $drc]]
+    close $drc
+  }
+  if { $violations > 0 } {
+    write_db $::env(RESULTS_DIR)/6_1_fill_failed.odb
+    utl::error FLW 990 "The ECO route left $violations violations; see eco1_route_drc.rpt."
+  }
+  extract_wires
 }
-detailed_route {*}$route_args
-set violations 0
-if { [file exists $::env(REPORTS_DIR)/eco1_route_drc.rpt] } {
-  set drc [open $::env(REPORTS_DIR)/eco1_route_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $drc]]
-  close $drc
-}
-if { $violations > 0 } {
-  write_db $::env(RESULTS_DIR)/6_1_fill_failed.odb
-  utl::error FLW 990 "The ECO route left $violations violations; see eco1_route_drc.rpt."
+
+# ROUNDS
+# The first round routes the edit. Further rounds, on extracted wires, mend what the first left,
+# in func and then in shift, where only hold is checked.
+set cells_routed $cells_before
+set pins_routed $pins_before
+repair_change
+report_state "After repair"
+reroute_changes
+report_state "After the first route"
+
+foreach mode {func shift} {
+  if { $mode == "shift" } {
+    # The func constraints go with the result; set_mode renames the session's one mode and drops
+    # them, and the shift constraints are read in their place.
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+    set eco_mode shift
+    set ::SIGNOFF_MODE shift
+    set_mode shift
+    read_sdc $::env(ECO_SDC)
+    set_propagated_clock [all_clocks]
+  }
+  for { set round 1 } { $round <= 3 } { incr round } {
+    lassign [violations] setup hold slews loads
+    utl::info FLW 992 [format "%s: setup %.1f ps, hold %.1f ps, %d slew and %d load violations." \
+      $mode $setup $hold $slews $loads]
+    if { $hold >= 0 && ($mode == "shift" || ($setup >= 0 && $slews == 0 && $loads == 0)) } {
+      break
+    }
+    if { $round == 3 } {
+      without_case_analysis { report_check_types -max_slew -max_capacitance -violators }
+      utl::warn FLW 993 "$mode still misses after two rounds of repair; the sign-off judges it."
+      break
+    }
+    set cells_routed [cell_state]
+    set pins_routed [net_pins]
+    global_route -start_incremental
+    repair_change
+    reroute_changes
+  }
 }
 
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
-extract_wires
 report_state "After the ECO"
-write_db $::env(ECO_EDITED)
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
