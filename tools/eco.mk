@@ -11,7 +11,6 @@ ECO1_SYNTH = $(ECO1_DIR)/synth/synth.v
 ECO1_EDITS = $(ECO1_DIR)/cones/edits.tcl
 ECO1_RESULTS = $(top_WORK)/results/asap7/tlsrx/eco1
 ECO1_EXPORT = $(CURDIR)/build/tlsrx_eco1
-ECO1_EDITED = $(ECO1_RESULTS)/eco1_edit.odb
 
 # TREE
 $(ECO1_TREE)/design.json: $(ECO1_PATCH) $(shell find $(ECO1_COPIED) -type f 2>/dev/null)
@@ -57,8 +56,8 @@ $(ECO1_DIFF)/report.json: $(ECO1_SYNTH) $(TOP_NETLIST) $(lane_FINAL)/tlsrx_lane_
 	  'max_reported_differences: 5000' 'threads: $(EQ_THREADS)' 'budget_wall_s: 900' \
 	  "report_json: 'report.json'" "log_file: 'eqcheck.log'" > $(ECO1_DIFF)/job.yaml
 	cd -P $(ECO1_DIFF) && timeout 1200 $(EQ_EXE) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
-	  grep -h 'Verdict' $(ECO1_DIFF)/eqcheck.out | cut -c1-300; \
-	  if [ $$status -gt 2 ] || [ ! -s $(ECO1_DIFF)/report.json ]; then echo "eqcheck exit $$status"; exit 1; fi
+	  grep -h 'Verdict' eqcheck.out | cut -c1-300; \
+	  if [ $$status -gt 2 ] || [ ! -s report.json ]; then echo "eqcheck exit $$status"; exit 1; fi
 
 $(ECO1_EDITS): $(ECO1_SYNTH) $(TOP_NETLIST) $(ECO1_DIFF)/report.json scripts/eco_cones.py $(lane_FINAL)/tlsrx_lane.lef
 	python3 scripts/eco_cones.py --old $(TOP_NETLIST) --new $(ECO1_SYNTH) $(addprefix --lib ,$(ECO1_LIBS)) \
@@ -67,16 +66,11 @@ $(ECO1_EDITS): $(ECO1_SYNTH) $(TOP_NETLIST) $(ECO1_DIFF)/report.json scripts/eco
 	cat $(@D).log
 
 # LAYOUT
-# The edit on release 1.0's routed top, a round of the routed-database repair on its result, and
-# the flow's final report and stream as the eco1 variant.
-$(ECO1_EDITED): $(top_FINAL)/6_final.odb $(ECO1_EDITS) flow/eco1/edit.tcl $(TOP_SDC)
+# The edit on release 1.0's routed top, with its repair and route rounds, written as the fill stage
+# of the eco1 variant, which the flow's final report and stream then finish.
+$(ECO1_RESULTS)/6_1_fill.odb: $(top_FINAL)/6_final.odb $(ECO1_EDITS) flow/eco1/edit.tcl $(TOP_SDC)
 	$(top_FLOW) run FLOW_VARIANT=eco1 RUN_SCRIPT=$(CURDIR)/flow/eco1/edit.tcl RUN_LOG_NAME_STEM=eco1_edit \
-	  ECO_SOURCE=$(top_FINAL)/6_final.odb ECO_SDC=$(TOP_SDC) ECO_EDITS=$(CURDIR)/$(ECO1_EDITS) ECO_EDITED=$@ \
-	  PROJECT_DIR=$(CURDIR)
-
-$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_EDITED) flow/common/eco.tcl
-	$(top_FLOW) run FLOW_VARIANT=eco1 RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco1_repair \
-	  ECO_SOURCE=$(ECO1_EDITED) ECO_SDC=$(TOP_SDC)
+	  ECO_SOURCE=$(top_FINAL)/6_final.odb ECO_SDC=$(TOP_SDC) ECO_EDITS=$(CURDIR)/$(ECO1_EDITS) PROJECT_DIR=$(CURDIR)
 
 $(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_1_fill.odb $(lane_EXPORT)/final.gds
 	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
@@ -105,3 +99,98 @@ eco1-layout: $(ECO1_EXPORT)/final.def $(ECO1_EXPORT)/final.gds $(ECO1_EXPORT)/vi
 # must equal the files that release 1.0's sign-off judged.
 ECO1_LANE_FILES = $(lane_EXPORT)/final.gds $(lane_FINAL)/tlsrx_lane.lef $(lane_FINAL)/tlsrx_lane_slow.lib \
   $(lane_FINAL)/tlsrx_lane_typical.lib $(lane_FINAL)/tlsrx_lane_fast.lib
+
+# EQUIVALENCE
+# The ECO's routed netlist against the patched RTL, with the lanes and SRAMs as boxes, guided by
+# the stages of the patched synthesis. Scan is held off and the scan outputs are gone from both.
+ECO1_EQ = $(ECO1_DIR)/eq
+ECO1_EQ_REF_LIBS = $(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib*) \
+  $(EQ_LIB_DIR)/fakeram_256x128.lib $(EQ_LIB_DIR)/fakeram_256x64.lib $(lane_FINAL)/tlsrx_lane_slow.lib
+
+$(ECO1_EQ)/in/ref.v: $(ECO1_TREE)/design.json
+	@mkdir -p $(@D)
+	$(EQ_REF_EXE) ref --top tlsrx --blackbox tlsrx_lane $(addprefix --lib ,$(ECO1_EQ_REF_LIBS)) --remove-port scan_out \
+	  --threads $(EQ_THREADS) --findings $(ECO1_EQ)/ref.findings -o $@ $(ECO1_SOURCES) > $(ECO1_EQ)/ref.log 2>&1 \
+	  || { tail -n 20 $(ECO1_EQ)/ref.log; rm -f $@; exit 1; }
+	grep -v '^\(wire\|file\|module\|memory\|box\) ' $(ECO1_EQ)/ref.findings || true
+
+$(ECO1_EQ)/in/net.v: $(ECO1_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	printf '%s\n' 'read_db $<' 'set block [ord::get_db_block]' \
+	  'foreach bterm [$$block getBTerms] {' \
+	  '  if { [string match {scan_out*} [$$bterm getName]] } { odb::dbBTerm_destroy $$bterm }' \
+	  '}' 'write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@' > $(ECO1_EQ)/net.tcl
+	$(EQ_PNR_EXE) -exit -no_init -threads $(EQ_THREADS) $(ECO1_EQ)/net.tcl > $(ECO1_EQ)/net.log 2>&1 \
+	  || { tail -n 20 $(ECO1_EQ)/net.log; rm -f $@; exit 1; }
+	if grep -q 'scan_out' $@; then echo "$@ still has scan_out"; rm -f $@; exit 1; fi
+
+.PHONY: eco1-equivalence
+eco1-equivalence: $(ECO1_EQ)/in/ref.v $(ECO1_EQ)/in/net.v
+	rm -rf $(ECO1_EQ)/in/stages && cp -r $(ECO1_DIR)/synth/stages $(ECO1_EQ)/in/stages
+	printf '%s\n' 'input_paths:' "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'tlsrx'" "verilog_design2_top: 'tlsrx'" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(ECO1_DIFF_LIBS) $(ECO1_EQ_REF_LIBS),'$(lib)'))]" \
+	  'mode: replace' 'golden_x: free' 'coarse_cells: true' "clock: ['clk_core', 'clk_fabric']" 'control_rule: off' \
+	  'constants: {scan_en: 0}' "hints: ['in/stages']" 'threads: $(EQ_THREADS)' 'budget_wall_s: $(EQ_BUDGET_S)' \
+	  "report_json: 'report.json'" "log_file: 'eqcheck.log'" > $(ECO1_EQ)/job.yaml
+	$(call eq_run,$(ECO1_EQ),eqcheck.out)
+
+# LANES AS RELEASED
+# The ECO reads the lane's stream, abstract and timing views from release 1.0's build. The stream
+# must be the one that the lane's own sign-off judged, and the abstract and timing views must
+# equal release 1.0's, whose checksums eco/lane_release_1.0.sha256 keeps.
+.PHONY: eco1-lanes
+eco1-lanes:
+	$(lane_report_check)
+	sha256sum --check --strict eco/lane_release_1.0.sha256
+
+# PROJECT CHECKS ON THE ECO LAYOUT
+# The clock check, flat timing with the lanes, cell mix, scan chains and scan enable, and the
+# four-state reset runs on the patched RTL and its synthesized netlist.
+ECO1_CHECKS = CHECK_TOP_RESULTS=$(ECO1_RESULTS) CHECK_DIR=build/checks_eco1 \
+  XRESET_RTL="$(ECO1_SOURCES)" XRESET_TOP_NETLIST=$(ECO1_SYNTH)
+
+.PHONY: eco1-checks
+eco1-checks: $(ECO1_RESULTS)/6_final.odb $(ECO1_EXPORT)/views/tlsrx.v
+	$(MAKE) checks-top check-xreset-rtl check-xreset-netlist $(ECO1_CHECKS)
+	python3 scripts/scan_enable_check.py $(ECO1_EXPORT)/views/tlsrx.v tlsrx tlsrx_lane
+
+# SATURATION
+# The patched bench's tag_saturate run takes TAG_FAILURES to 0xFFFF and past it. It is too long
+# for the sign-off's bench runs, so it runs here, in the simulator.
+ECO1_SATURATION = $(ECO1_DIR)/saturation
+
+.PHONY: eco1-saturation
+eco1-saturation: $(ECO1_TREE)/design.json $(SIM_CELLS)
+	@mkdir -p $(ECO1_SATURATION)
+	printf '%s\n' $(SIM_MACROS) $(ECO1_SOURCES) $(ECO1_TREE)/tb/tlsrx_tb_ports.sv $(ECO1_TREE)/tb/tlsrx_tb.sv \
+	  > $(ECO1_SATURATION)/files.f
+	timeout $(SIM_TIMEOUT) $(SIM) sim -f $(ECO1_SATURATION)/files.f --top tlsrx_tb --seed $(SIM_SEED) \
+	  --threads $(SIM_THREADS) +test=tag_saturate +cases=$(ECO1_TREE)/tests/cases +period_ns=0.943 \
+	  > $(ECO1_SATURATION)/sim.log 2>&1; status=$$?; tail -n 8 $(ECO1_SATURATION)/sim.log; test $$status -eq 0
+	grep -q '^BENCH PASS' $(ECO1_SATURATION)/sim.log && ! grep -q 'BENCH FAIL' $(ECO1_SATURATION)/sim.log
+
+# HAND-OFF VIEWS
+# Release 1.1's top views come from the ECO's database, each timing view in a session of its own
+# corner as for release 1.0 (tools/handoff.mk collects them).
+eco1_FINAL = $(ECO1_RESULTS)
+eco1_EXPORT = $(ECO1_EXPORT)
+ECO1_VIEWS = $(top_FLOW) run FLOW_VARIANT=eco1 RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl SDC_VIEWS=1 \
+  VIEWS_STAGE=6_final VIEWS_SDC=$(TOP_SDC)
+
+$(ECO1_RESULTS)/tlsrx_slow.lib $(ECO1_RESULTS)/tlsrx.lef &: $(ECO1_RESULTS)/6_final.odb flow/common/views.tcl $(TOP_SDC)
+	$(ECO1_VIEWS) RUN_LOG_NAME_STEM=views_slow CORNERS=slow SIGNOFF_CORNER=SS SIGNOFF_ROLE=slow
+
+$(ECO1_RESULTS)/tlsrx_typical.lib: $(ECO1_RESULTS)/6_final.odb flow/common/views.tcl $(TOP_SDC) \
+    $(lane_FINAL)/tlsrx_lane_typical.lib
+	$(ECO1_VIEWS) RUN_LOG_NAME_STEM=views_typical CORNERS=typical SIGNOFF_CORNER=TT SIGNOFF_ROLE=typical \
+	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS) $$(LANE_ABSTRACT_DIR)/tlsrx_lane_typical.lib $$(subst _SS_,_TT_,$$(RVT_LIBS_SLOW))'
+
+$(ECO1_RESULTS)/tlsrx_fast.lib: $(ECO1_RESULTS)/6_final.odb flow/common/views.tcl $(TOP_SDC)
+	$(ECO1_VIEWS) RUN_LOG_NAME_STEM=views_fast CORNERS=fast SIGNOFF_CORNER=FF SIGNOFF_ROLE=fast
+
+$(ECO1_EXPORT)/views/tlsrx_func.sdc $(ECO1_EXPORT)/views/tlsrx_shift.sdc: $(ECO1_EXPORT)/views/tlsrx_%.sdc: \
+    $(ECO1_RESULTS)/6_final.odb flow/common/handoff_sdc.tcl $(TOP_SDC)
+	mkdir -p $(@D)
+	$(top_FLOW) run FLOW_VARIANT=eco1 RUN_SCRIPT=$(CURDIR)/flow/common/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_$* \
+	  CORNERS=slow SIGNOFF_MODE=$* SIGNOFF_CORNER=SS SIGNOFF_ROLE=slow HANDOFF_SDC=$(TOP_SDC) HANDOFF_OUT=$@
