@@ -236,7 +236,8 @@ Registers
      - ``STATUS``
      - RO
      - core
-     - [0] resync overflow (sticky), [1] a confirm answer was ignored (sticky).
+     - [0] resync overflow (sticky), [1] a confirm answer was ignored (sticky), [2] a status beat
+       with code 2 has left on the egress (sticky, release 1.1).
    * - 0x008
      - ``STATUS_CLEAR``
      - W1C
@@ -252,6 +253,11 @@ Registers
      - RO
      - fabric
      - [0] the core side is in reset, as seen through the fabric's synchronizer.
+   * - 0x014
+     - ``TAG_FAILURES``
+     - RO
+     - core
+     - Status beats with code 2 since the core reset (16 bits, saturating at 0xFFFF, release 1.1).
    * - 0x020 to 0x03C
      - ``KEY0`` to ``KEY7``
      - WO
@@ -332,8 +338,36 @@ the candidate). ``CTX3``: low 32 bits of the current record number. For an inval
 the valid bit and the state are defined.
 
 Writes to read-only registers get OKAY and are ignored. Reads of ``COMMAND`` and ``STATUS_CLEAR``
-return 0. A core reset clears ``STATUS`` and ``RESYNC_DEFERRED``, and a fabric reset clears ``CTX0``
-to ``CTX3``.
+return 0. A core reset clears ``STATUS``, ``RESYNC_DEFERRED`` and ``TAG_FAILURES``, and a fabric reset
+clears ``CTX0`` to ``CTX3``. In release 1.0, 0x014 is unmapped and gets the ERROR response.
+
+Tag failures
+~~~~~~~~~~~~
+
+From release 1.1 the host can see tag failures without reading every status beat. A status beat
+leaves in a core cycle in which ``out_valid``, ``out_ready`` and ``out_status`` are all 1, and it is a
+tag failure if its code (``out_data[7:0]``) is 2. In the next core cycle the failure sets
+``STATUS[2]`` and increments ``TAG_FAILURES``. At 0xFFFF the count stays, and ``STATUS[2]`` is still
+set.
+
+A core-side access is performed in one core cycle. Where a tag failure meets an access in that
+cycle, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access performed in core cycle C
+     - Failing beat that left in cycle C-1 (counted in C)
+     - Failing beat that left in cycle C-2 or earlier
+   * - ``STATUS_CLEAR`` with bit 2 set
+     - ``STATUS[2]`` stays set: the set wins.
+     - ``STATUS[2]`` is cleared.
+   * - Read of ``STATUS`` or ``TAG_FAILURES``
+     - Not in the value read; the next read shows it.
+     - In the value read.
+
+So a failure that a read misses is never lost by a clear in the same cycle. A failing beat at the
+saturated count changes nothing but ``STATUS[2]``.
 
 A key change is made by ``PASS``, ``SET_KEY`` and ``ARM`` at a later record boundary. Records
 between a TLS KeyUpdate and the new ``ARM`` fail their tag check and are left to the host.
@@ -460,10 +494,18 @@ Resets
      - 20 ns
      - Clears the AHB-Lite slave and the staging registers. ``hreadyout`` is high and ``hresp``
        OKAY during reset. A core-side operation already handed to the core side completes there;
-       otherwise none is performed. The core side keeps all flow state and traffic continues.
+       otherwise none is performed. The core side keeps all flow state, ``STATUS`` and
+       ``TAG_FAILURES``, and traffic continues.
    * - both
      - 20 ns
      - Both of the above.
+
+The slave leaves its reset on the second rising edge of ``clk_fabric`` after ``rst_fabric_n``
+rises, through its synchronizer. A transfer whose address phase falls in the first fabric cycle
+after the pin rises completes at once with OKAY and no wait state: a write to a fabric-side
+register is performed, nothing else is, and a read returns no defined data. From the next cycle on,
+transfers are served as usual. After a core reset, core-side accesses get ERROR until the fabric
+side sees the core side out of reset; the first one after that reads ``TAG_FAILURES`` as 0.
 
 20 ns is eight fabric cycles. It covers the synchronizers (three cycles of the destination clock)
 and the bridge handshake (request and acknowledge each cross one synchronizer). SRAM contents
