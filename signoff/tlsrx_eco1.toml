@@ -1,4 +1,6 @@
-include = ["signoff/tlsrx_eco1.limits.toml", "signoff/tlsrx.power.toml"]
+# The ECO starts from release 1.0's routed top and keeps its ports, pins, outline and every placed
+# cell, but for the dead gates that the edit sweeps, which the frozen table lists.
+include = ["signoff/tlsrx_eco1.limits.toml", "signoff/tlsrx.power.toml", "signoff/tlsrx_eco1.frozen.toml"]
 # The patched copy of the checkout, which make writes from eco/tlsrx_eco1.patch.
 design = "build/eco1/design.json"
 # The top holds about 120,000 placed cells beside four lane blocks, so every tool gets three times
@@ -10,12 +12,6 @@ synth = "build/eco1/synth/synth.v"
 def = "build/tlsrx_eco1/final.def"
 gds = "build/tlsrx_eco1/final.gds"
 
-# RELEASE 1.0
-# The ECO starts from release 1.0's routed top and keeps its ports, pins, outline and every
-# placed cell, but for the dead gates that the edit sweeps.
-[frozen]
-start = "build/tlsrx/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # MODES
 [[mode]]
@@ -100,3 +96,9 @@ reason = "in func scan_en is 0, so no flip-flop takes its scan input; scripts/sc
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Twice the cells that the patched synthesis gives the changed cones: 652 gates and 19 registers
+# (build/eco1/cones.log).
+[[goal]]
+figure = "cells_added"
+max = 1342
