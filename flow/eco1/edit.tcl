@@ -428,14 +428,23 @@ proc violations { } {
 }
 
 # REPAIR
-# Only the change is repaired: start cells are held as they are, since the repairs also shift
-# neighbours when they legalize their buffers, so they size new cells and put buffers on nets.
+# Only the change is repaired: start cells are held as they are and locked in place, since the
+# repairs legalize their buffers and shifted 21 start cells by up to 0.2 um on a trial, so they size
+# new cells and put buffers on nets.
 proc repair_change { } {
   set held {}
+  set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [dict exists $::cells_before [$inst getName]] && ![$inst isDoNotTouch] } {
+    if { ![dict exists $::cells_before [$inst getName]] } {
+      continue
+    }
+    if { ![$inst isDoNotTouch] } {
       $inst setDoNotTouch 1
       lappend held $inst
+    }
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   if { $::eco_mode == "func" } {
@@ -449,6 +458,9 @@ proc repair_change { } {
   }
   foreach inst $held {
     $inst setDoNotTouch 0
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
   legalize_new
   check_placement
