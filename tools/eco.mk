@@ -104,8 +104,8 @@ ECO1_LANE_FILES = $(lane_EXPORT)/final.gds $(lane_FINAL)/tlsrx_lane.lef $(lane_F
 # The ECO's routed netlist against the patched RTL, with the lanes and SRAMs as boxes, guided by
 # the stages of the patched synthesis. Scan is held off and the scan outputs are gone from both.
 ECO1_EQ = $(ECO1_DIR)/eq
-ECO1_EQ_REF_LIBS = $(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib*) \
-  $(EQ_LIB_DIR)/fakeram_256x128.lib $(EQ_LIB_DIR)/fakeram_256x64.lib $(lane_FINAL)/tlsrx_lane_slow.lib
+# The top's RTL instantiates the kit's clock gate and, in its reset synchronizers, an AO22 cell.
+ECO1_EQ_REF_LIBS = $(ECO1_DIFF_LIBS)
 
 $(ECO1_EQ)/in/ref.v: $(ECO1_TREE)/design.json
 	@mkdir -p $(@D)
@@ -122,14 +122,14 @@ $(ECO1_EQ)/in/net.v: $(ECO1_RESULTS)/6_final.odb
 	  '}' 'write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@' > $(ECO1_EQ)/net.tcl
 	$(EQ_PNR_EXE) -exit -no_init -threads $(EQ_THREADS) $(ECO1_EQ)/net.tcl > $(ECO1_EQ)/net.log 2>&1 \
 	  || { tail -n 20 $(ECO1_EQ)/net.log; rm -f $@; exit 1; }
-	if grep -q 'scan_out' $@; then echo "$@ still has scan_out"; rm -f $@; exit 1; fi
+	if grep -qE '^ *output .*scan_out' $@; then echo "$@ still has the port scan_out"; rm -f $@; exit 1; fi
 
 .PHONY: eco1-equivalence
 eco1-equivalence: $(ECO1_EQ)/in/ref.v $(ECO1_EQ)/in/net.v
 	rm -rf $(ECO1_EQ)/in/stages && cp -r $(ECO1_DIR)/synth/stages $(ECO1_EQ)/in/stages
 	printf '%s\n' 'input_paths:' "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: 'tlsrx'" "verilog_design2_top: 'tlsrx'" \
-	  "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(ECO1_DIFF_LIBS) $(ECO1_EQ_REF_LIBS),'$(lib)'))]" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(ECO1_DIFF_LIBS),'$(lib)'))]" \
 	  'mode: replace' 'golden_x: free' 'coarse_cells: true' "clock: ['clk_core', 'clk_fabric']" 'control_rule: off' \
 	  'constants: {scan_en: 0}' "hints: ['in/stages']" 'threads: $(EQ_THREADS)' 'budget_wall_s: $(EQ_BUDGET_S)' \
 	  "report_json: 'report.json'" "log_file: 'eqcheck.log'" > $(ECO1_EQ)/job.yaml
