@@ -183,9 +183,13 @@ Power
 
 The workload is the testbench's ``workload`` run, 16 AES-128 flows and then 16 AES-256 flows of one
 16 KB record each (Verification of tlsrx, section Runs). These figures are estimates. The activity
-comes from a simulation without cell delays, so glitch power is left out, and each SRAM counts only
-its stated power, which is 4 mW for ``fakeram_256x128`` and ``fakeram7_64x256``, 3 mW for
-``fakeram_256x64`` and 2 mW for ``fakeram7_256x32``.
+comes from a simulation without cell delays, so glitch power is left out. Each SRAM counts with the
+power that its typical-only Liberty gives on the workload plus a stated power on top, which is
+4 mW for ``fakeram_256x128`` and ``fakeram7_64x256``, 3 mW for ``fakeram_256x64`` and 2 mW for
+``fakeram7_256x32``. In the lane the SRAMs count 39.89 mW of its 59.56 mW, 17.89 mW from their
+Liberty and 22.0 mW stated (lane-8's sign-off report), so about 6.6 mW per SRAM. The lane's power,
+the engine's and the static IR drop below rest on those figures, which no SRAM model of the kit
+confirms.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -653,6 +657,6 @@ Beyond that, the following are open for integration:
 
 - The specification gives the chip's grid no share of the 3% IR drop (Static IR drop, above).
 - Power, IR drop and every timing path that touches an SRAM are estimates, because the SRAMs have
-  a typical model and a stated power only.
+  a typical model only, and their power is that model's plus a stated figure (Power, above).
 - The timing views carry the aging derate in their checks only (Hand-off views, above), so the
   chip applies ``constraints/long_life.sdc`` to the engines as the top does to its lanes.
