@@ -124,6 +124,10 @@ $(ECO1_EQ)/in/net.v: $(ECO1_RESULTS)/6_final.odb
 	  || { tail -n 20 $(ECO1_EQ)/net.log; rm -f $@; exit 1; }
 	if grep -qE '^ *output .*scan_out' $@; then echo "$@ still has the port scan_out"; rm -f $@; exit 1; fi
 
+# Without the resets named, the first trial used up 900 s looking for a relation between the
+# registers from any start.
+ECO1_EQ_BUDGET_S ?= 2400
+
 .PHONY: eco1-equivalence
 eco1-equivalence: $(ECO1_EQ)/in/ref.v $(ECO1_EQ)/in/net.v
 	rm -rf $(ECO1_EQ)/in/stages && cp -r $(ECO1_DIR)/synth/stages $(ECO1_EQ)/in/stages
@@ -131,9 +135,11 @@ eco1-equivalence: $(ECO1_EQ)/in/ref.v $(ECO1_EQ)/in/net.v
 	  "verilog_design1_top: 'tlsrx'" "verilog_design2_top: 'tlsrx'" \
 	  "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(ECO1_DIFF_LIBS),'$(lib)'))]" \
 	  'mode: replace' 'golden_x: free' 'coarse_cells: true' "clock: ['clk_core', 'clk_fabric']" 'control_rule: off' \
-	  'constants: {scan_en: 0}' "hints: ['in/stages']" 'threads: $(EQ_THREADS)' 'budget_wall_s: $(EQ_BUDGET_S)' \
+	  'reset: {rst_core_n: 0, rst_fabric_n: 0}' 'reset_cycles: 4' 'constants: {scan_en: 0}' "hints: ['in/stages']" \
+	  'threads: $(EQ_THREADS)' 'budget_wall_s: $(ECO1_EQ_BUDGET_S)' \
 	  "report_json: 'report.json'" "log_file: 'eqcheck.log'" > $(ECO1_EQ)/job.yaml
-	$(call eq_run,$(ECO1_EQ),eqcheck.out)
+	cd -P $(ECO1_EQ) && timeout $$(( $(ECO1_EQ_BUDGET_S) + 300 )) $(EQ_EXE) --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; grep -h 'Verdict' eqcheck.out | cut -c1-600; echo "eqcheck exit $$status"; test $$status -eq 0
 
 # LANES AS RELEASED
 # The ECO reads the lane's stream, abstract and timing views from release 1.0's build. The stream
@@ -163,7 +169,7 @@ ECO1_SATURATION = $(ECO1_DIR)/saturation
 .PHONY: eco1-saturation
 eco1-saturation: $(ECO1_TREE)/design.json $(SIM_CELLS)
 	@mkdir -p $(ECO1_SATURATION)
-	printf '%s\n' $(SIM_MACROS) $(ECO1_SOURCES) $(ECO1_TREE)/tb/tlsrx_tb_ports.sv $(ECO1_TREE)/tb/tlsrx_tb.sv \
+	printf '%s\n' $(SIM_CELLS) $(SIM_MACROS) $(ECO1_SOURCES) $(ECO1_TREE)/tb/tlsrx_tb_ports.sv $(ECO1_TREE)/tb/tlsrx_tb.sv \
 	  > $(ECO1_SATURATION)/files.f
 	timeout $(SIM_TIMEOUT) $(SIM) sim -f $(ECO1_SATURATION)/files.f --top tlsrx_tb --seed $(SIM_SEED) \
 	  --threads $(SIM_THREADS) +test=tag_saturate +cases=$(ECO1_TREE)/tests/cases +period_ns=0.943 \
