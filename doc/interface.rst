@@ -504,8 +504,11 @@ The slave leaves its reset on the second rising edge of ``clk_fabric`` after ``r
 rises, through its synchronizer. A transfer whose address phase falls in the first fabric cycle
 after the pin rises completes at once with OKAY and no wait state: a write to a fabric-side
 register is performed, nothing else is, and a read returns no defined data. From the next cycle on,
-transfers are served as usual. After a core reset, core-side accesses get ERROR until the fabric
-side sees the core side out of reset; the first one after that reads ``TAG_FAILURES`` as 0.
+transfers are served as usual. The fabric side's view of the core reset is cleared by the fabric
+reset too, so after any fabric reset, alone or with the core reset, ``CORE_RESET`` reads 1 and
+core-side accesses get ERROR for two more fabric cycles. After a core reset, core-side accesses
+get ERROR until the fabric side sees the core side out of reset. The first core-side read that
+gets OKAY returns ``TAG_FAILURES`` as held after a fabric reset alone, and as 0 after a core reset.
 
 20 ns is eight fabric cycles. It covers the synchronizers (three cycles of the destination clock)
 and the bridge handshake (request and acknowledge each cross one synchronizer). SRAM contents
