@@ -552,6 +552,64 @@ output (walker, resync queue and AES slot at the top, ``desc_room`` at the lane)
 catch none of them. Each of those was seen to fail on a changed copy of the design or a changed case
 instead (above).
 
+Release 1.1: tag failures
+-------------------------
+
+Release 1.1's bench, model and cases are the patch ``eco/tlsrx_eco1.patch``, which make applies to a
+copy of the checkout (``make eco1-tree``); the bench reads that copy's cases through ``+cases=DIR``.
+The model keeps ``STATUS[2]`` and ``TAG_FAILURES``, and the generator refuses a read of either while
+a failure may still be in flight without a barrier. One run is added, ``tag_status``, and one run
+stands outside the sign-off's twelve, ``tag_saturate``.
+
+``tag_status`` checks:
+
+- failing and passing records on all four lanes, in order and out of order, with AES-128 and
+  AES-256, each counted in ``TAG_FAILURES`` against the code-2 status beats that the bench saw at
+  the pins, and ``STATUS[2]`` set and cleared;
+- a failing beat in the very cycle of a clear. A failing status beat is held at the head with
+  ``out_ready`` low and let go in one chosen core cycle, swept over 24 cycles around a
+  ``TAG_FAILURES`` read and around a ``STATUS_CLEAR`` write started at the same bus timing. Each
+  outcome must change once over the sweep, and the first beat that the read misses must be the
+  first that survives the clear (the Tag failures table of the interface note). Both boundaries fall
+  at offset 8. With the clear made to win, the clear's boundary moves to 9, and with a read that
+  includes the failure of its own cycle the read's moves to 9; both fail the run;
+- a write to 0x014 ignored, also with a ``READ`` command pattern in its data, which must leave
+  ``CTX0`` and the count alone;
+- reads of ``TAG_FAILURES`` in the first fabric cycle after each reset ends, back to back with the
+  next one. After a fabric reset, alone or with the core reset, the first completes at once with
+  OKAY, the second gets ERROR, and the first read that gets OKAY then returns the held count (fabric
+  reset alone) or 0 (both). After a core reset alone, reads get ERROR until the fabric side sees the
+  core side out of reset, and the first OKAY read returns 0. The core reset clears ``STATUS[2]`` and
+  the count, and the fabric reset leaves them. Each of these checks failed on a changed copy of the
+  slave (without the forced ``hreadyout``) or of the bridge (its view of the core reset kept over a
+  fabric reset).
+
+``tag_saturate`` sends 65,530 failing records, 65,548 failing status beats at the pins in
+525,377 core cycles of a run of 528,070 (21 s in the simulator, 21 s in Verilator). It checks that
+the count reaches 0xFFFF and stays there, that ``STATUS[2]`` still clears and sets again at the
+saturated count, and that a core reset then clears both. A count that wraps fails it. ``make
+eco1-saturation`` runs it. The design's bench runs do not reach the saturated branch, so their
+coverage misses it, as it misses the same branch of ``RESYNC_DEFERRED``.
+
+On the patched RTL the sign-off's function checks (run of 26 December 2026, ``--only
+design,bench,coverage,mutants``) gave coverage of 99.6% of lines and 98.5% of branches, and 27 of
+30 and 20 of 20 mutants caught. The new control mutant that first survived, ``access_register ==
+3'd3`` stuck at 1 in the slave, is caught by the ignored write to 0x014 with a ``READ`` pattern.
+The three survivors are those of release 1.0 (walker, resync queue, AES slot above).
+
+Four-state runs of the reset tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the simulator, which starts every register and memory unknown, ``reset_core``, ``reset_fabric``
+and ``reset_both`` print BENCH PASS but exit 1, in release 1.0 as in 1.1: the tracker's assertion
+that a lane's copy of a context does not change between the ingress and lookup stages
+(``tlsrx_tracker.sv``, line 1045) fires 8 times a run. After a core reset the walker copies context
+entries of flows that have no valid context into a lane. Those entries were never written, so the
+record start and length are unknown, and the assertion compares an unknown value with itself. It
+needs a guard on the lane's context valid bit, not on the reset. Sign-off's bench runs in Verilator
+without assertions and does not see it. The RTL is frozen at release 1.0, so the assertion stays as
+it is and this is listed here.
+
 Regenerating the cases
 ----------------------
 
