@@ -125,7 +125,8 @@ $(ECO1_EQ)/in/net.v: $(ECO1_RESULTS)/6_final.odb
 	if grep -qE '^ *output .*scan_out' $@; then echo "$@ still has the port scan_out"; rm -f $@; exit 1; fi
 
 # Without the resets named, the first trial used up 900 s looking for a relation between the
-# registers from any start.
+# registers from any start; with them, the second used up 1,700 s and asked for registers that no
+# reset sets (the data registers of the pipelines) to be taken as chosen after the reset.
 ECO1_EQ_BUDGET_S ?= 2400
 
 .PHONY: eco1-equivalence
@@ -135,7 +136,7 @@ eco1-equivalence: $(ECO1_EQ)/in/ref.v $(ECO1_EQ)/in/net.v
 	  "verilog_design1_top: 'tlsrx'" "verilog_design2_top: 'tlsrx'" \
 	  "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(ECO1_DIFF_LIBS),'$(lib)'))]" \
 	  'mode: replace' 'golden_x: free' 'coarse_cells: true' "clock: ['clk_core', 'clk_fabric']" 'control_rule: off' \
-	  'reset: {rst_core_n: 0, rst_fabric_n: 0}' 'reset_cycles: 4' 'constants: {scan_en: 0}' "hints: ['in/stages']" \
+	  'reset: {rst_core_n: 0, rst_fabric_n: 0}' 'reset_cycles: 4' 'unset_registers: chosen_after_reset' 'constants: {scan_en: 0}' "hints: ['in/stages']" \
 	  'threads: $(EQ_THREADS)' 'budget_wall_s: $(ECO1_EQ_BUDGET_S)' \
 	  "report_json: 'report.json'" "log_file: 'eqcheck.log'" > $(ECO1_EQ)/job.yaml
 	cd -P $(ECO1_EQ) && timeout $$(( $(ECO1_EQ_BUDGET_S) + 300 )) $(EQ_EXE) --config job.yaml > eqcheck.out 2>&1; \
