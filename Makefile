@@ -82,6 +82,7 @@ CI_DIR = build/ci
 CI_STEPS = signoff-top signoff-lane signoff-eco1 model checks-bad synth-lane place-lane equivalence-lane synth-top \
   early-lane early-top
 CI_FUNCTION = lock,design,bench,coverage,mutants
+CI_ECO1_FUNCTION = lock,design,bench
 
 $(eval $(call step_rules,$(CI_DIR),ci-))
 
@@ -112,7 +113,7 @@ ci-signoff-top:
 # The ECO's lock, design file and bench, on the patched copy of the checkout.
 ci-signoff-eco1:
 	$(MAKE) eco1-tree
-	$(call signoff_verdict,signoff/tlsrx_eco1.toml,$(CI_DIR)/so_eco1,--only lock,design,bench -j $(SIGNOFF_JOBS),PARTIAL OPEN)
+	$(call signoff_verdict,signoff/tlsrx_eco1.toml,$(CI_DIR)/so_eco1,--only $(CI_ECO1_FUNCTION) -j $(SIGNOFF_JOBS),PARTIAL OPEN)
 
 ci-signoff-lane:
 	$(call signoff_verdict,signoff/tlsrx_lane.toml,$(CI_DIR)/so_lane,--only $(CI_FUNCTION) -j $(SIGNOFF_JOBS),PARTIAL OPEN)
