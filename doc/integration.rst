@@ -8,10 +8,44 @@ own logic and its two context SRAMs. The ports, registers and commands are speci
 interface note (Interface of tlsrx), and the floorplan, clocking and budgets are derived in the
 plan (Bistort-TLSRX implementation plan).
 
-Both levels pass the sign-off: the lane as lane-8, with the release bars, and the top as top-8, in
-a whole run that also wrote its record (Open items, below). Every figure here names the run that made it. The run table (Runs) gives each run's RTL,
-flow and record, and "project checks" are the project's own clock, timing, cell and scan checks on
-that run.
+Both levels of release 1.0 pass the sign-off with the release bars: the lane as lane-8 and the top
+as top-8. Release 1.1 is a functional ECO on top-8 (ECO 1, below), with the same outline, pins,
+lanes and placement. Every figure here names the run that made it. The run table (Runs) gives each
+run's RTL, flow and record, and "project checks" are the project's own clock, timing, cell and scan
+checks on that run.
+
+Release 1.1
+-----------
+
+Release 1.1 adds three register fields on the core side of the host bus, for tag failures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register or bit
+     - Offset
+     - Access
+     - Content
+   * - ``STATUS[2]``
+     - 0x004
+     - RO
+     - A status beat with code 2 (decrypted, tag wrong) has left on the egress since the last clear.
+       Sticky.
+   * - ``STATUS_CLEAR[2]``
+     - 0x008
+     - W1C
+     - Writing 1 clears ``STATUS[2]``.
+   * - ``TAG_FAILURES``
+     - 0x014
+     - RO
+     - Status beats with code 2 since the core reset, 16 bits, saturating at 0xFFFF.
+
+In release 1.0, 0x014 is unmapped and an access gets ERROR. A core reset clears the new bit and the
+count, and a fabric reset leaves them. Where a failure meets a read or a clear in one core cycle, and
+what the first cycles after each reset give, the interface note states (Interface of tlsrx, Tag
+failures and Resets). Nothing else changes at the ports: the outline, pins, lanes, supply grid and
+clock pins are release 1.0's, and so are the lanes' GDS, LEF and Liberty. The figures below that
+change with the ECO are given for both releases.
 
 Outline and pins
 ----------------
@@ -169,8 +203,8 @@ Power
      - Value
      - Run
    * - One engine
-     - 277.95 mW
-     - top-8, sign-off
+     - 277.95 mW (release 1.0), 278.00 mW (release 1.1)
+     - top-8 and eco1, sign-off
    * - Each lane within it
      - 59.56 mW, counted as in the lane's own run
      - lane-8, sign-off
@@ -214,8 +248,8 @@ engine's bumps, and its own drop to the bumps comes on top of the 3%.
      - lane-8, sign-off
    * - Top, worst point (at the lane instances)
      - 2.25%
-     - VDD 1.05% (7.4 mV), VSS 1.05% (7.4 mV)
-     - top-8, sign-off
+     - VDD 1.05% (7.4 mV), VSS 1.05% (7.4 mV), in both releases
+     - top-8 and eco1, sign-off
 
 The drop analysis feeds each lane's current into the lane's M6 pins at its centre column, so the
 top's grid stands on those columns (Bistort-TLSRX implementation plan, Power). On top-7, whose
@@ -533,7 +567,9 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of both levels into ``build/handoff/``, with a manifest of the
-files. They come from each level's exported layout and from the layout's view stage.
+files. They come from each level's exported layout and from the layout's view stage. For release
+1.1 the top's views come from the ECO's database and the lane's are release 1.0's;
+``make handoff HANDOFF_RELEASE=1.0`` collects release 1.0's.
 
 .. list-table::
    :header-rows: 1

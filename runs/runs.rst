@@ -248,3 +248,33 @@ A dash means the figure was not recorded for that run.
      - 0
      - 565.38 x 565.38
      - top_closure_3.rst, top_signoff_3.rst
+   * - eco1a
+     - trial: patched top 47,966 cells on top-8, 18 new registers on one clock leaf
+     - ECO edit, routed
+     - +19.9
+     - 0
+     - +7.6
+     - -
+     - 0
+     - 565.38 x 565.38
+     - eco1.rst
+   * - eco1b
+     - trial: leaf buffer copied, release 1.0's repair round after the edit
+     - ECO edit, repair, GDS
+     - +28.4
+     - 0
+     - +1.8 (shift)
+     - -
+     - 0
+     - 565.38 x 565.38
+     - eco1.rst
+   * - eco1
+     - patched top, 652 gates and 19 registers into top-8, start cells locked, flow 7537773
+     - ECO edit, GDS, sign-off
+     - +28.6
+     - 0
+     - +6.7
+     - -
+     - 0
+     - 565.38 x 565.38
+     - eco1.rst
