@@ -129,7 +129,13 @@ The record run (``make record-eco1``, 12 jobs, about 85 min) gave SIGNOFF PASS w
      rtl: 10002 of 10002 registers' next states proved equal to the RTL
    SIGNOFF PASS tlsrx_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-RELEASE_RUN
+The run with the release bars (``make signoff-eco1-verdict``, 14 jobs, 83 min) compared every
+figure with that record and gave SIGNOFF PASS with 31 checks passed (runs/excerpts/eco1_release.txt):
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tlsrx_eco1: 31 passed; not applicable: antenna, rebuilt, faults
 
 Before and after
 ----------------
@@ -204,6 +210,10 @@ What failed or went unchecked
   and started the top's final stage again. It was stopped within a minute. That build's lane
   report no longer matches its stream, so the ECO ran in the other build. The release run of 1.0
   had finished before.
+- The first release-bar run of the ECO (14 jobs) stopped on a full disk after 23 minutes, with
+  drc, sdc, exceptions, clocks and constrained unable to write their results ("No space left on
+  device"), as did a CI trial's early top check at the same time. Old build folders were removed
+  and both were run again; the CI check then passed.
 - The changed-cone search has no proof of its own that it found every changed endpoint. Random
   values alone missed some in trials; the equivalence checks above are what close it.
 - The design's bench runs do not reach the saturated count; ``tag_saturate`` does, outside the
