@@ -94,12 +94,6 @@ $(ECO1_EXPORT)/views/tlsrx.v $(ECO1_EXPORT)/views/tlsrx.spef: $(ECO1_EXPORT)/vie
 eco1-layout: $(ECO1_EXPORT)/final.def $(ECO1_EXPORT)/final.gds $(ECO1_EXPORT)/views/tlsrx.v \
   $(ECO1_EXPORT)/views/tlsrx.spef
 
-# LANES AS RELEASED
-# The ECO reads the lane's stream, abstract and timing views from release 1.0's build, and these
-# must equal the files that release 1.0's sign-off judged.
-ECO1_LANE_FILES = $(lane_EXPORT)/final.gds $(lane_FINAL)/tlsrx_lane.lef $(lane_FINAL)/tlsrx_lane_slow.lib \
-  $(lane_FINAL)/tlsrx_lane_typical.lib $(lane_FINAL)/tlsrx_lane_fast.lib
-
 # EQUIVALENCE
 # The ECO's routed netlist against the patched RTL, with the lanes and SRAMs as boxes, guided by
 # the stages of the patched synthesis. Scan is held off and the scan outputs are gone from both.
@@ -130,6 +124,7 @@ $(ECO1_EQ)/in/net.v: $(ECO1_RESULTS)/6_final.odb
 ECO1_EQ_BUDGET_S ?= 2400
 
 .PHONY: eco1-equivalence
+eco1-equivalence: EQ_BUDGET_S = $(ECO1_EQ_BUDGET_S)
 eco1-equivalence: $(ECO1_EQ)/in/ref.v $(ECO1_EQ)/in/net.v
 	rm -rf $(ECO1_EQ)/in/stages && cp -r $(ECO1_DIR)/synth/stages $(ECO1_EQ)/in/stages
 	printf '%s\n' 'input_paths:' "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
@@ -137,10 +132,9 @@ eco1-equivalence: $(ECO1_EQ)/in/ref.v $(ECO1_EQ)/in/net.v
 	  "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(ECO1_DIFF_LIBS),'$(lib)'))]" \
 	  'mode: replace' 'golden_x: free' 'coarse_cells: true' "clock: ['clk_core', 'clk_fabric']" 'control_rule: off' \
 	  'reset: {rst_core_n: 0, rst_fabric_n: 0}' 'reset_cycles: 4' 'unset_registers: chosen_after_reset' 'constants: {scan_en: 0}' "hints: ['in/stages']" \
-	  'threads: $(EQ_THREADS)' 'budget_wall_s: $(ECO1_EQ_BUDGET_S)' \
+	  'threads: $(EQ_THREADS)' 'budget_wall_s: $(EQ_BUDGET_S)' \
 	  "report_json: 'report.json'" "log_file: 'eqcheck.log'" > $(ECO1_EQ)/job.yaml
-	cd -P $(ECO1_EQ) && timeout $$(( $(ECO1_EQ_BUDGET_S) + 300 )) $(EQ_EXE) --config job.yaml > eqcheck.out 2>&1; \
-	  status=$$?; grep -h 'Verdict' eqcheck.out | cut -c1-600; echo "eqcheck exit $$status"; test $$status -eq 0
+	$(call eq_run,$(ECO1_EQ),eqcheck.out)
 
 # LANES AS RELEASED
 # The ECO reads the lane's stream, abstract and timing views from release 1.0's build. The stream
