@@ -216,8 +216,7 @@ signoff-eco1-equivalence:
 	$(MAKE) eco1-equivalence EQ_THREADS=$(THREADS)
 
 signoff-eco1-record:
-	$(lane_report_check)
-	$(call signoff_verdict,signoff/tlsrx_eco1.toml,$(SIGNOFF_DIR)/tlsrx_eco1_record,--record -j $(SIGNOFF_WHOLE_JOBS),PASS)
+	$(MAKE) record-eco1 SIGNOFF_WHOLE_JOBS=$(SIGNOFF_WHOLE_JOBS)
 
 signoff-eco1-verdict:
 	$(lane_report_check)
