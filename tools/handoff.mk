@@ -1,8 +1,5 @@
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
-# Release 1.1 takes the top's views from the ECO's database (tools/eco.mk); HANDOFF_RELEASE=1.0
-# takes them from release 1.0's. The lane's are release 1.0's in both.
-HANDOFF_RELEASE ?= 1.1
-HANDOFF_TOP = $(if $(filter 1.0,$(HANDOFF_RELEASE)),top,eco1)
+HANDOFF_RELEASE = 1.2
 HANDOFF_MANIFEST = $(HANDOFF_DIR)/MANIFEST.txt
 
 # Masters whose Liberty has a typical view only. Every timing view of a level that holds one, or
@@ -44,7 +41,7 @@ $$(addprefix $(HANDOFF_DIR)/$(2)/,$$($(1)_HANDOFF_EXPORTS)): $(HANDOFF_DIR)/$(2)
 endef
 
 $(eval $(call handoff_level,lane,tlsrx_lane))
-$(eval $(call handoff_level,$(HANDOFF_TOP),tlsrx))
+$(eval $(call handoff_level,top,tlsrx))
 
 # MANIFEST
 # The manifest is written afresh on every call, after make has brought each level's layout up to
@@ -67,11 +64,11 @@ handoff_rows = printf '%-6s %-62s %-22s %s\n' $(1) $(patsubst $(CURDIR)/%,%,$($(
   $(call handoff_row,$(2)/$(2)_func.sdc,$(1),constraints,func at SS,) \
   $(call handoff_row,$(2)/$(2)_shift.sdc,$(1),constraints,shift at SS,)
 
-$(HANDOFF_MANIFEST): $(lane_HANDOFF_FILES) $($(HANDOFF_TOP)_HANDOFF_FILES) FORCE
+$(HANDOFF_MANIFEST): $(lane_HANDOFF_FILES) $(top_HANDOFF_FILES) FORCE
 	@commit="$$(git -C $(CURDIR) describe --always --dirty)" || { echo "the manifest needs the commit of a git checkout" >&2; exit 1; }; \
 	typical_only="$(HANDOFF_TYPICAL_ONLY)"; \
 	rm -f $@ $@.runs $(HANDOFF_DIR)/SHA256SUMS; \
-	{ $(call handoff_rows,lane,tlsrx_lane) $(call handoff_rows,$(HANDOFF_TOP),tlsrx) } > $@.files; \
+	{ $(call handoff_rows,lane,tlsrx_lane) $(call handoff_rows,top,tlsrx) } > $@.files; \
 	{ echo "Hand-off views of tlsrx and its lane block, tlsrx_lane, release $(HANDOFF_RELEASE)"; echo; \
 	  echo "Checkout $$commit, commit $$(git -C $(CURDIR) rev-parse HEAD)."; \
 	  echo "Collected $$(date -u '+%Y-%m-%d %H:%M UTC') by make handoff."; \
@@ -90,7 +87,7 @@ $(HANDOFF_MANIFEST): $(lane_HANDOFF_FILES) $($(HANDOFF_TOP)_HANDOFF_FILES) FORCE
 	  echo "only, and every timing view that rests on them is an estimate. SHA256SUMS holds the"; \
 	  echo "checksum of each file."; } | sed 's/ *$$//' > $@.new
 	rm -f $@.runs $@.files
-	cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(lane_HANDOFF_FILES) $($(HANDOFF_TOP)_HANDOFF_FILES)) > SHA256SUMS
+	cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(lane_HANDOFF_FILES) $(top_HANDOFF_FILES)) > SHA256SUMS
 	mv $@.new $@
 	cat $@
 

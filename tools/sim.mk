@@ -47,3 +47,17 @@ endef
 
 # Netlists run without their specify blocks, so the models give zero-delay function.
 SIM_NETLIST_OPTIONS = -nospecify
+
+# SATURATION
+# The bench's tag_saturate run takes TAG_FAILURES to 0xFFFF and past it. It is too long for the
+# sign-off's bench runs, so it runs here.
+SATURATION_DIR = $(CHECK_DIR)/saturation
+
+.PHONY: saturation
+saturation: $(SIM_CELLS)
+	@mkdir -p $(SATURATION_DIR)
+	printf '%s\n' $(SIM_CELLS) $(SIM_MACROS) $(TOP_SOURCES) tb/tlsrx_tb_ports.sv tb/tlsrx_tb.sv > $(SATURATION_DIR)/files.f
+	timeout $(SIM_TIMEOUT) $(SIM) sim -f $(SATURATION_DIR)/files.f --top tlsrx_tb --seed $(SIM_SEED) \
+	  --threads $(SIM_THREADS) +test=tag_saturate +cases=tests/cases +period_ns=0.943 \
+	  > $(SATURATION_DIR)/sim.log 2>&1; status=$$?; tail -n 8 $(SATURATION_DIR)/sim.log; test $$status -eq 0
+	grep -q '^BENCH PASS' $(SATURATION_DIR)/sim.log && ! grep -q 'BENCH FAIL' $(SATURATION_DIR)/sim.log
