@@ -79,10 +79,9 @@ endef
 # CONTINUOUS INTEGRATION
 # Three chains run side by side: each level's function run, and the builds with their checks.
 CI_DIR = build/ci
-CI_STEPS = signoff-top signoff-lane signoff-eco1 model checks-bad synth-lane place-lane equivalence-lane synth-top \
+CI_STEPS = signoff-top signoff-lane model checks-bad synth-lane place-lane equivalence-lane synth-top \
   early-lane early-top
 CI_FUNCTION = lock,design,bench,coverage,mutants
-CI_ECO1_FUNCTION = lock,design,bench
 
 $(eval $(call step_rules,$(CI_DIR),ci-))
 
@@ -90,7 +89,6 @@ ci:
 	$(call step_summary,$(CI_DIR),$(CI_STEPS),-j 3)
 
 $(CI_DIR)/status/checks-bad: | $(CI_DIR)/status/model
-$(CI_DIR)/status/signoff-eco1: | $(CI_DIR)/status/signoff-lane
 $(CI_DIR)/status/synth-lane: | $(CI_DIR)/status/checks-bad
 $(CI_DIR)/status/place-lane: | $(CI_DIR)/status/synth-lane
 $(CI_DIR)/status/equivalence-lane: | $(CI_DIR)/status/place-lane
@@ -109,11 +107,6 @@ ci-model:
 
 ci-signoff-top:
 	$(call signoff_verdict,signoff/tlsrx.toml,$(CI_DIR)/so_top,--only $(CI_FUNCTION) -j $(SIGNOFF_JOBS),PARTIAL OPEN)
-
-# The ECO's lock, design file and bench, on the patched copy of the checkout.
-ci-signoff-eco1:
-	$(MAKE) eco1-tree
-	$(call signoff_verdict,signoff/tlsrx_eco1.toml,$(CI_DIR)/so_eco1,--only $(CI_ECO1_FUNCTION) -j $(SIGNOFF_JOBS),PARTIAL OPEN)
 
 ci-signoff-lane:
 	$(call signoff_verdict,signoff/tlsrx_lane.toml,$(CI_DIR)/so_lane,--only $(CI_FUNCTION) -j $(SIGNOFF_JOBS),PARTIAL OPEN)
@@ -149,8 +142,7 @@ ci-early-top:
 # still lists its misses in the log.
 SIGNOFF_DIR = build/signoff
 SIGNOFF_WHOLE_JOBS = 12
-SIGNOFF_STEPS = synth-lane synth-top layout-lane layout-top verdict-lane verdict-top checks \
-  eco1-layout eco1-lanes eco1-equivalence eco1-record eco1-verdict eco1-checks eco1-saturation
+SIGNOFF_STEPS = synth-lane synth-top layout-lane layout-top verdict-lane verdict-top checks saturation
 
 $(eval $(call step_rules,$(SIGNOFF_DIR),signoff-))
 
@@ -161,12 +153,6 @@ NEEDS_signoff-layout-lane = synth-lane
 NEEDS_signoff-layout-top = synth-top layout-lane
 NEEDS_signoff-verdict-lane = layout-lane
 NEEDS_signoff-verdict-top = layout-top
-NEEDS_signoff-eco1-layout = layout-top
-NEEDS_signoff-eco1-lanes = verdict-lane
-NEEDS_signoff-eco1-equivalence = eco1-layout
-NEEDS_signoff-eco1-record = eco1-layout eco1-lanes
-NEEDS_signoff-eco1-verdict = eco1-record
-NEEDS_signoff-eco1-checks = eco1-layout
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS))
 signoff-synth-lane:
@@ -202,55 +188,21 @@ signoff-verdict-top:
 signoff-checks:
 	$(MAKE) checks check-scan-enable CHECK_THREADS=$(THREADS)
 
-# ECO 1
-# Release 1.1: the ECO stage on release 1.0's routed top, its own record run and then its
-# release-bar run, its equivalence with the patched RTL, the project's checks on its layout, and
-# the saturation run of the patched bench.
-signoff-eco1-layout:
-	$(MAKE) eco1-layout PNR_THREADS=$(THREADS)
-
-signoff-eco1-lanes:
-	$(MAKE) eco1-lanes
-
-signoff-eco1-equivalence:
-	$(MAKE) eco1-equivalence EQ_THREADS=$(THREADS)
-
-signoff-eco1-record:
-	$(MAKE) record-eco1 SIGNOFF_WHOLE_JOBS=$(SIGNOFF_WHOLE_JOBS)
-
-signoff-eco1-verdict:
-	$(lane_report_check)
-	$(call signoff_verdict,signoff/tlsrx_eco1.toml,$(SIGNOFF_DIR)/tlsrx_eco1,--release -j $(SIGNOFF_WHOLE_JOBS),PASS)
-
-signoff-eco1-checks:
-	$(MAKE) eco1-checks CHECK_THREADS=$(THREADS)
-
-signoff-eco1-saturation:
-	$(MAKE) eco1-saturation
-
-# ECO 1 FROZEN TABLE
-# The start cells that the edit sweeps, for the ECO's sign-off configuration. Rewritten after a
-# change to the edit, and committed.
-.PHONY: eco1-frozen
-eco1-frozen: $(ECO1_RESULTS)/6_1_fill.odb
-	python3 scripts/eco_frozen.py build/tlsrx/final.def $(top_WORK)/reports/asap7/tlsrx/eco1/eco1_removed.txt \
-	  signoff/tlsrx_eco1.frozen.toml
+# The bench's tag_saturate run, which is too long for the sign-off's bench runs.
+signoff-saturation:
+	$(MAKE) saturation
 
 # RECORD
 # The release bars compare each run's figures with runs/signoff.csv and cannot write it. After a
 # change that moves the figures, a whole run of its own on the built layouts records them, and the
 # file is committed before make signoff.
-.PHONY: record-lane record-top record-eco1
+.PHONY: record-lane record-top
 record-lane:
 	$(call signoff_verdict,signoff/tlsrx_lane.toml,$(SIGNOFF_DIR)/tlsrx_lane_record,--record -j $(SIGNOFF_WHOLE_JOBS),PASS)
 
 record-top:
 	$(lane_report_check)
 	$(call signoff_verdict,signoff/tlsrx.toml,$(SIGNOFF_DIR)/tlsrx_record,--record -j $(SIGNOFF_WHOLE_JOBS),PASS)
-
-record-eco1:
-	$(lane_report_check)
-	$(call signoff_verdict,signoff/tlsrx_eco1.toml,$(SIGNOFF_DIR)/tlsrx_eco1_record,--record -j $(SIGNOFF_WHOLE_JOBS),PASS)
 
 # SUPPLY BUMPS
 # The top's sign-off reads its feed points from signoff/tlsrx.power.toml, made from the bump pattern

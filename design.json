@@ -64,7 +64,8 @@
       "+test=short_segments",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=tag_status"
     ]
   },
   "spec": "doc/plan.rst",

@@ -28,6 +28,7 @@ SET_KEY, ARM, PASS, CONFIRM, READ = 1, 2, 3, 4, 5
 FRAGMENTS = 4
 QUEUE_DEPTH = 8
 DEFERRED_MAX = 0xFFFF
+TAG_FAILURES_MAX = 0xFFFF
 
 
 # REGISTERS
@@ -37,6 +38,7 @@ STATUS = 0x004
 STATUS_CLEAR = 0x008
 RESYNC_DEFERRED = 0x00C
 CORE_RESET = 0x010
+TAG_FAILURES = 0x014
 KEY = 0x020
 HASH = 0x040
 IV = 0x050
@@ -50,7 +52,7 @@ ID_VALUE = 0x544C5331
 STAGING = ([KEY + 4 * k for k in range(8)] + [HASH + 4 * k for k in range(4)] + [IV + 4 * k for k in range(3)]
            + [ARG_SEQ, ARG_RECORD_LO, ARG_RECORD_HI])
 WRITE_ONLY = [KEY + 4 * k for k in range(8)] + [HASH + 4 * k for k in range(4)] + [COMMAND, STATUS_CLEAR]
-READ_ONLY = [ID, STATUS, RESYNC_DEFERRED, CORE_RESET] + [CTX + 4 * k for k in range(4)]
+READ_ONLY = [ID, STATUS, RESYNC_DEFERRED, CORE_RESET, TAG_FAILURES] + [CTX + 4 * k for k in range(4)]
 MAPPED = set(STAGING + WRITE_ONLY + READ_ONLY)
 
 
@@ -158,6 +160,7 @@ class Engine:
         self.context_mask = [0, 0, 0, 0]
         self.status = 0
         self.deferred = 0
+        self.tag_failures = 0
         self.queued = 0
         self.rsync_ready = True
 
@@ -173,6 +176,7 @@ class Engine:
             self.flows = {}
             self.status = 0
             self.deferred = 0
+            self.tag_failures = 0
             self.queued = 0
         if kind in ("fabric", "both"):
             self.staging = {address: 0 for address in STAGING}
@@ -213,6 +217,8 @@ class Engine:
             return self.status
         if offset == RESYNC_DEFERRED:
             return self.deferred
+        if offset == TAG_FAILURES:
+            return self.tag_failures
         if offset == CORE_RESET:
             return 0
         if CTX <= offset < CTX + 16:
@@ -556,4 +562,11 @@ class Engine:
         tag = bytes(flow.received[p] for p in range(tag_start, flow.record_end))
         j0 = gcm.to_int(tls.nonce(flow.static_iv, flow.record) + b"\x00\x00\x00\x01")
         correct = gcm.tag_of(flow.cipher, flow.hash_key, j0, flow.header, ciphertext) == tag
+        if not correct:
+            self.tag_failed()
         return ("T", flow.number, flow.record, flow.length, DECRYPTED if correct else TAG_WRONG, flow.record_seq)
+
+    def tag_failed(self):
+        # Counted when the status beat leaves, which a case waits for with a barrier before it reads.
+        self.status |= 4
+        self.tag_failures = min(self.tag_failures + 1, TAG_FAILURES_MAX)

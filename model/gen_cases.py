@@ -63,6 +63,7 @@ class Case:
         self.lines = [HEADER] + ["# " + line for line in description]
         self.engine = Engine()
         self.random = random.Random(f"{SEED}-{name}")
+        self.failures_in_flight = False
 
     def emit(self, *tokens):
         self.lines.append(" ".join(str(token) for token in tokens))
@@ -77,6 +78,7 @@ class Case:
 
     def barrier(self):
         self.emit("B")
+        self.failures_in_flight = False
 
     def wait(self, cycles):
         self.emit("C", cycles)
@@ -89,13 +91,21 @@ class Case:
     def reset(self, kind):
         self.emit("Z", kind)
         self.engine.reset(kind)
+        if kind in ("core", "both"):
+            self.failures_in_flight = False
 
     def end(self):
         self.emit("E")
 
     # HOST
 
+    def tag_settled(self, address):
+        # STATUS[2] and TAG_FAILURES follow a failing status beat only once it has left.
+        if self.failures_in_flight and address & 0xFFF in (engine.STATUS, engine.STATUS_CLEAR, engine.TAG_FAILURES):
+            raise ValueError(f"{self.name}: access to {address:08x} with a tag failure in flight; a barrier must come first")
+
     def write(self, address, data, size=2):
+        self.tag_settled(address)
         okay, _ = self.engine.access(True, address, data, size)
         tokens = ["W" if okay else "WE", f"{address:08x}", f"{data:08x}"]
         if size != 2:
@@ -103,6 +113,7 @@ class Case:
         self.emit(*tokens)
 
     def read(self, address, size=2):
+        self.tag_settled(address)
         okay, value = self.engine.access(False, address, 0, size)
         if okay:
             mask = self.engine.read_mask(address)
@@ -171,6 +182,8 @@ class Case:
         if event[0] == "T":
             _, flow, record, length, code, record_seq = event
             self.emit("T", flow, f"{record:016x}", length, code, f"{record_seq:08x}")
+            if code == engine.TAG_WRONG:
+                self.failures_in_flight = True
         else:
             _, flow, seq, reason = event
             self.emit("Q", flow, f"{seq:08x}", reason)
@@ -1149,6 +1162,130 @@ def ahb():
     return case
 
 
+def tag_status():
+    case = Case("tag_status", [
+        "TAG_FAILURES and STATUS[2]: records failing their tag check on all four lanes, in order and out",
+        "of order, the clear of STATUS[2] beside the other bits, and both registers across a fabric reset,",
+        "a core reset and a reset of both.",
+    ])
+    case.param("timeout", 200000)
+    case.param("out_ready_pct", 80)
+    case.read(engine.TAG_FAILURES)
+    case.read(engine.STATUS)
+
+    # Flows 28 to 31 cover lanes 0 to 3, with AES-256 on lanes 1 and 3.
+    streams = [Stream(case, flow, 32 if flow % 2 else 16) for flow in range(28, 32)]
+    for stream in streams:
+        for size in (200, 600, 90, 1200, 40, 300, 500, 80, 700, 150):
+            stream.add_record(size)
+    lane0, lane1, lane2, lane3 = streams
+    corrupt(lane0, lane0.offset(1, 5 + 600 + 3), 0x20)
+    corrupt(lane1, lane1.offset(0, 5 + 7), 0x01)
+    corrupt(lane1, lane1.offset(3, 5 + 1200 - 1), 0x08)
+    corrupt(lane2, lane2.offset(1, 5 + 400), 0x80)
+    corrupt(lane2, lane2.offset(2, 5 + 90 + 16), 0x80)
+    for index in (1, 2, 4):
+        corrupt(lane3, lane3.offset(index, 5 + 20), 0x02)
+    for index in range(5, 10):
+        if index % 2:
+            for stream in streams:
+                corrupt(stream, stream.offset(index, 5 + 3), 0x10)
+    for stream in streams:
+        stream.program()
+        stream.arm()
+    case.fence()
+
+    # FIRST FAILURES
+    # Lanes 0 and 1 in order, lanes 2 and 3 with a segment of a failing record ahead of a gap.
+    first = [stream.offset(5) for stream in streams]
+    interleave([sends(lane0, lane0.cuts([300, 128, 700], 0, first[0])),
+                sends(lane1, lane1.cuts([512, 64], 0, first[1])),
+                sends(lane2, [(0, lane2.offset(1, 100)), (lane2.offset(1, 350), lane2.offset(2)),
+                              (lane2.offset(1, 100), lane2.offset(1, 350)), (lane2.offset(2), first[2])]),
+                sends(lane3, [(0, lane3.offset(1, 50)), (lane3.offset(1, 300), lane3.offset(2)),
+                              (lane3.offset(1, 50), lane3.offset(1, 300)), (lane3.offset(2), first[3])])])
+    case.barrier()
+    case.read(engine.TAG_FAILURES)
+    case.read(engine.STATUS)
+
+    # READ-ONLY COUNT AND W1C BITS
+    case.write(engine.TAG_FAILURES, 0xFFFFFFFF)
+    case.read(engine.TAG_FAILURES)
+    case.write(engine.STATUS_CLEAR, 0x3)
+    case.read(engine.STATUS)
+    case.confirm(99, 0x1000, 3)
+    case.read(engine.STATUS)
+    case.write(engine.STATUS_CLEAR, 0x4)
+    case.read(engine.STATUS)
+    case.read(engine.TAG_FAILURES)
+    case.write(engine.STATUS_CLEAR, 0x2)
+    case.read(engine.STATUS)
+
+    # FABRIC RESET
+    # The count and the bit stay, and the flows carry on.
+    middle = [stream.offset(7) for stream in streams]
+    interleave([sends(stream, stream.cuts([400], first[k], middle[k])) for k, stream in enumerate(streams)])
+    case.barrier()
+    case.read(engine.TAG_FAILURES)
+    case.read(engine.STATUS)
+    case.reset("fabric")
+    case.read(engine.TAG_FAILURES)
+    case.read(engine.STATUS)
+    interleave([sends(stream, stream.cuts([400], middle[k], stream.offset(8))) for k, stream in enumerate(streams)])
+    case.barrier()
+    case.read(engine.TAG_FAILURES)
+    case.read(engine.STATUS)
+
+    # CORE RESET
+    case.reset("core")
+    case.read(engine.TAG_FAILURES)
+    case.read(engine.STATUS)
+    for stream in (lane1, lane2):
+        stream.program()
+        stream.arm(9)
+    interleave([sends(stream, stream.cuts([256], stream.offset(9))) for stream in (lane1, lane2)])
+    case.barrier()
+    case.read(engine.TAG_FAILURES)
+    case.read(engine.STATUS)
+
+    # RESET OF BOTH
+    case.reset("both")
+    case.read(engine.TAG_FAILURES)
+    case.read(engine.STATUS)
+    for stream in (lane0, lane3):
+        stream.program()
+        stream.arm(9)
+    interleave([sends(stream, stream.cuts([256], stream.offset(9))) for stream in (lane0, lane3)])
+    case.barrier()
+    case.read(engine.TAG_FAILURES)
+    case.read(engine.STATUS)
+    case.end()
+    return case
+
+
+def tag_saturate():
+    case = Case("tag_saturate", [
+        "TAG_FAILURES up to its limit. The case gives one failing record on each lane, and the testbench",
+        "adds made-up records that fail their tag check until the count saturates.",
+    ])
+    case.param("timeout", 2000000)
+    case.read(engine.TAG_FAILURES)
+    streams = [Stream(case, flow, 16) for flow in range(4)]
+    for stream in streams:
+        stream.add_record(100)
+        stream.add_record(60)
+        corrupt(stream, stream.offset(1, 5 + 60 + 15), 0x01)
+        stream.program()
+        stream.arm()
+    case.fence()
+    interleave([sends(stream, [(0, len(stream.data))]) for stream in streams])
+    case.barrier()
+    case.read(engine.TAG_FAILURES)
+    case.read(engine.STATUS)
+    case.end()
+    return case
+
+
 # CONSISTENCY CHECK
 # Replays a case file with the plain AES-GCM functions and no engine state: every plain byte must be the
 # keystream of its record applied to the ingress byte, every verdict must match the record as first
@@ -1166,6 +1303,8 @@ def check_case(lines):
     requests = []
     segment = None
     pending_beats = []
+    failures = 0
+    failed_since_clear = False
 
     def fail(number, message):
         raise CaseError(f"line {number}: {message}")
@@ -1186,14 +1325,25 @@ def check_case(lines):
             address = int(tokens[1], 16) & 0xFFF
             data = int(tokens[2], 16)
             staging[address] = data
+            if address == engine.STATUS_CLEAR and data & 4:
+                failed_since_clear = False
             if address == engine.COMMAND and (data >> 8) & 0xF == engine.SET_KEY:
                 words = 8 if data >> 16 & 1 else 4
                 key = b"".join(staging.get(engine.KEY + 4 * k, 0).to_bytes(4, "big") for k in range(words))
                 static_iv = b"".join(staging.get(engine.IV + 4 * k, 0).to_bytes(4, "big") for k in range(3))
                 keys[data & 0xFF] = (AES(key), static_iv)
+        elif kind in ("R", "R!"):
+            address = int(tokens[1], 16) & 0xFFF
+            value, mask = int(tokens[2], 16), int(tokens[3], 16)
+            if address == engine.TAG_FAILURES and value != min(failures, engine.TAG_FAILURES_MAX) & mask:
+                fail(number, f"TAG_FAILURES {value:08x} after {failures} status lines with code 2")
+            if address == engine.STATUS and mask & 4 and bool(value & 4) != failed_since_clear:
+                fail(number, f"STATUS {value:08x} disagrees with the code 2 status lines since the last clear")
         elif kind == "Z":
             if tokens[1] in ("core", "both"):
                 keys = {}
+                failures = 0
+                failed_since_clear = False
             if tokens[1] in ("fabric", "both"):
                 staging = {}
         elif kind == "S":
@@ -1224,6 +1374,9 @@ def check_case(lines):
                         (original, data[i], bool(plain >> i & 1), number))
         elif kind == "T":
             flow = int(tokens[1])
+            if int(tokens[4]) == engine.TAG_WRONG:
+                failures += 1
+                failed_since_clear = True
             statuses.append((number, flow, int(tokens[2], 16), int(tokens[3]), int(tokens[4]),
                              int(tokens[5], 16), dict(arrivals.get(flow, {})), keys.get(flow)))
         elif kind == "Q":
@@ -1307,6 +1460,8 @@ RUNS = {
     "reset_core": partial(reset_run, "core"),
     "reset_fabric": partial(reset_run, "fabric"),
     "reset_both": partial(reset_run, "both"),
+    "tag_status": tag_status,
+    "tag_saturate": tag_saturate,
 }
 
 

@@ -320,7 +320,7 @@ def test_queue_full_defers_and_sends_at_later_header():
 def test_registers_answer_error_for_bad_accesses():
     model = Engine()
     assert model.access(False, 0x000) == (True, engine.ID_VALUE)
-    assert model.access(False, 0x014) == (False, 0)
+    assert model.access(False, 0x018) == (False, 0)
     assert model.access(False, 0x002) == (False, 0)
     assert model.access(False, 0x000, size=0) == (False, 0)
     assert model.access(True, 0x020, 0x1234) == (True, 0)
@@ -329,6 +329,60 @@ def test_registers_answer_error_for_bad_accesses():
     assert model.access(False, 0x050) == (True, 0x1234)
     model.reset("fabric")
     assert model.access(False, 0x050) == (True, 0)
+
+
+def test_tag_failures_count_set_status_and_saturate():
+    bench = Bench(record_sizes=(100, 200, 50))
+    gen_cases.corrupt(bench.stream, bench.record(1) + 5 + 200 + 1, 0x40)
+    bench.arm()
+    bench.send(0, len(bench.stream.data))
+    assert codes(bench) == [1, 2, 1]
+    with pytest.raises(ValueError):
+        bench.case.read(engine.TAG_FAILURES)
+    bench.case.barrier()
+    model = bench.engine
+    assert model.access(False, engine.TAG_FAILURES) == (True, 1)
+    assert model.access(False, engine.STATUS) == (True, 4)
+    assert model.access(True, engine.TAG_FAILURES, 0) == (True, 0)
+    assert model.access(True, engine.STATUS_CLEAR, 3) == (True, 0)
+    assert model.access(False, engine.STATUS) == (True, 4)
+    assert model.access(True, engine.STATUS_CLEAR, 4) == (True, 0)
+    assert model.access(False, engine.STATUS) == (True, 0)
+    assert model.access(False, engine.TAG_FAILURES) == (True, 1)
+
+    model.tag_failures = engine.TAG_FAILURES_MAX - 1
+    model.tag_failed()
+    model.access(True, engine.STATUS_CLEAR, 4)
+    model.tag_failed()
+    assert model.access(False, engine.TAG_FAILURES) == (True, 0xFFFF)
+    assert model.access(False, engine.STATUS) == (True, 4)
+
+    model.reset("fabric")
+    assert model.access(False, engine.TAG_FAILURES) == (True, 0xFFFF)
+    assert model.access(False, engine.STATUS) == (True, 4)
+    model.reset("core")
+    assert model.access(False, engine.TAG_FAILURES) == (True, 0)
+    assert model.access(False, engine.STATUS) == (True, 0)
+
+
+def test_check_fails_on_a_wrong_tag_failure_count():
+    lines = read_lines("tag_status.txt")
+    number = next(k for k, line in enumerate(lines) if line.startswith("R 00000014 ") and line.split()[2] != "00000000")
+    tokens = lines[number].split()
+    tokens[2] = f"{int(tokens[2], 16) - 1:08x}"
+    lines[number] = " ".join(tokens)
+    with pytest.raises(gen_cases.CaseError):
+        gen_cases.check_case(lines)
+
+
+def test_check_fails_on_a_wrong_status_bit_2():
+    lines = read_lines("tag_status.txt")
+    number = next(k for k, line in enumerate(lines) if line.startswith("R 00000004 ") and int(line.split()[2], 16) & 4)
+    tokens = lines[number].split()
+    tokens[2] = f"{int(tokens[2], 16) & ~4:08x}"
+    lines[number] = " ".join(tokens)
+    with pytest.raises(gen_cases.CaseError):
+        gen_cases.check_case(lines)
 
 
 def test_core_reset_invalidates_flows():

@@ -94,3 +94,11 @@ min = 34.0
 [[goal]]
 figure = "die_area_um2"
 max = 320000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 12500
+
+[[goal]]
+figure = "power_mw"
+max = 275.0

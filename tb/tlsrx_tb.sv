@@ -6,15 +6,21 @@ module tlsrx_tb;
   localparam logic [31:0] ADDR_STATUS_CLEAR = 32'h008;
   localparam logic [31:0] ADDR_DEFERRED     = 32'h00C;
   localparam logic [31:0] ADDR_CORE_RESET   = 32'h010;
+  localparam logic [31:0] ADDR_TAG_FAILURES = 32'h014;
   localparam logic [31:0] ADDR_KEY0         = 32'h020;
   localparam logic [31:0] ADDR_IV0          = 32'h050;
   localparam logic [31:0] ADDR_ARG_SEQ      = 32'h060;
+  localparam logic [31:0] ADDR_ARG_RECORD_LO = 32'h064;
+  localparam logic [31:0] ADDR_ARG_RECORD_HI = 32'h068;
   localparam logic [31:0] ADDR_COMMAND      = 32'h070;
   localparam logic [31:0] ADDR_CTX0         = 32'h080;
   localparam logic [31:0] ID_VALUE          = 32'h544C5331;
   localparam int          OP_SET_KEY        = 1;
+  localparam int          OP_ARM            = 2;
   localparam int          OP_CONFIRM        = 4;
   localparam int          OP_READ           = 5;
+  localparam int          CODE_TAG_WRONG    = 2;
+  localparam int          TAG_FAILURES_MAX  = 16'hFFFF;
 
   localparam int STEP_SEGMENT = 1;
   localparam int STEP_WRITE   = 2;
@@ -178,6 +184,7 @@ module tlsrx_tb;
 
   // RUN SETTINGS
   string       test_name;
+  string       cases_dir;
   int unsigned seed;
   int unsigned ingress_random;
   int unsigned egress_random;
@@ -298,6 +305,24 @@ module tlsrx_tb;
   bit     flow_free [256];
   int unsigned flow_next_seq [256];
   int     failures;
+  int     misses;
+
+  // TAG FAILURE STATE
+  typedef struct packed {
+    logic [63:0] record;
+    logic [15:0] length;
+    logic [31:0] seq;
+  } made_status_t;
+
+  made_status_t made_status [256][$];
+  bit          made_flow [256];
+  logic [63:0] made_record [256];
+  longint      made_total;
+  longint      made_left;
+  longint      tag_seen;                 // code 2 beats at the pins since the core reset
+  bit          tag_sticky;
+  bit          probe_hold;
+  longint      probe_release;
 
   // FAILURE
   task automatic fail(input string message);
@@ -306,6 +331,12 @@ module tlsrx_tb;
     $error("%s", message);
     $finish;
   endtask
+
+  // A miss is listed and the run goes on, so that the checks behind it still run. The run fails at its end.
+  function automatic void miss(input string message);
+    misses++;
+    $display("BENCH FAIL %s (core cycle %0d, %0.3f ns)", message, core_cycle, $realtime);
+  endfunction
 
   // NAMES
   function automatic string answer_name(input bit error);
@@ -938,6 +969,9 @@ module tlsrx_tb;
     code = out_data[7:0];
     got = $sformatf("flow %0d record %h length %0d code %0d record_seq %h", flow, record, length, code, out_seq);
     if (flow_free[flow]) begin
+      if (made_flow[flow]) begin
+        check_made_status(got);
+      end
       status_beats_seen++;
       return;
     end
@@ -1016,6 +1050,10 @@ module tlsrx_tb;
       if (monitor_enable && core_cycle > grace_edge) begin
         if (out_valid === 1'b1 && out_ready === 1'b1) begin
           progress_cycle = core_cycle;
+          if (out_status === 1'b1 && out_data[7:0] === 8'(CODE_TAG_WRONG)) begin
+            tag_seen++;
+            tag_sticky = 1'b1;
+          end
           if (quiet) begin
             fail($sformatf("beat of flow %0d left after a core reset before traffic resumed", out_flow));
           end else if (out_status === 1'b1) begin
@@ -1059,6 +1097,10 @@ module tlsrx_tb;
       #(core_drive_ns);
       out_ready = (next_random(egress_random) % 100) < out_ready_pct;
       rsync_ready = (next_random(egress_random) % 100) < rsync_ready_pct;
+      // A status beat at the head waits for its release cycle.
+      if (probe_hold) begin
+        out_ready = core_cycle + 1 == probe_release || !(out_valid === 1'b1 && out_status === 1'b1);
+      end
     end
   end
 
@@ -1178,48 +1220,50 @@ module tlsrx_tb;
     ahb_transfer(1'b0, address, '0, 3'b010, 3'b000, 1'b1, value, error, cycles);
   endtask
 
-  // A write whose data phase carries the address phase of a read, as a master does back to back.
-  task automatic ahb_write_read(input logic [31:0] write_address, input logic [31:0] value,
-                                input logic [31:0] read_address, output bit write_error, output bit read_error,
-                                output logic [31:0] read_value);
+  // Two transfers back to back, the address phase of the second in the data phase of the first, as a master does.
+  // The first transfer's data phase length comes back in cycles.
+  task automatic ahb_pair(input bit first_write, input logic [31:0] first_address, input logic [31:0] value,
+                          input logic [31:0] second_address, output bit first_error, output logic [31:0] first_value,
+                          output int cycles, output bit second_error, output logic [31:0] second_value);
     int guard;
     ahb_busy = 1'b1;
     @(posedge clk_fabric);
     #(fabric_drive_ns);
     ahb_started = 1'b1;
     hsel = 1'b1;
-    haddr = write_address;
+    haddr = first_address;
     htrans = 2'b10;
-    hwrite = 1'b1;
+    hwrite = first_write;
     hsize = 3'b010;
     hburst = 3'b000;
     hprot = 4'(next_random(host_random));
 
-    // Write address phase
+    // First address phase
     guard = 0;
     do begin
       @(posedge clk_fabric);
       guard++;
       if (guard > AHB_GUARD) begin
-        fail($sformatf("AHB bus hang: hready low in the address phase of %h", write_address));
+        fail($sformatf("AHB bus hang: hready low in the address phase of %h", first_address));
       end
     end while (hready !== 1'b1);
     #(fabric_drive_ns);
-    haddr = read_address;
+    haddr = second_address;
     hwrite = 1'b0;
-    hwdata = value;
+    hwdata = first_write ? value : '0;
 
-    // Write data phase and read address phase, which ends with it
-    guard = 0;
+    // First data phase and second address phase, which ends with it
+    cycles = 0;
     forever begin
       @(posedge clk_fabric);
-      guard++;
+      cycles++;
       if (hreadyout === 1'b1) begin
-        write_error = hresp === 1'b1;
+        first_error = hresp === 1'b1;
+        first_value = hrdata;
         break;
       end
-      if (guard > AHB_GUARD) begin
-        fail($sformatf("AHB bus hang: no response to the write of %h", write_address));
+      if (cycles > AHB_GUARD) begin
+        fail($sformatf("AHB bus hang: no response to the %s of %h", direction_name(first_write), first_address));
       end
     end
     #(fabric_drive_ns);
@@ -1228,22 +1272,31 @@ module tlsrx_tb;
     haddr = '0;
     hwdata = '0;
 
-    // Read data phase
+    // Second data phase
     guard = 0;
     forever begin
       @(posedge clk_fabric);
       guard++;
       if (hreadyout === 1'b1) begin
-        read_error = hresp === 1'b1;
-        read_value = hrdata;
+        second_error = hresp === 1'b1;
+        second_value = hrdata;
         break;
       end
       if (guard > AHB_GUARD) begin
-        fail($sformatf("AHB bus hang: no response to the read of %h", read_address));
+        fail($sformatf("AHB bus hang: no response to the read of %h", second_address));
       end
     end
     ahb_started = 1'b0;
     ahb_busy = 1'b0;
+  endtask
+
+  // A write whose data phase carries the address phase of a read.
+  task automatic ahb_write_read(input logic [31:0] write_address, input logic [31:0] value,
+                                input logic [31:0] read_address, output bit write_error, output bit read_error,
+                                output logic [31:0] read_value);
+    logic [31:0] unused;
+    int cycles;
+    ahb_pair(1'b1, write_address, value, read_address, write_error, unused, cycles, read_error, read_value);
   endtask
 
   task automatic expect_write_read(input logic [31:0] write_address, input logic [31:0] value,
@@ -1379,7 +1432,11 @@ module tlsrx_tb;
         flow_valid[flow] = 1'b0;
         flow_active[flow] = 1'b0;
         flow_free[flow] = 1'b0;
+        made_flow[flow] = 1'b0;
+        made_status[flow].delete();
       end
+      tag_seen = 0;
+      tag_sticky = 1'b0;
       rst_core_n = 1'b0;
     end
     if (kind == RESET_FABRIC || kind == RESET_BOTH) begin
@@ -1885,6 +1942,479 @@ module tlsrx_tb;
     end
   endtask
 
+  // TAG FAILURES
+  function automatic logic [31:0] tag_expected();
+    return (tag_seen > TAG_FAILURES_MAX) ? TAG_FAILURES_MAX : 32'(tag_seen);
+  endfunction
+
+  // Status beats of made-up records are checked in order against what the bench sent.
+  task automatic check_made_status(input string got);
+    made_status_t entry;
+    int flow;
+    flow = out_flow;
+    if (made_status[flow].size() == 0) begin
+      fail($sformatf("status beat of a made-up record that was never sent: %s", got));
+    end
+    entry = made_status[flow].pop_front();
+    made_left = core_cycle;
+    if (out_data[127:64] !== entry.record || out_data[63:48] !== entry.length || out_data[47:8] !== '0 ||
+        out_data[7:0] !== 8'(CODE_TAG_WRONG) || out_seq !== entry.seq) begin
+      fail($sformatf("made-up record %h length %0d record_seq %h should fail its tag check, got %s", entry.record,
+                     entry.length, entry.seq, got));
+    end
+  endtask
+
+  function automatic int unused_flow(input int lane);
+    for (int flow = 255; flow >= 0; flow--) begin
+      if (!flow_named[flow] && !flow_valid[flow] && !made_flow[flow] && flow % 4 == lane) begin
+        return flow;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Keys a flow with whatever the staging registers hold and arms it where its made-up records will start.
+  task automatic made_flow_setup(input int flow, input string where);
+    logic [31:0] seq;
+    seq = next_random(host_random);
+    made_record[flow] = {16'd0, 16'(next_random(host_random)), next_random(host_random)};
+    expect_write(ADDR_COMMAND, (OP_SET_KEY << 8) | flow, 1'b0, {where, ": SET_KEY"});
+    expect_write(ADDR_ARG_SEQ, seq, 1'b0, {where, ": ARG_SEQ"});
+    expect_write(ADDR_ARG_RECORD_LO, made_record[flow][31:0], 1'b0, {where, ": ARG_RECORD_LO"});
+    expect_write(ADDR_ARG_RECORD_HI, made_record[flow][63:32], 1'b0, {where, ": ARG_RECORD_HI"});
+    expect_write(ADDR_COMMAND, (OP_ARM << 8) | flow, 1'b0, {where, ": ARM"});
+    flow_valid[flow] = 1'b1;
+    flow_named[flow] = 1'b1;
+    made_flow[flow] = 1'b1;
+    flow_next_seq[flow] = seq;
+  endtask
+
+  // Whole records of made-up ciphertext and tag in one segment, so every one of them fails its tag check.
+  function automatic void made_records(input int flow, input int count, input int longest);
+    byte bytes[$];
+    int unsigned seq;
+    seq = flow_next_seq[flow];
+    for (int index = 0; index < count; index++) begin
+      int length;
+      made_status_t entry;
+      length = 17 + next_random(host_random) % (longest - 16);
+      entry.record = made_record[flow];
+      entry.length = 16'(length);
+      entry.seq = seq + bytes.size();
+      made_status[flow].push_back(entry);
+      made_record[flow]++;
+      bytes.push_back(8'd23);
+      bytes.push_back(8'h03);
+      bytes.push_back(8'h03);
+      bytes.push_back(8'(length >> 8));
+      bytes.push_back(8'(length));
+      for (int i = 0; i < length; i++) begin
+        bytes.push_back(8'(next_random(host_random)));
+      end
+    end
+    made_total += count;
+    void'(add_segment(flow, seq, bytes, 1'b1));
+  endfunction
+
+  function automatic int made_pending();
+    int count;
+    count = 0;
+    for (int flow = 0; flow < 256; flow++) begin
+      count += made_status[flow].size();
+    end
+    return count;
+  endfunction
+
+  task automatic wait_made(input string where);
+    progress_cycle = core_cycle;
+    while (made_pending() != 0 || !ingress_idle()) begin
+      @(posedge clk_core);
+      if (core_cycle - progress_cycle > STALL_CYCLES) begin
+        stall_report(where);
+      end
+    end
+    // The count follows the beat by two cycles, and the read crosses to the core after that.
+    wait_core(4);
+  endtask
+
+  task automatic expect_tag(input string where);
+    expect_read(ADDR_TAG_FAILURES, tag_expected(), 32'hFFFF_FFFF, 1'b0, {where, ": TAG_FAILURES"});
+    expect_read(ADDR_STATUS, {29'd0, tag_sticky, 2'd0}, 32'h4, 1'b0, {where, ": STATUS[2]"});
+  endtask
+
+  task automatic tag_clear(input string where);
+    expect_write(ADDR_STATUS_CLEAR, 32'h4, 1'b0, {where, ": STATUS_CLEAR"});
+    tag_sticky = 1'b0;
+  endtask
+
+  // SWEEP OF A FAILING BEAT OVER ONE ACCESS
+  // A failing status beat waits at the head of the egress and leaves in the core cycle that lies a given offset
+  // after the first core edge of a TAG_FAILURES read or a STATUS_CLEAR write. Every access starts at one phase
+  // between the two clocks, chosen so that no fabric edge of the access lies near a core edge. The first offset
+  // that the read misses must then be the first whose failure survives the clear.
+  function automatic real sweep_phase(input int fabric_cycles, output real margin);
+    real best;
+    best = 0.0;
+    margin = -1.0;
+    for (int step = 0; step < 200; step++) begin
+      real phase;
+      real nearest;
+      phase = period_ns * step / 200.0;
+      nearest = period_ns;
+      for (int cycle = 0; cycle <= fabric_cycles; cycle++) begin
+        real at;
+        at = phase + cycle * fabric_ns;
+        at = at - period_ns * $floor(at / period_ns);
+        nearest = (at < nearest) ? at : nearest;
+        nearest = (period_ns - at < nearest) ? period_ns - at : nearest;
+      end
+      if (nearest > margin) begin
+        margin = nearest;
+        best = phase;
+      end
+    end
+    return best;
+  endfunction
+
+  // Returns right after a fabric edge whose next edge has the given phase after a core edge.
+  task automatic wait_phase(input real target, input real tolerance);
+    for (int guard = 0; guard < AHB_GUARD; guard++) begin
+      real phase;
+      @(posedge clk_fabric);
+      #(0.001);
+      phase = fabric_rise + fabric_ns - core_rise;
+      phase = phase - period_ns * $floor(phase / period_ns);
+      if ((phase > target ? phase - target : target - phase) < tolerance) begin
+        return;
+      end
+    end
+    fail("sweep: no fabric edge at the sweep phase");
+  endtask
+
+  task automatic tag_probe(input int flow, input bit clear, input int offset, input real target, input real tolerance,
+                           output bit error, output logic [31:0] value);
+    longint start;
+    made_records(flow, 1, 40);
+    probe_release = -1;
+    probe_hold = 1'b1;
+    start = core_cycle;
+    do begin
+      @(posedge clk_core);
+      #(core_drive_ns + 0.01);
+      if (core_cycle - start > STALL_CYCLES) begin
+        stall_report("sweep: failing beat never reached the head");
+      end
+    end while (!(out_valid === 1'b1 && out_status === 1'b1 && ingress_idle()));
+    wait_phase(target, tolerance);
+    fork
+      begin
+        if (clear) begin
+          ahb_write(ADDR_STATUS_CLEAR, 32'h4, error);
+        end else begin
+          ahb_read(ADDR_TAG_FAILURES, value, error);
+        end
+      end
+      begin
+        wait (ahb_started);
+        @(posedge clk_core);
+        #(0.01);
+        probe_release = core_cycle + offset;
+      end
+    join
+    start = core_cycle;
+    while (made_status[flow].size() != 0) begin
+      @(posedge clk_core);
+      if (core_cycle - start > STALL_CYCLES) begin
+        stall_report("sweep: failing beat not released");
+      end
+    end
+    if (made_left != probe_release) begin
+      fail($sformatf("sweep: failing beat left at core cycle %0d, not at %0d", made_left, probe_release));
+    end
+    probe_hold = 1'b0;
+    probe_release = -1;
+    wait_core(4);
+  endtask
+
+  task automatic tag_sweep(input int flow);
+    int length;
+    int steps;
+    int boundary [2];
+    real target;
+    real margin;
+    bit error;
+    logic [31:0] value;
+    logic [31:0] unused;
+
+    // Access length and phase
+    ahb_transfer(1'b0, ADDR_TAG_FAILURES, '0, 3'b010, 3'b000, 1'b1, value, error, length);
+    if (error) begin
+      fail("tag sweep: TAG_FAILURES read got ERROR");
+    end
+    steps = int'($ceil(length * fabric_ns / period_ns)) + 2;
+    target = sweep_phase(length + 2, margin);
+    $display("BENCH INFO tag sweep over %0d core cycles of a %0d fabric cycle access, phase %0.3f ns, margin %0.3f ns",
+             steps, length, target, margin);
+    if (margin < 0.02) begin
+      fail($sformatf("tag sweep: no phase keeps the access %0.3f ns away from core edges", margin));
+    end
+
+    for (int clear = 0; clear < 2; clear++) begin
+      bit outcome [$];
+      string name;
+      string text;
+      name = clear ? "STATUS_CLEAR" : "TAG_FAILURES read";
+      for (int offset = 1; offset <= steps; offset++) begin
+        string where;
+        logic [31:0] prior;
+        where = $sformatf("tag sweep %s offset %0d", name, offset);
+        prior = tag_expected();
+        tag_probe(flow, clear, offset, target, margin / 2.0, error, value);
+        if (error) begin
+          fail({where, ": got ERROR"});
+        end
+        if (clear) begin
+          ahb_read(ADDR_STATUS, value, error);
+          if (error) begin
+            fail({where, ": STATUS read got ERROR"});
+          end
+          outcome.push_back(value[2]);
+          tag_sticky = value[2];
+        end else if (value === prior + 1) begin
+          outcome.push_back(1'b0);
+        end else if (value === prior) begin
+          outcome.push_back(1'b1);
+        end else begin
+          fail($sformatf("%s: read gave %h with %h before the beat", where, value, prior));
+        end
+        if (tag_expected() !== prior + 1) begin
+          fail($sformatf("%s: %0d failing beats at the pins, expected %0d", where, tag_expected(), prior + 1));
+        end
+        expect_read(ADDR_TAG_FAILURES, tag_expected(), 32'hFFFF_FFFF, 1'b0, {where, ": TAG_FAILURES after"});
+      end
+
+      // One step from 0 to 1 inside the window, where 1 is missed by the read or kept by the clear
+      boundary[clear] = -1;
+      text = "";
+      foreach (outcome[index]) begin
+        text = {text, outcome[index] ? "1" : "0"};
+      end
+      foreach (outcome[index]) begin
+        if (outcome[index] && boundary[clear] < 0) begin
+          boundary[clear] = index + 1;
+        end else if (!outcome[index] && boundary[clear] >= 0) begin
+          fail($sformatf("tag sweep %s: outcomes %s over offsets 1 to %0d are not one step", name, text, steps));
+        end
+      end
+      if (boundary[clear] <= 1) begin
+        fail($sformatf("tag sweep %s: outcomes %s over offsets 1 to %0d have no step inside", name, text, steps));
+      end
+      $display("BENCH INFO tag sweep %s: outcomes %s", name, text);
+    end
+    $display("BENCH INFO tag sweep: the read misses the beat from offset %0d, the beat survives the clear from offset %0d",
+             boundary[0], boundary[1]);
+    if (boundary[0] != boundary[1]) begin
+      fail($sformatf("tag sweep: a failure the read misses from offset %0d, the clear keeps from offset %0d",
+                     boundary[0], boundary[1]));
+    end
+  endtask
+
+  // FIRST ACCESS AFTER A RESET
+  // TAG_FAILURES is read from the first fabric cycle after the release on. After a reset of the fabric side, the read
+  // in that cycle falls in the last cycle of the slave's reset and ends at once with OKAY, its data undefined. The
+  // read right behind it, in the slave's first cycle out of reset, gets ERROR because the fabric side's view of the
+  // core reset restarts with the slave and shows the core side in reset for two more cycles. Reads get ERROR while
+  // the fabric side sees the core side in reset, and the first OKAY read returns the count from before the reset,
+  // or 0 after a core reset.
+  task automatic tag_after_reset(input int kind);
+    string where;
+    bit error;
+    logic [31:0] value;
+    int errors;
+    bit okay;
+    logic [31:0] count;
+    bit sticky;
+
+    where = $sformatf("TAG_FAILURES after a %s reset", reset_name(kind));
+    // The read data of the last access before the reset is the ID, which no count can be.
+    expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, 1'b0, {where, ": ID before"});
+    settle_phase();
+    if (kind == RESET_CORE) begin
+      // A read in the middle of a longer core reset, once the fabric side has seen it
+      fork
+        assert_reset(kind, 2.0 * RESET_MIN_NS);
+        begin
+          wait (rst_core_n === 1'b0);
+          #(3.0 * fabric_ns);
+          ahb_read(ADDR_TAG_FAILURES, value, error);
+          if (!error || rst_core_n !== 1'b0) begin
+            fail($sformatf("%s: read during the reset got %s", where, answer_name(error)));
+          end
+        end
+      join
+    end else begin
+      assert_reset(kind, RESET_MIN_NS);
+    end
+    count = tag_expected();
+    sticky = tag_sticky;
+    errors = 0;
+    okay = 1'b0;
+    if (kind != RESET_CORE) begin
+      bit first_error;
+      logic [31:0] first_value;
+      int cycles;
+      ahb_pair(1'b0, ADDR_TAG_FAILURES, '0, ADDR_TAG_FAILURES, first_error, first_value, cycles, error, value);
+      if (first_error || cycles != 1) begin
+        miss($sformatf("%s: read in the first cycle got %s after %0d data cycles, expected OKAY without a wait state",
+                       where, answer_name(first_error), cycles));
+      end
+      if (!error) begin
+        miss($sformatf("%s: read in the slave's first cycle out of reset got OKAY with %h, expected ERROR", where,
+                       value));
+      end
+    end
+    for (int poll = 0; poll < 64 && !okay; poll++) begin
+      ahb_read(ADDR_TAG_FAILURES, value, error);
+      if (error) begin
+        errors++;
+      end else begin
+        okay = 1'b1;
+        if (value !== count) begin
+          miss($sformatf("%s: read %0d got OKAY with %h, expected %h", where, poll, value, count));
+        end
+      end
+    end
+    if (!okay) begin
+      fail($sformatf("%s: 64 reads got ERROR", where));
+    end
+    $display("BENCH INFO %s: %0d reads with ERROR, then %h", where, errors, count);
+    expect_read(ADDR_CORE_RESET, 32'h0, 32'h1, 1'b0, {where, ": CORE_RESET"});
+    expect_read(ADDR_TAG_FAILURES, count, 32'hFFFF_FFFF, 1'b0, {where, ": second OKAY read"});
+    expect_read(ADDR_STATUS, {29'd0, sticky, 2'd0}, kind == RESET_FABRIC ? 32'h4 : 32'h7, 1'b0, {where, ": STATUS"});
+    ingress_enable = 1'b1;
+  endtask
+
+  // DIRECTED CHECKS OF TAG_FAILURES AND STATUS[2]
+  task automatic tag_checks();
+    int flow;
+    string where;
+
+    where = "tag checks";
+    flow = unused_flow(1);
+    if (flow < 0) begin
+      fail("tag checks: no unused flow");
+    end
+    // The case's failures against those seen at the pins
+    if (tag_seen == 0) begin
+      fail("tag checks: the case left no failure since its last core reset");
+    end
+    expect_tag({where, ": after the case"});
+    expect_write(ADDR_STATUS_CLEAR, 32'h7, 1'b0, {where, ": STATUS_CLEAR"});
+    tag_sticky = 1'b0;
+    expect_read(ADDR_STATUS, 32'h0, 32'h7, 1'b0, {where, ": STATUS cleared"});
+
+    made_flow_setup(flow, where);
+    made_records(flow, 3, 300);
+    wait_made(where);
+    expect_tag({where, ": three made-up records"});
+    expect_write(ADDR_TAG_FAILURES, 32'h0, 1'b0, {where, ": write to TAG_FAILURES"});
+    expect_write_read(ADDR_TAG_FAILURES, 32'hFFFF_FFFF, ADDR_TAG_FAILURES, tag_expected(), 32'hFFFF_FFFF,
+                      {where, ": TAG_FAILURES right behind a write to it"});
+    expect_write_read(ADDR_STATUS_CLEAR, 32'h3, ADDR_STATUS, 32'h4, 32'h7, {where, ": STATUS right behind a clear of [1:0]"});
+    expect_write_read(ADDR_STATUS_CLEAR, 32'h4, ADDR_STATUS, 32'h0, 32'h7, {where, ": STATUS right behind a clear of [2]"});
+    tag_sticky = 1'b0;
+    expect_tag({where, ": after the clear"});
+
+    tag_sweep(flow);
+
+    // Fabric reset keeps the count and the bit, core reset clears them
+    made_records(flow, 2, 100);
+    wait_made(where);
+    expect_tag({where, ": before the fabric reset"});
+    expect_write(ADDR_COMMAND, (OP_READ << 8) | flow, 1'b0, {where, ": READ before the fabric reset"});
+    expect_read(ADDR_CTX0, 32'h8000_0000, 32'h8000_0000, 1'b0, {where, ": CTX0 before the fabric reset"});
+    tag_after_reset(RESET_FABRIC);
+
+    // The fabric reset clears the context words, while the core side keeps the result of the last READ. A write to
+    // TAG_FAILURES whose data looks like a READ must load neither it nor the count.
+    expect_read(ADDR_CTX0, 32'h0, 32'hFFFF_FFFF, 1'b0, {where, ": CTX0 after the fabric reset"});
+    expect_write(ADDR_TAG_FAILURES, (OP_READ << 8) | flow, 1'b0, {where, ": write of a READ to TAG_FAILURES"});
+    expect_read(ADDR_CTX0, 32'h0, 32'hFFFF_FFFF, 1'b0, {where, ": CTX0 after a write to TAG_FAILURES"});
+    expect_tag({where, ": after a write to TAG_FAILURES"});
+    tag_after_reset(RESET_CORE);
+    made_flow_setup(flow, {where, " after the core reset"});
+    made_records(flow, 2, 100);
+    wait_made(where);
+    expect_tag({where, ": before the reset of both"});
+    tag_after_reset(RESET_BOTH);
+    made_flow_setup(flow, {where, " after the reset of both"});
+    made_records(flow, 1, 100);
+    wait_made(where);
+    expect_tag({where, ": after the reset of both"});
+  endtask
+
+  // SATURATION
+  task automatic tag_saturate();
+    int flows [4];
+    longint start;
+    string where;
+
+    where = "saturation";
+    for (int lane = 0; lane < 4; lane++) begin
+      flows[lane] = unused_flow(lane);
+      if (flows[lane] < 0) begin
+        fail($sformatf("saturation: no unused flow on lane %0d", lane));
+      end
+      made_flow_setup(flows[lane], where);
+    end
+    expect_write(ADDR_STATUS_CLEAR, 32'h7, 1'b0, {where, ": STATUS_CLEAR"});
+    tag_sticky = 1'b0;
+    start = core_cycle;
+
+    // Up to one below the limit, a few segments a lane ahead of the ingress
+    while (tag_seen + made_pending() < TAG_FAILURES_MAX - 1) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        longint left;
+        left = TAG_FAILURES_MAX - 1 - tag_seen - made_pending();
+        if (left > 0 && lane_queue[lane].size() < 4) begin
+          made_records(flows[lane], left < 48 ? int'(left) : 48, 24);
+        end
+      end
+      @(posedge clk_core);
+      if (core_cycle - progress_cycle > STALL_CYCLES) begin
+        stall_report(where);
+      end
+    end
+    wait_made(where);
+    $display("BENCH INFO saturation: %0d failing records in %0d core cycles", made_total, core_cycle - start);
+    if (tag_expected() !== TAG_FAILURES_MAX - 1) begin
+      fail($sformatf("saturation: %0d failing beats seen at the pins", tag_seen));
+    end
+    expect_tag({where, ": one below the limit"});
+    tag_clear(where);
+    expect_tag({where, ": cleared below the limit"});
+
+    // The last count, then no more
+    made_records(flows[0], 1, 24);
+    wait_made(where);
+    expect_tag({where, ": at the limit"});
+    tag_clear(where);
+    expect_tag({where, ": cleared at the limit"});
+    for (int lane = 0; lane < 4; lane++) begin
+      made_records(flows[lane], 3, 100);
+    end
+    wait_made(where);
+    expect_tag({where, ": beyond the limit"});
+    tag_clear(where);
+    expect_tag({where, ": cleared beyond the limit"});
+    made_records(flows[3], 1, 24);
+    wait_made(where);
+    expect_tag({where, ": one failure after the clear"});
+    $display("BENCH INFO saturation: %0d failing beats at the pins, TAG_FAILURES %h", tag_seen, tag_expected());
+
+    tag_after_reset(RESET_CORE);
+  endtask
+
   // RUNNING SECTIONS
   task automatic run_steps(input int section, input int base);
     for (int step = section_first[section]; step < section_end[section]; step++) begin
@@ -1971,6 +2501,7 @@ module tlsrx_tb;
     real initial_reset_ns;
 
     failures = 0;
+    misses = 0;
     period_ns = 0.0;
     fabric_ns = 0.0;
     rst_core_n = 1'b1;
@@ -2016,6 +2547,11 @@ module tlsrx_tb;
     ahb_busy = 1'b0;
     ahb_started = 1'b0;
     inject_hold = 1'b0;
+    made_total = 0;
+    tag_seen = 0;
+    tag_sticky = 1'b0;
+    probe_hold = 1'b0;
+    probe_release = -1;
     abort_section = 1'b0;
     live_lowest = 0;
     pushed_prefix = 0;
@@ -2038,6 +2574,8 @@ module tlsrx_tb;
       flow_active[flow] = 1'b0;
       flow_free[flow] = 1'b0;
       flow_next_seq[flow] = 0;
+      made_flow[flow] = 1'b0;
+      made_record[flow] = '0;
     end
 
     // Plusargs
@@ -2065,7 +2603,10 @@ module tlsrx_tb;
       period_ns = requested;
     end
 
-    read_case($sformatf("tests/cases/%s.txt", test_name));
+    if (!$value$plusargs("cases=%s", cases_dir)) begin
+      cases_dir = "tests/cases";
+    end
+    read_case($sformatf("%s/%s.txt", cases_dir, test_name));
     sections = section_first.size();
     $display("BENCH INFO test %s seed %0d: %0d steps, %0d segments, %0d beats, %0d expected items, %0d sections",
              test_name, seed, step_kind.size(), segment_flow.size(), beat_store.size(), item_kind.size(), sections);
@@ -2115,6 +2656,12 @@ module tlsrx_tb;
     if (test_name == "ahb") begin
       host_corners();
     end
+    if (test_name == "tag_status") begin
+      tag_checks();
+    end
+    if (test_name == "tag_saturate") begin
+      tag_saturate();
+    end
     if (test_name == "reset_core" || test_name == "reset_fabric" || test_name == "reset_both") begin
       int kind;
       kind = test_name == "reset_core" ? RESET_CORE : test_name == "reset_fabric" ? RESET_FABRIC : RESET_BOTH;
@@ -2149,6 +2696,9 @@ module tlsrx_tb;
     end
     if (ports_failed || failures != 0) begin
       fail("port checks failed");
+    end
+    if (misses != 0) begin
+      fail($sformatf("%0d checks missed", misses));
     end
     $display("BENCH INFO %0d beats in, %0d data beats, %0d status beats, %0d resync requests out",
              beats_accepted, data_beats_seen, status_beats_seen, resync_seen);

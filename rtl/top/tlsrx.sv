@@ -229,7 +229,7 @@ module tlsrx #(
   logic         core_in_reset;
   logic         access_valid;
   logic         access_write;
-  logic [1:0]   access_register;
+  logic [2:0]   access_register;
   logic [31:0]  access_data;
   logic         access_done;
   logic         access_error;
@@ -825,7 +825,11 @@ module tlsrx #(
     .command_done     (command_done),
     .command_context  (command_context),
     .resync_deferred  (resync_deferred),
-    .confirm_ignored  (confirm_ignored)
+    .confirm_ignored  (confirm_ignored),
+    .egress_valid     (out_valid),
+    .egress_ready     (out_ready),
+    .egress_status    (out_status),
+    .egress_code      (out_data[7:0])
   );
 
 endmodule

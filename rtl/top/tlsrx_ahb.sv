@@ -19,7 +19,7 @@ module tlsrx_ahb (
   input  logic         core_in_reset,
   output logic         access_valid,
   output logic         access_write,
-  output logic [1:0]   access_register,
+  output logic [2:0]   access_register,
   output logic [31:0]  access_data,
   input  logic         access_done,
   input  logic         access_error,
@@ -73,20 +73,21 @@ module tlsrx_ahb (
   logic         legal;
   logic         core_side;
   logic         fabric_side;
-  logic [1:0]   core_register;
+  logic [2:0]   core_register;
   logic [31:0]  read_value;
   logic         fabric_write;
 
   always_comb begin
     core_side = 1'b1;
     fabric_side = 1'b1;
-    core_register = 2'd0;
+    core_register = 3'd0;
     read_value = 32'd0;
     case (address)
-      12'h004: core_register = 2'd0;
-      12'h008: core_register = 2'd1;
-      12'h00C: core_register = 2'd2;
-      12'h070: core_register = 2'd3;
+      12'h004: core_register = 3'd0;
+      12'h008: core_register = 3'd1;
+      12'h00C: core_register = 3'd2;
+      12'h014: core_register = 3'd4;
+      12'h070: core_register = 3'd3;
       default: core_side = 1'b0;
     endcase
     case (address)
@@ -189,7 +190,7 @@ module tlsrx_ahb (
   end
 
   // REGISTER FILE
-  assign command_is_read = access_write && access_register == 2'd3 && access_data[11:8] == 4'd5;
+  assign command_is_read = access_write && access_register == 3'd3 && access_data[11:8] == 4'd5;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_stage_iv
     assign stage_iv[lane] = {iv_words[lane][0], iv_words[lane][1], iv_words[lane][2]};

@@ -7,7 +7,7 @@ module tlsrx_config (
   input  logic         request_valid,
   output logic         request_done,
   input  logic         request_write,
-  input  logic [1:0]   request_register,
+  input  logic [2:0]   request_register,
   input  logic [31:0]  request_data,
   input  logic [31:0]  stage_seq,
   input  logic [63:0]  stage_record,
@@ -31,7 +31,13 @@ module tlsrx_config (
 
   // STATUS EVENTS
   input  logic         resync_deferred,
-  input  logic         confirm_ignored
+  input  logic         confirm_ignored,
+
+  // EGRESS PORT
+  input  logic         egress_valid,
+  input  logic         egress_ready,
+  input  logic         egress_status,
+  input  logic [7:0]   egress_code
 );
 
   localparam logic [3:0] OP_SET_KEY = 4'd1;
@@ -39,8 +45,10 @@ module tlsrx_config (
 
   logic        busy;
   logic        finish;
-  logic [1:0]  status;
+  logic [2:0]  status;
   logic [15:0] deferred_count;
+  logic        tag_failed;
+  logic [15:0] tag_failures;
   logic [3:0]  operation;
 
   assign operation = request_data[11:8];
@@ -56,7 +64,7 @@ module tlsrx_config (
       finish <= 1'b0;
       if (!busy && !finish && request_valid) begin
         busy <= 1'b1;
-        if (request_write && request_register == 2'd3) begin
+        if (request_write && request_register == 3'd3) begin
           if (operation == OP_SET_KEY) begin
             cfg_valid[request_data[1:0]] <= 1'b1;
           end
@@ -91,8 +99,9 @@ module tlsrx_config (
       command_record <= stage_record;
       cfg_entry <= request_data[7:2];
       case (request_register)
-        2'd0: response_data <= {30'd0, status};
-        2'd2: response_data <= {16'd0, deferred_count};
+        3'd0: response_data <= {29'd0, status};
+        3'd2: response_data <= {16'd0, deferred_count};
+        3'd4: response_data <= {16'd0, tag_failures};
         default: response_data <= 32'd0;
       endcase
     end
@@ -101,14 +110,27 @@ module tlsrx_config (
     end
   end
 
-  // STATUS REGISTERS
+  // TAG FAILURES
+  // A status beat with code 2 is taken from the port in the cycle after it leaves, so out_ready
+  // reaches only this flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      status <= 2'd0;
-      deferred_count <= 16'd0;
+      tag_failed <= 1'b0;
     end else begin
-      if (!busy && !finish && request_valid && request_write && request_register == 2'd1) begin
-        status <= status & ~request_data[1:0];
+      tag_failed <= egress_valid && egress_ready && egress_status && egress_code == 8'd2;
+    end
+  end
+
+  // STATUS REGISTERS
+  // A tag failure in the cycle of a clear sets STATUS[2] again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status <= 3'd0;
+      deferred_count <= 16'd0;
+      tag_failures <= 16'd0;
+    end else begin
+      if (!busy && !finish && request_valid && request_write && request_register == 3'd1) begin
+        status <= status & ~request_data[2:0];
       end
       if (resync_deferred) begin
         status[0] <= 1'b1;
@@ -118,6 +140,12 @@ module tlsrx_config (
       end
       if (confirm_ignored) begin
         status[1] <= 1'b1;
+      end
+      if (tag_failed) begin
+        status[2] <= 1'b1;
+        if (tag_failures != 16'hFFFF) begin
+          tag_failures <= tag_failures + 16'd1;
+        end
       end
     end
   end
