@@ -74,7 +74,7 @@ top_PICTURE_LAYERS = M9
 FLOORPLAN_HOOKS = flow/common/scan_replace.tcl
 PLACE_HOOKS = flow/common/scan_stitch.tcl
 CTS_HOOKS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/sram_clocks.tcl
-LEVEL_FLOORPLAN = pins.tcl macros.tcl registers.tcl pdn.tcl bumps.tcl parasitics.tcl
+LEVEL_FLOORPLAN = pins.tcl macros.tcl registers.tcl pdn.tcl bumps.tcl parasitics.tcl post_floorplan.tcl
 LEVEL_PLACE = steiner.tcl
 LEVEL_CTS = pre_cts.tcl post_cts.tcl clock_trunk.tcl clock_balance.tcl
 ROUTE_HOOKS = flow/common/trunk_layers.tcl
@@ -113,6 +113,10 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_WORK)/cts.hash $$($(1)_RESULTS)/3_place.odb
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_WORK)/route.hash $$($(1)_RESULTS)/4_cts.odb
 	$$($(1)_FLOW) do-route
+
+# Global route alone, where layout trials are judged.
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_WORK)/route.hash $$($(1)_RESULTS)/4_cts.odb
+	$$($(1)_FLOW) do-grt
 
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $$(wildcard $(3)/final_report.tcl) $(9)
 	$$($(1)_FLOW) do-finish do-gds
@@ -172,12 +176,13 @@ $$($(1)_FINAL)/$(2)_fast.lib: $$($(1)_FINAL)/$$(PNR_ABSTRACT_SOURCE).odb flow/co
 .PHONY: pnr-$(1)-clock
 pnr-$(1)-clock: $$($(1)_WORK)/clock_slow.log $$($(1)_WORK)/clock_fast.log
 
-.PHONY: pnr-$(1)-pictures pnr-$(1)-floorplan pnr-$(1)-place pnr-$(1)-checks pnr-$(1)-cts pnr-$(1)-route
+.PHONY: pnr-$(1)-pictures pnr-$(1)-floorplan pnr-$(1)-place pnr-$(1)-checks pnr-$(1)-cts pnr-$(1)-grt pnr-$(1)-route
 .PHONY: pnr-$(1)-final pnr-$(1)-eco pnr-$(1)-abstract
 pnr-$(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 pnr-$(1)-place: $$($(1)_RESULTS)/3_place.odb
 pnr-$(1)-checks: $$($(1)_WORK)/place_checks.log
 pnr-$(1)-cts: $$($(1)_RESULTS)/4_cts.odb
+pnr-$(1)-grt: $$($(1)_RESULTS)/5_1_grt.odb
 pnr-$(1)-route: $$($(1)_RESULTS)/5_route.odb
 pnr-$(1)-final: $$($(1)_FINAL)/6_final.odb
 pnr-$(1)-eco: $$($(1)_ECO_RESULTS)/6_final.odb

@@ -8,6 +8,10 @@ SYNTH_PARAMETERS ?=
 SYNTH_ENV = FLOW_HOME=$(FLOW_HOME) SIGNOFF_MODE=func SIGNOFF_CORNER=SS SIGNOFF_ROLE=slow THREADS=$(SYNTH_THREADS) \
             PARAMETERS='$(SYNTH_PARAMETERS)'
 
+# Register groups of the top that share an enable get a clock gate for every 8 to 16 bits; smaller
+# groups keep their multiplexers.
+TOP_CLOCK_GATE_BITS = 8 16
+
 LANE_SOURCES = $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv))
 TOP_SOURCES = $(wildcard rtl/top/*_pkg.sv) $(LANE_SOURCES) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv)))
 
@@ -22,6 +26,6 @@ $(SYNTH_DIR)/tlsrx_lane/synth.v: tools/synth.tcl constraints/tlsrx_lane.sdc cons
 
 $(SYNTH_DIR)/tlsrx/synth.v: tools/synth.tcl constraints/tlsrx.sdc constraints/long_life.sdc $(TOP_SOURCES)
 	@rm -rf $(@D) && mkdir -p $(@D)
-	$(SYNTH_ENV) BLACKBOX=tlsrx_lane gatesyn tools/synth.tcl tlsrx $(@D) constraints/tlsrx.sdc $(TOP_SOURCES) \
+	$(SYNTH_ENV) BLACKBOX=tlsrx_lane CLOCK_GATE_BITS='$(TOP_CLOCK_GATE_BITS)' gatesyn tools/synth.tcl tlsrx $(@D) constraints/tlsrx.sdc $(TOP_SOURCES) \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/cells_by_unit.txt

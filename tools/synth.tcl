@@ -53,6 +53,16 @@ set_keep_registers
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc
 
+# CLOCK GATES
+# CLOCK_GATE_BITS gives the least and the most register bits behind one clock gate. Groups that
+# share an enable get the kit's LVT gate, strong enough to drive that many registers without a
+# tree; the layout ties each gate's test enable to scan_en.
+if {[info exists ::env(CLOCK_GATE_BITS)]} {
+  lassign $::env(CLOCK_GATE_BITS) least most
+  unset_dont_use ICGx4_ASAP7_75t_L
+  set_clock_gating -cells ICGx4_ASAP7_75t_L -min_bits $least -max_bits $most
+}
+
 # BUILD
 # The stages and their hints.lec guide the equivalence checker.
 synthesize -stages $out_dir/stages
