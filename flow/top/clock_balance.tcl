@@ -48,7 +48,7 @@ proc tap_sinks { tap } {
         continue
       }
       set inst [$iterm getInst]
-      if { ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+      if { ![regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]] } {
         lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
       } elseif { [[$inst getFirstOutput] getNet] != "NULL" } {
         lappend nets [[$inst getFirstOutput] getNet]

@@ -50,7 +50,7 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export BUMPS_TCL = $(TOP_FLOW_DIR)/bumps.tcl
-export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
 
 # WIRE ESTIMATES
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/parasitics.tcl
@@ -83,7 +83,12 @@ export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_LINK = 90
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export LANE_CLOCK_REPORT ?= $(PROJECT_DIR)/build/pnr/lane/clock_slow.log
-export CTS_ARGS = -clk_nets {clock_registers_west clock_registers clock_registers_east clk_fabric} -sink_clustering_size 30 \
+# Reach of one clock gate's copy, in um, over which it drives its registers directly.
+export CLOCK_GATE_REACH = 15
+# The tree is built on the register taps, the fabric clock and, added before the tree, the
+# outputs of the clock gates.
+export CTS_CLOCK_NETS = clock_registers_west clock_registers clock_registers_east clk_fabric
+export CTS_ARGS = -sink_clustering_size 30 \
   -sink_clustering_max_diameter 40 -distance_between_buffers 60 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
