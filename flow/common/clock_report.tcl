@@ -9,17 +9,17 @@ set dbu [$block getDbUnitsPerMicron]
 set failures {}
 
 # TRUNK AND LEAF NETS
-# A trunk net drives only further buffers or inverters of the tree, and a leaf net reaches
-# a sink: a register, a clock gate or a macro. Trunk wires must lie on the clock layers,
-# apart from the short stubs that reach the cell pins below them, for which each pin is
-# allowed 1.5 um.
+# A trunk net drives only further buffers, inverters or clock gates of the tree, as the trunk
+# layers script routes it, and a leaf net reaches a register or a macro. Trunk wires must lie on
+# the clock layers, apart from the short stubs that reach the cell pins below them, for which
+# each pin is allowed 1.5 um.
 set pin_access 1.5
 set low [[$tech findLayer $::env(MIN_CLK_ROUTING_LAYER)] getRoutingLevel]
 set high [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 
 proc is_leaf { net } {
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && ![regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]] } {
+    if { [$iterm isInputSignal] && ![regexp {^(BUF|INV|CKINV|HB|ICG)} [[[$iterm getInst] getMaster] getName]] } {
       return 1
     }
   }

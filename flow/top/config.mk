@@ -61,10 +61,12 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M6
 
 # PLACEMENT
-export PLACE_DENSITY = 0.50
+# The units pack at 70% where they stand, which shortens their own nets (trial G12: 13,819 against
+# 13,879 um2 of cells and 19.6 against 19.8 mW estimated at global route, skew 56 against 80 ps).
+export PLACE_DENSITY = 0.70
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/steiner.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/steiner.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
@@ -83,8 +85,10 @@ export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_LINK = 90
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export LANE_CLOCK_REPORT ?= $(PROJECT_DIR)/build/pnr/lane/clock_slow.log
-# Reach of one clock gate's copy, in um, over which it drives its registers directly.
+# Reach of one clock gate's copy, in um, over which it drives its registers directly, and the
+# fewest registers that get a copy of their own.
 export CLOCK_GATE_REACH = 15
+export CLOCK_GATE_LEAST = 4
 # The tree is built on the register taps, the fabric clock and, added before the tree, the
 # outputs of the clock gates.
 export CTS_CLOCK_NETS = clock_registers_west clock_registers clock_registers_east clk_fabric
