@@ -144,3 +144,81 @@ models note.
      - The request stays pending in the flow's context and is sent at a later walked record
        header, with that header's sequence number, once the queue has room.
      - resync (queue full), message model
+
+Release 1.2: power and area recovery at the top
+-----------------------------------------------
+
+The plan of release 1.2 was reviewed once by a reviewer who had no part in it, and its fixes are
+in the plan. The clock gates that synthesis now puts into the top, and the way the layout copies
+and places them, changed the clock structure, so that change was reviewed as well, against the
+requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Release 1.0 or 1.1, signed off again from its commit with the new locked limits beside it,
+       fails the lock and the two new goals (14,652 and 14,723 um2; 277.95 and 278.0 mW), and the
+       ECO patch no longer applies to the merged sources, so the ECO steps would fail
+       ``make signoff`` and CI.
+     - high
+     - The checkout builds and signs off release 1.2 only, and the ECO steps left make and CI.
+       Releases 1.0 and 1.1 are built from their own commits in a clean clone with no folder of
+       locked files beside it.
+     - release 1.1 rebuilt in one piece (``runs/release_1_1.rst``)
+   * - The power goal as first planned (274.0 mW) needed 4.0 mW, 29% of the buffers' 13.8 mW,
+       but a removed buffer leaves its output wire, and placement without timing had more wire
+       and no repair yet.
+     - high
+     - The goal is 275.0 mW. Buffer power is split into internal, switching and leakage, and
+       trials are taken through repair to global route before they are judged.
+     - diagnosis and trials (``runs/top_recovery.rst``)
+   * - The top reaches the lane clock pins at about 302 ps, so a lane laid out again at 294 to
+       300 ps passes its own 300 ps check while the block passes 590 ps.
+     - high
+     - A lane laid out again gets at most about 283 ps, and the top's tree is tried on its
+       abstract before its sign-off. Release 1.2 does not lay the lane out again.
+     - the top's clock check on every trial (``runs/top_recovery.rst``)
+   * - The lane's bench reads the four top and bench files that the merge changes, and make
+       refuses a lane report whose inputs changed.
+     - medium
+     - The lane is signed off again with the release bars on the merged sources before the
+       top's sign-off.
+     - lane release run on the merged sources (``runs/top_recovery.rst``)
+   * - Clock slew (47.3 against 50 ps), insertion delay (582.0 against 590 ps), flat setup and the
+       SLVT share have the least room; with 37,000 fewer cells and the same SLVT cells the share
+       passes 32%.
+     - medium
+     - Each is measured on every candidate, the SLVT share against the candidate's own count.
+     - trial table and candidate checks (``runs/top_recovery.rst``)
+   * - The chains are stitched after global placement, but the gates were copied later, at the
+       tree step. The chains keep each gate's registers together and take the gates in name
+       order, so their runs jump across the stripe, about 188 um each, at least 63 mm of scan
+       wire in all.
+     - medium
+     - The gates are copied right after global placement, before the chains are stitched, and
+       named by their place, so that each chain meets the gates of its stripe going upward.
+     - scan check and hold cells of the candidate (``runs/top_recovery.rst``)
+   * - The clock report counted the nets into clock gates as leaf nets, while the trunk-layer
+       script routes them as trunk, so about 236 such nets were left out of the check that
+       trunk wire lies on M6 and M7.
+     - medium
+     - The report counts a net into buffers, inverters or clock gates only as trunk, as the
+       trunk-layer script does. Read again with that rule, the lane's report counts 22 um more of
+       its trunk as pin access (59.2 um) and still passes.
+     - clock check at both levels
+   * - The lane clock pin reads 54.0 ps of slew at global route, over the 50 ps limit.
+     - medium
+     - Release 1.0's top reads the same 54.0 ps at that stage and 47.3 ps routed and extracted;
+       the figure that counts is the routed one.
+     - clock check on the routed candidate
+   * - Copying splits a gate of 8 to 16 registers into groups as small as one, 737 gates for
+       5,201 bits, and every copy's clock pin runs at full rate.
+     - low
+     - A group of fewer than four registers joins the nearest other group of its gate within
+       30 um instead of getting its own copy.
+     - gate count of the candidate and its power estimate

@@ -10,9 +10,21 @@ plan (Bistort-TLSRX implementation plan).
 
 Both levels of release 1.0 pass the sign-off with the release bars: the lane as lane-8 and the top
 as top-8. Release 1.1 is a functional ECO on top-8 (ECO 1, below), with the same outline, pins,
-lanes and placement. Every figure here names the run that made it. The run table (Runs) gives each
+lanes and placement. Release 1.2 has release 1.1's function and registers, with the top laid out
+again from RTL as top-10: the same outline, pins, bumps and lanes, clock gates at the top and
+7.4 mW less power (Release 1.2, below). It is not yet signed off at the top. Every figure here names the run that made it. The run table (Runs) gives each
 run's RTL, flow and record, and "project checks" are the project's own clock, timing, cell and scan
 checks on that run.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps the engine's ports, registers, outline, pins, bump pattern and lane block, so
+a chip that integrates release 1.1 takes it unchanged. Inside the top, synthesis turns the enables
+of register groups into clock gates, which the layout ties to ``scan_en`` and copies beside their
+registers, so 5,201 of the top's 10,002 register bits see the clock only when they load. The
+registers behind a gate come one gate's delay after their neighbours; the clock figures below
+include them. The hand-off views of release 1.2 come from top-10.
 
 Release 1.1
 -----------
@@ -203,13 +215,13 @@ Power
      - Value
      - Run
    * - One engine
-     - 277.95 mW (release 1.0), 278.00 mW (release 1.1)
-     - top-8 and eco1, sign-off
+     - 277.95 mW (release 1.0), 278.00 mW (release 1.1), 270.64 mW (release 1.2)
+     - top-8 and eco1, sign-off; top-10, sign-off power check
    * - Each lane within it
      - 59.56 mW, counted as in the lane's own run
      - lane-8, sign-off
    * - Four engines
-     - about 1.11 W
+     - about 1.11 W (release 1.0), 1.08 W (release 1.2)
      - four times the above
    * - Lanes' density under the top's grid
      - about 1.7 W/mm2
@@ -285,6 +297,11 @@ The chip balances its ``clk_core`` tree to that insertion delay. Each engine's c
 whose registers lie up to 590 ps behind it at SS. The chip drives the four engines' pins with equal
 latency, so that their registers line up, and clocks its own registers at an engine's ports at that
 engine's mean arrival, because the port budgets count from there (Port budgets, below).
+
+Release 1.2 (top-10 with lane-8, project checks) takes 536.5 to 584.6 ps of ``clk_core``
+insertion at SS, with 48.2 ps of block skew and 49.6 ps of clock slew at the worst corner;
+``clk_fabric`` takes 467.7 to 501.9 ps with 34.2 ps of skew and 45.5 ps of slew. The table gives
+release 1.0's figures.
 
 .. list-table:: Clock figures, func and shift alike (top-8 with lane-8, project checks)
    :header-rows: 1

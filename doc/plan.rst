@@ -350,7 +350,15 @@ Each lane SRAM has a buffer chain of its own from an ungated tree net, chosen by
 arrival, because an SRAM clock pin loads 25 fF and stands up to 90 um from the logic. The tree
 builder would otherwise clock the SRAMs 150 ps after the flip-flops.
 
-Clock gates are ICG cells behind ``tlsrx_clock_gate``, with their test enable on ``scan_en``.
+Clock gates that the RTL places are ICG cells behind ``tlsrx_clock_gate``, with their test enable
+on ``scan_en``. At the top, synthesis also turns every enable that 8 to 16 register bits share
+into the kit's LVT gate (ICGx4), and the layout ties each of these gates' test enable to
+``scan_en``. A gate drives its registers without a tree of its own: right after global placement
+its registers are split into groups within 15 um of each other, each group of four or more gets a
+copy of the gate beside it (smaller groups join the nearest group of their gate), and every copy
+then joins the register tap of its own place like a register. The registers behind a gate so
+come one gate's delay, about 20 ps, after the registers beside it on the same tap. A tree behind
+each gate made its registers 40 to 90 ps late, or made the taps' trees wait for the deepest gate.
 
 Power
 -----
@@ -394,7 +402,8 @@ Every functional flip-flop is scanned. The layout swaps DFFHQN flip-flops for SD
 floorplan and stitches chains by location after global placement. A chain holds at most 800
 flip-flops of one clock domain and ends on no synchronizer stage. Chains keep the flip-flops
 behind one clock gate together, because shift links between gated and free branches need many
-hold buffers. ASAP7's SDFH has only an inverted output, so chains invert. Each lane has 16 chains
+hold buffers. At the top the gates are named by their place before the chains are stitched, so
+that each chain meets the gates of its stripe in order going upward. ASAP7's SDFH has only an inverted output, so chains invert. Each lane has 16 chains
 brought to top ports, and the top has 16 chains of its own.
 
 Timing budgets

@@ -555,8 +555,8 @@ instead (above).
 Release 1.1: tag failures
 -------------------------
 
-Release 1.1's bench, model and cases are the patch ``eco/tlsrx_eco1.patch``, which make applies to a
-copy of the checkout (``make eco1-tree``); the bench reads that copy's cases through ``+cases=DIR``.
+Release 1.1 added these to the bench, the model and the cases, first as a patch that make applied to
+a copy of release 1.0's checkout, and since release 1.2 in the sources themselves.
 The model keeps ``STATUS[2]`` and ``TAG_FAILURES``, and the generator refuses a read of either while
 a failure may still be in flight without a barrier. One run is added, ``tag_status``, and one run
 stands outside the sign-off's twelve, ``tag_saturate``.
@@ -588,7 +588,7 @@ stands outside the sign-off's twelve, ``tag_saturate``.
 525,377 core cycles of a run of 528,070 (21 s in the simulator, 21 s in Verilator). It checks that
 the count reaches 0xFFFF and stays there, that ``STATUS[2]`` still clears and sets again at the
 saturated count, and that a core reset then clears both. A count that wraps fails it. ``make
-eco1-saturation`` runs it. The design's bench runs do not reach the saturated branch, so their
+saturation`` runs it, as a step of ``make signoff``. The design's bench runs do not reach the saturated branch, so their
 coverage misses it, as it misses the same branch of ``RESYNC_DEFERRED``.
 
 On the patched RTL the sign-off's function checks (run of 26 December 2026, ``--only
@@ -607,8 +607,9 @@ that a lane's copy of a context does not change between the ingress and lookup s
 entries of flows that have no valid context into a lane. Those entries were never written, so the
 record start and length are unknown, and the assertion compares an unknown value with itself. It
 needs a guard on the lane's context valid bit, not on the reset. Sign-off's bench runs in Verilator
-without assertions and does not see it. The RTL is frozen at release 1.0, so the assertion stays as
-it is and this is listed here.
+without assertions and does not see it. The RTL is frozen (release 1.1's), so the assertion stays as
+it is and this is listed here. On release 1.2's synthesized top, whose clock gates come from
+synthesis, the project's four-state reset runs on RTL and netlist pass (2 of 2 each).
 
 Regenerating the cases
 ----------------------

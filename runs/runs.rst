@@ -278,3 +278,73 @@ A dash means the figure was not recorded for that run.
      - 0
      - 565.38 x 565.38
      - eco1.rst
+   * - rA
+     - trial: merged RTL, 47,966 cells; placement keeps no buffers of its timing passes
+     - global route
+     - +22.9
+     - 0
+     - met
+     - -
+     - -
+     - 565.38 x 565.38
+     - top_recovery.rst
+   * - rB
+     - trial: as rA, placement without timing
+     - global route
+     - -113.6
+     - -26,175
+     - met
+     - -
+     - -
+     - 565.38 x 565.38
+     - top_recovery.rst
+   * - rG
+     - trial: clock gates from synthesis (334, 16 bits or more), trees behind them
+     - global route
+     - -46.8
+     - -1,011
+     - met
+     - -
+     - -
+     - 565.38 x 565.38
+     - top_recovery.rst
+   * - rG10
+     - trial: 337 gates of 8 to 16 bits, copied beside their registers before the trunk
+     - global route
+     - +32.4
+     - 0
+     - met
+     - -
+     - -
+     - 565.38 x 565.38
+     - top_recovery.rst
+   * - rT11
+     - trial: rG10, copies before stitching, 70% density
+     - global route
+     - +28.4
+     - 0
+     - met
+     - -
+     - -
+     - 565.38 x 565.38
+     - top_recovery.rst
+   * - top-9
+     - 41,696 cells, flow e304242 (as rG10)
+     - routed, GDS
+     - +36.3
+     - 0
+     - +6.4
+     - -
+     - 0
+     - 565.38 x 565.38
+     - top_recovery.rst
+   * - top-10
+     - 41,696 cells, flow 9ab298b (as rT11)
+     - routed, GDS, project checks, power check
+     - +34.8
+     - 0
+     - +7.0
+     - -
+     - 0
+     - 565.38 x 565.38
+     - top_recovery.rst
