@@ -4,19 +4,19 @@ tlsrx,bench_aes256_bits_per_cycle,34.13
 tlsrx,bench_cycles,114706
 tlsrx,bench_notified_bits_per_cycle,18.74
 tlsrx,bench_single_lane_bits_per_cycle,11.63
-tlsrx,cell_area_um2,14652.2
+tlsrx,cell_area_um2,13868
 tlsrx,core_area_um2,317217
 tlsrx,die_area_um2,319655
-tlsrx,excepted_endpoints,9060
+tlsrx,excepted_endpoints,9064
 tlsrx,exceptions,12
-tlsrx,hold_slack_ns,0.006995
+tlsrx,hold_slack_ns,0.007711
 tlsrx,max_delays_ns,12.6645
 tlsrx,period_ns,0.943
-tlsrx,power_mw,277.953
-tlsrx,setup_slack_ns,0.032065
-tlsrx,synth_cells,47199
-tlsrx,timed_endpoints,50344
-tlsrx,wire_length_um,2.22463e+06
+tlsrx,power_mw,270.642
+tlsrx,setup_slack_ns,0.040864
+tlsrx,synth_cells,41696
+tlsrx,timed_endpoints,50968
+tlsrx,wire_length_um,2.18334e+06
 tlsrx_eco1,bench_aes128_bits_per_cycle,46.54
 tlsrx_eco1,bench_aes256_bits_per_cycle,34.13
 tlsrx_eco1,bench_cycles,114706

@@ -309,6 +309,58 @@ The flow's report lines of top-10:
    SLVT share                          16.0%
    80 passed, 0 failed
 
+Record run of top-10
+--------------------
+
+The machine was replaced before the record run, so both levels were laid out again from the
+committed files (commit b08a93d) into an empty build folder: the top's clock check gave top-10's
+figures line for line, and a second build in a clean clone gave the same lane and top netlists
+and top parasitics, byte for byte. ``make record-top`` (``signoff run signoff/tlsrx.toml --record
+-j 12``, 58 minutes, alone on the machine but for the clone's layout) wrote the top's rows of
+``runs/signoff.csv``. Its verdict is SIGNOFF OPEN: 28 checks passed, and only the goals check is
+open, on the pending area goal (``runs/excerpts/top_record_1_2.txt``):
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 655 s
+   PASS  power        4 of 4 items passed, 1511 s
+   PASS  ir           2 of 2 items passed, 2439 s
+   PASS  clocks       16 of 16 items passed, 2551 s
+   PASS  drc          3 of 3 items passed, 3498 s
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail cell_area_um2: 13868 (at most 12500) [open: ...]
+   SIGNOFF OPEN tlsrx (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+      pass  setup/func/SS: 0.040864 ns (at least 0), u_tracker.ingress_len[0]$_DFF_P_/QN to u_tracker.lookup_end[15]$_DFF_P_/D
+      pass  hold/func/FF: 0.007711 ns (at least 0), u_tracker.ingress_flow[4]$_DFF_P_/QN to u_tracker.ingress_seq[16]$_DFF_P_/SI
+      pass  drop/VDD: 1.0529 % (at most 2.25), 7.37 mV at u_lane0 (144.18, 487.977)
+      pass  drop/VSS: 1.0509 % (at most 2.25), 7.36 mV at u_lane3 (421.092, 77.787)
+      pass  power_mw: 270.64 (at most 275)
+
+The sign-off's setup slack at SS is +40.9 ps (release 1.0: +32.1 ps), hold at FF +7.7 ps
+(+7.0 ps), and the static IR drop 1.05% on VDD and VSS, as in release 1.1. The sign-off's own
+clock check passes; the project's stricter trunk-layer check still fails on the two nets below.
+
+A third attempt at the trunk nets
+---------------------------------
+
+The stray piece of ``clock_west_south_1`` lay in the 2 um that the M5 obstruction along each
+last H-tree link leaves open past the link's buffer: the router ran M6 west from the buffer's
+output pin, dropped to M5 for 1.37 um at x = 144.2 um, 3.5 um from the pin, and climbed to M7
+at the obstruction's edge. Trial T12 closed M5 in that gap as well, from the buffer's row to
+the obstruction, but for 0.5 um round the buffer's output pin (``flow/top/clock_trunk.tcl``,
+not kept). Its layout was routed in full and read with the project's clock check:
+
+- both strays of top-10 were gone, but a new one stood on ``clknet_6_7__f_clock_registers``
+  (0.16 um of M5 between two M7 tracks), so the router's short jogs moved rather than went;
+- the changed routing of the register tree's leaf nets raised the clock slew at SS to 50.8 ps at
+  ``u_combine.addend[68]$_DFFE_PP_/CLK``, over the 50 ps limit (top-10: 49.6 ps);
+- the ECO stage's detailed routing took 12 minutes instead of 2 and left 16 slew faults, where
+  top-10's left none.
+
+T12 was dropped and top-10 stands. Three attempts (the obstruction along the link in top-8,
+routing the two nets again with their pieces closed, and T12) each moved the short M5 jogs to
+other trunk nets rather than removing them; the item stays in ``signoff/pending``.
+
 What failed or went unchecked
 -----------------------------
 
@@ -319,5 +371,4 @@ What failed or went unchecked
 - The flow's ECO stage reads shift-mode hold at -5.0 ps with the slow corner's derates on both
   corners; timed at FF alone, as the sign-off does, shift hold is +7.8 ps.
 - The area goal: 13,868 against 12,500 um2.
-- The sign-off's IR drop, slack, electrical, DRC and LVS checks, and its record and release-bar
-  runs, were not run on top-10 in this session; only its power check was.
+- The area goal keeps the top's record run at SIGNOFF OPEN, and so its release-bar run too.
