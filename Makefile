@@ -185,8 +185,9 @@ signoff-verdict-top:
 	$(lane_report_check)
 	$(call signoff_verdict,signoff/tlsrx.toml,$(SIGNOFF_DIR)/tlsrx,--release -j $(SIGNOFF_WHOLE_JOBS),PASS)
 
+# -k: one failing check does not keep the others from running and reporting.
 signoff-checks:
-	$(MAKE) checks check-scan-enable CHECK_THREADS=$(THREADS)
+	$(MAKE) -k checks check-scan-enable CHECK_THREADS=$(THREADS)
 
 # The bench's tag_saturate run, which is too long for the sign-off's bench runs.
 signoff-saturation:
