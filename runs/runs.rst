@@ -348,3 +348,23 @@ A dash means the figure was not recorded for that run.
      - 0
      - 565.38 x 565.38
      - top_recovery.rst
+   * - top-10 again
+     - as top-10, rebuilt from commit b08a93d on a new machine
+     - routed, GDS, project clock check, record run (SIGNOFF OPEN on the area goal)
+     - +34.8
+     - 0
+     - +7.0
+     - -
+     - 0
+     - 565.38 x 565.38
+     - top_recovery.rst
+   * - rT12
+     - trial: top-10 with M5 also closed beside the last H-tree links' buffers
+     - routed, project clock check (16 slew faults left)
+     - +29.7
+     - 0
+     - +7.0
+     - -
+     - 0
+     - 565.38 x 565.38
+     - top_recovery.rst

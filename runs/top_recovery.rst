@@ -269,6 +269,18 @@ sign-off of the top was not run on it in this session.
    * - Hold, flow / flat (ps)
      - +7.0 / +7.2
      - +7.0 / +7.7
+   * - Sign-off setup at SS, func and shift (ps)
+     - +26.8, the worse of the two (eco1 record run)
+     - +40.9 and +4,532.7 (record run of 27 December)
+   * - Sign-off hold at FF, func and shift (ps)
+     - +7.0, the worse of the two (eco1 record run)
+     - +7.7 and +7.7 (record run)
+   * - Static IR drop, VDD and VSS
+     - 1.053% and 1.051% (eco1 record run)
+     - 1.053% and 1.051% (record run)
+   * - Timed endpoints (sign-off)
+     - 50,420
+     - 50,968
    * - Insertion delay at SS (ps)
      - 533.7 to 582.0
      - 536.5 to 584.6
@@ -340,6 +352,35 @@ The sign-off's setup slack at SS is +40.9 ps (release 1.0: +32.1 ps), hold at FF
 (+7.0 ps), and the static IR drop 1.05% on VDD and VSS, as in release 1.1. The sign-off's own
 clock check passes; the project's stricter trunk-layer check still fails on the two nets below.
 
+Release-bar runs from a clean clone
+-----------------------------------
+
+With the record committed (commit 40c806c), ``make signoff`` ran in a fresh clone of that commit,
+with ``build/`` a link to an empty folder and the locked files beside the clone. Its layouts had
+been built there from the empty folder during the record run, and were byte for byte those of
+the main build; ``make signoff`` found them up to date and ran the rest in 4,822 s, alone on the
+machine (``runs/excerpts/top_release_1_2.txt``):
+
+.. code-block:: text
+
+   verdict-lane       pass   1211
+   verdict-top        fail   3538
+   checks             fail   57
+   saturation         pass   16
+   SIGNOFF PASS tlsrx_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   FAIL  goals        4 of 5 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL tlsrx (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+
+The lane passes the release bars. The top passes 29 checks and the record bars (its figures
+equal the record run's), and fails only the goals check, since the release bars take no pending
+row: the area goal. The checks step stopped at the project's first failing check, the top's
+trunk-layer item; ``make -k checks check-scan-enable`` in the same clone then ran the rest, and
+all passed: the lane's clock and cell-mix checks, the top's flat timing and cell mix, scan
+through 16 and 80 chains, the four-state reset runs on RTL and netlist, and the scan enable at
+both levels. The sign-off step of the checks now runs with ``-k``, so that one failure no longer
+hides the others.
+
 A third attempt at the trunk nets
 ---------------------------------
 
@@ -371,4 +412,5 @@ What failed or went unchecked
 - The flow's ECO stage reads shift-mode hold at -5.0 ps with the slow corner's derates on both
   corners; timed at FF alone, as the sign-off does, shift hold is +7.8 ps.
 - The area goal: 13,868 against 12,500 um2.
-- The area goal keeps the top's record run at SIGNOFF OPEN, and so its release-bar run too.
+- The area goal keeps the top's record run at SIGNOFF OPEN and its release-bar run at SIGNOFF
+  FAIL (goals only); release 1.2 is not signed off.
