@@ -12,9 +12,11 @@ Both levels of release 1.0 pass the sign-off with the release bars: the lane as 
 as top-8. Release 1.1 is a functional ECO on top-8 (ECO 1, below), with the same outline, pins,
 lanes and placement. Release 1.2 has release 1.1's function and registers, with the top laid out
 again from RTL as top-10: the same outline, pins, bumps and lanes, clock gates at the top and
-7.4 mW less power (Release 1.2, below). It is not yet signed off at the top. Every figure here names the run that made it. The run table (Runs) gives each
-run's RTL, flow and record, and "project checks" are the project's own clock, timing, cell and scan
-checks on that run.
+7.4 mW less power (Release 1.2, below). It is not signed off at the top: its sign-off passes every
+check but the goals check, on the area goal (13,868 against 12,500 um2), and the project's clock
+check fails on two short trunk pieces off M6-M7. Every figure here names the run that made it. The
+run table (Runs) gives each run's RTL, flow and record, and "project checks" are the project's own
+clock, timing, cell and scan checks on that run.
 
 Release 1.2
 -----------
@@ -216,7 +218,7 @@ Power
      - Run
    * - One engine
      - 277.95 mW (release 1.0), 278.00 mW (release 1.1), 270.64 mW (release 1.2)
-     - top-8 and eco1, sign-off; top-10, sign-off power check
+     - top-8 and eco1, sign-off; top-10, record run
    * - Each lane within it
      - 59.56 mW, counted as in the lane's own run
      - lane-8, sign-off
@@ -260,8 +262,8 @@ engine's bumps, and its own drop to the bumps comes on top of the 3%.
      - lane-8, sign-off
    * - Top, worst point (at the lane instances)
      - 2.25%
-     - VDD 1.05% (7.4 mV), VSS 1.05% (7.4 mV), in both releases
-     - top-8 and eco1, sign-off
+     - VDD 1.05% (7.4 mV), VSS 1.05% (7.4 mV), in all three releases
+     - top-8 and eco1, sign-off; top-10, record run
 
 The drop analysis feeds each lane's current into the lane's M6 pins at its centre column, so the
 top's grid stands on those columns (Bistort-TLSRX implementation plan, Power). On top-7, whose
@@ -672,9 +674,11 @@ set, which sets the derates again for that role.
      - 35,600 um2 (35,580 drawn)
      - 320,000 um2 (319,655 drawn)
 
-``make handoff`` collected these views from the clean rebuild of lane-8 and top-8 that was signed
-off; its manifest names the commit and the databases. Lane-8's LEF and Liberty at all three
-corners fed top-8 and its sign-off.
+``make handoff`` collected release 1.0's views from the clean rebuild of lane-8 and top-8 that was
+signed off, and release 1.2's from the clean clone of commit 40c806c after its ``make signoff``
+(lane-8 and top-10, ``runs/excerpts/handoff_manifest_1_2.txt``); each manifest names the commit
+and the databases. Lane-8's LEF and Liberty at all three corners fed top-8, top-10 and their
+sign-off runs.
 
 What the host must do
 ---------------------
@@ -702,9 +706,12 @@ states are given in the interface note (Interface of tlsrx), whose sections are 
 Open items
 ----------
 
-``signoff/pending`` is empty: every item that top-7 left open (static IR drop, flat timing, the
-trunk layers at both levels and the top's record) is closed on lane-8 and top-8. The top's
-release run, with the sign-off's release bars, was not made; the lane's passed.
+For release 1.0, every item that top-7 left open (static IR drop, flat timing, the trunk layers at
+both levels and the top's record) is closed on lane-8 and top-8, and both levels pass the
+release bars. For release 1.2, ``signoff/pending`` lists two items on top-10: the area goal
+(13,868 against 12,500 um2), on which alone the top's release-bar run fails, and two trunk nets
+that leave M6-M7 by 1.34 and 0.13 um in the project's clock check. Neither changes a pin, a
+timing view or the power that the chip sees.
 
 Beyond that, the following are open for integration:
 
