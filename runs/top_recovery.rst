@@ -398,6 +398,13 @@ not kept). Its layout was routed in full and read with the project's clock check
 - the ECO stage's detailed routing took 12 minutes instead of 2 and left 16 slew faults, where
   top-10's left none.
 
+The other jog, on ``clknet_2_1_0_clock_registers``, lies in the vertical arm at (278.6, 416.0) um,
+where top-10's database has wires on 132 of the 203 M6 tracks across a window 0.4 um wide and
+13 um tall, and on 26 of the 36 within about a micron of the jog; the net also carries the
+tree's double-spacing rule. Moving from one
+M7 track to the next there needs two M6 tracks, so that its two M6-M7 vias keep their spacing,
+and the router reached the second through 0.13 um of M5. No wire was drawn by hand for it.
+
 T12 was dropped and top-10 stands. Three attempts (the obstruction along the link in top-8,
 routing the two nets again with their pieces closed, and T12) each moved the short M5 jogs to
 other trunk nets rather than removing them; the item stays in ``signoff/pending``.
