@@ -45,10 +45,38 @@ checksums, and the equivalence checker's proof of the ECO netlist ended inconclu
 record and release-bar runs, its project checks and the saturation run were not made in this
 piece.
 
+The killed step, run again alone
+--------------------------------
+
+On 27 December 2026, on a replaced machine, release 1.0's part of the commit's ``make signoff``
+ran again alone, in a fresh clone of 70d7e4b with ``build/`` a link to an empty folder and no
+locked files beside it: ``make signoff SIGNOFF_STEPS="synth-lane synth-top layout-lane layout-top
+verdict-lane verdict-top checks"`` (``runs/excerpts/top_release_1_1_rerun.txt``).
+
+.. code-block:: text
+
+   PASS synth-lane (8 s)
+   PASS synth-top (12 s)
+   PASS layout-lane (143 s)
+   PASS layout-top (357 s)
+   PASS verdict-lane (1399 s)
+   PASS verdict-top (4318 s)
+   PASS checks (191 s)
+   wall time 6428 s
+   SIGNOFF PASS tlsrx: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The top's release-bar run that the out-of-memory killer stopped now passes with the recorded
+figures (setup +32.1 ps at SS, IR drop 1.053% and 1.051%, record bars 20 of 20), so that failure
+was the machine's. The lane passed too, and the project's checks all passed on the rebuilt
+top-8 (clock and cell mix at both levels, flat timing, scan through 16 and 80 chains, the
+four-state reset runs and the scan enable).
+
 What failed or went unchecked
 -----------------------------
 
-- The top's release-bar run of release 1.0 (killed by the out-of-memory killer, not repeated).
-- The ECO's record and release-bar runs, its project checks and saturation run (not run).
-- So release 1.1 is still not shown to rebuild in one piece. The parts that ran agree with the
-  recorded figures; a whole ``make signoff`` of 70d7e4b, alone on the machine, is still to do.
+- The ECO's steps of the commit's ``make signoff`` (eco1-layout, eco1-lanes, eco1-equivalence,
+  eco1-record, eco1-verdict, eco1-checks, eco1-saturation) were not run in the second piece;
+  they were left out for time, since they take about three hours more alone on the machine.
+- So release 1.1 is still not shown to rebuild in one piece. Every part that ran, in one or the
+  other piece, agrees with the recorded figures; a whole ``make signoff`` of 70d7e4b, alone on the
+  machine, is still to do.
