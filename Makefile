@@ -15,6 +15,7 @@ endif
 -include tools/pnr.mk
 -include tools/eco.mk
 -include tools/handoff.mk
+-include tools/measure.mk
 
 # EQUIVALENCE RULES
 -include tools/eq.mk
@@ -80,7 +81,7 @@ endef
 # Three chains run side by side: each level's function run, and the builds with their checks.
 CI_DIR = build/ci
 CI_STEPS = signoff-top signoff-lane model checks-bad synth-lane place-lane equivalence-lane synth-top \
-  early-lane early-top
+  release-equivalence early-lane early-top
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
 $(eval $(call step_rules,$(CI_DIR),ci-))
@@ -93,6 +94,7 @@ $(CI_DIR)/status/synth-lane: | $(CI_DIR)/status/checks-bad
 $(CI_DIR)/status/place-lane: | $(CI_DIR)/status/synth-lane
 $(CI_DIR)/status/equivalence-lane: | $(CI_DIR)/status/place-lane
 $(CI_DIR)/status/synth-top: | $(CI_DIR)/status/equivalence-lane
+$(CI_DIR)/status/release-equivalence: | $(CI_DIR)/status/synth-top
 $(CI_DIR)/status/early-lane: | $(CI_DIR)/status/synth-top
 $(CI_DIR)/status/early-top: | $(CI_DIR)/status/early-lane
 
@@ -127,6 +129,9 @@ ci-equivalence-lane:
 ci-synth-top:
 	$(MAKE) synth-top SYNTH_THREADS=$(THREADS)
 
+ci-release-equivalence:
+	$(MAKE) eq-release eq-release-bad EQ_THREADS=$(THREADS) SYNTH_THREADS=$(THREADS)
+
 ci-early-lane:
 	$(MAKE) $(lane_RESULTS)/3_place.def PNR_THREADS=$(THREADS)
 	$(call signoff_verdict,signoff/tlsrx_lane.toml,$(CI_DIR)/early_lane,--early $(lane_RESULTS)/3_place.def -j $(SIGNOFF_JOBS),PARTIAL)
@@ -142,7 +147,8 @@ ci-early-top:
 # still lists its misses in the log.
 SIGNOFF_DIR = build/signoff
 SIGNOFF_WHOLE_JOBS = 12
-SIGNOFF_STEPS = synth-lane synth-top layout-lane layout-top verdict-lane verdict-top checks saturation
+SIGNOFF_STEPS = synth-lane synth-top release-equivalence layout-lane layout-top verdict-lane verdict-top checks \
+  saturation
 
 $(eval $(call step_rules,$(SIGNOFF_DIR),signoff-))
 
@@ -160,6 +166,9 @@ signoff-synth-lane:
 
 signoff-synth-top:
 	$(MAKE) synth-top SYNTH_THREADS=$(THREADS)
+
+signoff-release-equivalence:
+	$(MAKE) eq-release eq-release-bad EQ_THREADS=$(THREADS) SYNTH_THREADS=$(THREADS)
 
 signoff-layout-lane:
 	$(MAKE) pnr-lane-final pnr-lane-abstract pnr-lane-clock pnr-lane-export PNR_THREADS=$(THREADS)

@@ -601,15 +601,132 @@ Four-state runs of the reset tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the simulator, which starts every register and memory unknown, ``reset_core``, ``reset_fabric``
-and ``reset_both`` print BENCH PASS but exit 1, in release 1.0 as in 1.1: the tracker's assertion
-that a lane's copy of a context does not change between the ingress and lookup stages
-(``tlsrx_tracker.sv``, line 1045) fires 8 times a run. After a core reset the walker copies context
-entries of flows that have no valid context into a lane. Those entries were never written, so the
-record start and length are unknown, and the assertion compares an unknown value with itself. It
-needs a guard on the lane's context valid bit, not on the reset. Sign-off's bench runs in Verilator
-without assertions and does not see it. The RTL is frozen (release 1.1's), so the assertion stays as
-it is and this is listed here. On release 1.2's synthesized top, whose clock gates come from
-synthesis, the project's four-state reset runs on RTL and netlist pass (2 of 2 each).
+and ``reset_both`` printed BENCH PASS but exited 1 in releases 1.0 to 1.2. The tracker's assertion
+that a lane's copy of a context does not change between the ingress and lookup stages fired 8 times
+a run. After a core reset the walker copies context entries of flows that have no valid context
+into a lane. Those entries were never written, so the record start and length are unknown, and the
+assertion compared an unknown value with itself. Sign-off's bench runs in Verilator without
+assertions and did not see it.
+
+The assertion now compares the record end only when the lane's copy is valid
+(``lane_context_valid``, ``tlsrx_tracker.sv`` line 1047). Assertions are not synthesized, and the
+top synthesized with the guard alone is byte-identical with release 1.2's netlist. We ran every
+bench test in the simulator on 27 December 2026 (seed 1, clock period 0.943 ns), first with release
+1.2's tracker and then with the present RTL, which also holds the combine unit's copy (below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.2's tracker
+     - Present RTL
+   * - ``reset_core``, ``reset_fabric``, ``reset_both``
+     - BENCH PASS, exit 1, 8 assertion errors each
+     - BENCH PASS, exit 0
+   * - ``workload``
+     - not run
+     - exit 0, 46.54 and 34.13 bits per cycle
+   * - ``single_lane``
+     - not run
+     - exit 0, 11.63 bits per cycle
+   * - ``short_segments``
+     - not run
+     - exit 0, 18.74 bits per cycle
+   * - ``ahb``, ``rearm``, ``reorder``, ``resync``, ``tag_status``, ``tagfail``, ``tag_saturate``
+     - not run
+     - exit 0, BENCH PASS
+
+No assertion fires in any of these runs. The project's four-state reset runs pass on the present RTL
+and on the top synthesized from it (2 of 2 each).
+
+Changes since release 1.2
+-------------------------
+
+The combine unit returns each join's result in its 128-bit ``power`` register, which also feeds
+the GF(2^128) multiplier and the unit's own next state. It now holds a copy, ``power_response``,
+with the same next state and, like ``power``, no reset. The copy alone drives ``rsp_result`` to the
+four lanes, so the layout can place it between the lanes and keep ``power`` beside the multiplier.
+The tracker's guarded assertion (above) is the only other change. Both changes are proved equal to
+release 1.2 (commit 5760eb6), and a project check counts the copies in the netlists.
+
+Proof against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eq-release`` proves the tracker and the combine unit each equal to its release 1.2 version.
+The golden is built from the release commit's sources alone and the candidate from the present
+sources. The equivalence checker does not take RTL as its second design, so synthesis builds
+each version of the module on its own, with the top's script and register policy, and the checker
+compares the two netlists. It compares every output and every register's next state. A run that
+ends undecided or out of time fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Claim
+     - Registers, release and present
+     - Compared
+     - Result
+   * - ``tlsrx_tracker``
+     - register by register, from power-up
+     - 3,539 and 3,539
+     - 675 outputs, 214 macro pins
+     - equivalent
+   * - ``tlsrx_combine``
+     - registers free, from the first clock edge after power-up
+     - 823 and 951
+     - 552 outputs, next states of all registers
+     - equivalent
+
+The tracker's two netlists are byte-identical. In the combine unit ``power_response[i]`` maps to
+``power[i]`` for every bit. The checker takes no register map for a free-register proof and finds
+the correspondence itself. Run register by register on the same netlists, it ends undecided with
+the 128 bits of the present ``power`` left without a partner, each reported as merged with
+``power`` of the same bit. Neither word is reset, so the copy may differ from ``power`` until the
+first clock edge, and the proof allows that one edge.
+
+``make eq-release-bad`` takes the present combine file with the copy's next state left unmasked
+during a start (``power_response <= selected_g | power_step``). ``rsp_result`` then carries the
+previous result ORed into the new G for a cycle, and the checker must find the unit unequal. It
+does. Both targets together took 19.3 s from an empty folder on 27 December 2026 (8 threads). They
+run in CI and as a step of ``make signoff``.
+
+Register copies
+~~~~~~~~~~~~~~~
+
+Synthesis keeps equal registers apart, but a later step could still merge the copy into ``power``.
+``make check-register-copies`` counts the registers of ``u_combine.power`` and
+``u_combine.power_response`` in the synthesized and in the routed top, by the names that synthesis
+gives them. Each word must have exactly one register for each of its 128 bits, and a missing,
+repeated or extra bit fails. Its bad case (``tests/cases/register_copies_bad``, in ``make
+checks-bad``) lacks ``power_response[77]`` and must be reported with exactly that bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesized top
+     - Release 1.2
+     - With the copy
+   * - Registers
+     - 10,002
+     - 10,130
+   * - ``power`` and ``power_response`` registers
+     - 128 and 0
+     - 128 and 128
+   * - Cells
+     - 41,696
+     - 41,561
+   * - Combine unit cells and area
+     - 6,846, 965.1 um2
+     - 7,030, 1,005.9 um2
+   * - Slack estimated by synthesis
+     - 15 ps
+     - 8 ps
+
+The first column is the top synthesized with the guard alone, byte-identical with release 1.2's
+netlist. Both were synthesized on 27 December 2026 with 8 threads, and the check passes on the
+second. The routed top of release 1.2 fails it, because it has no ``power_response`` register. No
+routed top with the copy has been checked yet.
 
 Regenerating the cases
 ----------------------

@@ -41,6 +41,7 @@ module tlsrx_combine #(
   logic [3:0]           ready;
   logic [1:0]           lane;
   logic [127:0]         power;
+  logic [127:0]         power_response;   // copy of power for the lanes
   logic [127:0]         power_step;
   logic [127:0]         base;
   logic [127:0]         base_step;
@@ -214,6 +215,7 @@ module tlsrx_combine #(
   always_ff @(posedge clk) begin
     queue <= queue_next;
     power <= selected_g | (power_step & {128{!pop}});
+    power_response <= selected_g | (power_step & {128{!pop}});
     base <= selected_h | (base_step & {128{!pop}});
     exponent <= selected_n | (exponent_step & {11{!pop}});
     if (pop) begin
@@ -224,11 +226,13 @@ module tlsrx_combine #(
   end
 
   // RESPONSE
-  // The lanes share the power register because only the pulsed lane samples it, in the cycle before the
-  // next start can overwrite it.
+  // The lanes read power_response, a copy of power with the same next state. The copy is placed
+  // between the four lanes and carries their load, and power stays beside the multiplier. The lanes
+  // share the copy because only the pulsed lane samples it, in the cycle before the next start can
+  // overwrite it.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      rsp_result[i] = power;
+      rsp_result[i] = power_response;
       rsp_id[i] = id;
     end
   end

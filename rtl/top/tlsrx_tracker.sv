@@ -1037,9 +1037,11 @@ module tlsrx_tracker
     if (rst_n) begin
       assert (!(queue_count == 4'(QUEUE_DEPTH) && write_back.valid && !queue_pop))
         else $error("update queue overflow");
+      // A lane copy walked from a flow without a context holds never-written fields, which are
+      // unknown in a four-state simulation, so the record end is compared only for a valid copy.
       assert (!(lookup_valid && lookup_sop)
               || lookup_owner_hit == (lane_owner[lookup_flow[1:0]] && lane_flow[lookup_flow[1:0]] == lookup_flow)
-                 && (!lookup_owner_hit
+                 && (!lookup_owner_hit || !lane_context_valid[lookup_flow[1:0]]
                      || lookup_owner_finish == lane_context[lookup_flow[1:0]].record_start + 32'd5
                                                + 32'(lane_context[lookup_flow[1:0]].record_length)))
         else $error("lane copy changed between the ingress and lookup stages");
