@@ -53,10 +53,11 @@ define check_fail
 endef
 
 .PHONY: checks checks-lane checks-top checks-bad
-checks: checks-lane checks-top check-xreset-rtl check-xreset-netlist
+checks: checks-lane checks-top check-xreset-rtl check-xreset-netlist check-register-copies
 checks-lane: check-clock-lane check-cell-mix-lane check-scan-lane
 checks-top: check-clock-top check-flat-timing check-cell-mix-top check-scan-top
-checks-bad: check-clock-bad check-flat-timing-bad check-cell-mix-bad check-scan-bad check-xreset-bad
+checks-bad: check-clock-bad check-flat-timing-bad check-cell-mix-bad check-scan-bad check-xreset-bad \
+  check-register-copies-bad
 
 # CLOCK TREE
 .PHONY: check-clock-lane check-clock-top
@@ -118,6 +119,17 @@ check-xreset-netlist: $(SIM_CELLS)
 	  tests/xreset/xreset_tb.sv > $(CHECK_DIR)/xreset/netlist.f
 	$(call sim_pass,$(CHECK_DIR)/xreset/netlist.f,xreset_tb,$(CHECK_DIR)/xreset/netlist.log,$(SIM_NETLIST_OPTIONS))
 
+# REGISTER COPIES
+# The combine unit's power word and its copy for the lanes, each 128 registers, in the synthesized
+# and in the routed top.
+REGISTER_COPIES = 128 u_combine.power u_combine.power_response
+REGISTER_COPIES_NETLISTS ?= $(XRESET_TOP_NETLIST) $(CHECK_TOP_NETLIST)
+
+.PHONY: check-register-copies
+check-register-copies:
+	for netlist in $(REGISTER_COPIES_NETLISTS); do \
+	  python3 scripts/register_copies.py $$netlist $(REGISTER_COPIES) || exit 1; done
+
 # BAD CASES
 # Each script must fail on a small case made to break it, with the findings named here.
 CHECK_KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
@@ -175,3 +187,13 @@ check-xreset-bad:
 	printf '%s\n' $(XRESET_BAD)/tlsrx.sv tests/xreset/xreset_tb.sv > $(CHECK_BAD)/xreset.f
 	$(call sim_fail,$(CHECK_BAD)/xreset.f,xreset_tb,$(CHECK_BAD)/xreset.log,,"in_ready x")
 	@echo "$(CHECK_BAD)/xreset: failed as expected"
+
+REGISTER_COPIES_BAD = tests/cases/register_copies_bad
+.PHONY: check-register-copies-bad
+check-register-copies-bad:
+	@mkdir -p $(CHECK_BAD)
+	@if python3 scripts/register_copies.py $(REGISTER_COPIES_BAD)/netlist.v $(REGISTER_COPIES) > $(CHECK_BAD)/register_copies.log 2>&1; \
+	  then cat $(CHECK_BAD)/register_copies.log; echo "$(CHECK_BAD)/register_copies.log: the bad case passed"; exit 1; fi
+	@grep -q '^FAIL u_combine.power_response: 127 of 128 registers, missing bits 77$$' $(CHECK_BAD)/register_copies.log || \
+	  { cat $(CHECK_BAD)/register_copies.log; echo "$(CHECK_BAD)/register_copies.log: the missing bit 77 is not reported"; exit 1; }
+	@echo "$(CHECK_BAD)/register_copies.log: failed as expected"

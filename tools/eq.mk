@@ -92,3 +92,91 @@ eq-lane-bad: $(EQ_LANE)/in/ref.v $(EQ_LANE)/in/net.v $(EQ_LANE)/in/stages/hints.
 	  status=$$?; grep -h 'Verdict' eqcheck.out | cut -c1-200; \
 	  if [ $$status -eq 1 ]; then echo "$(EQ_LANE_BAD): found unequal as expected"; \
 	  else echo "$(EQ_LANE_BAD): eqcheck exit $$status, where 1 was expected"; exit 1; fi
+
+# RELEASE 1.2
+# The tracker and the combine unit against their versions in release 1.2's commit. eqcheck takes
+# no RTL as the candidate (REJECTED, candidate-unparsable: parameters on an instance), so each
+# version is synthesized alone with tools/synth.tcl, which keeps every register, and the two
+# netlists are compared. The golden's sources all come from the release commit.
+EQ_RELEASE_COMMIT = 5760eb6
+EQ_RELEASE = $(EQ_DIR)/release
+EQ_RELEASE_BUDGET_S ?= 300
+EQ_RELEASE_LIBS = $(EQ_CELL_LIBS) $(addprefix $(EQ_LIB_DIR)/,fakeram_256x128.lib fakeram_256x64.lib)
+
+EQ_RELEASE_MODULES = tlsrx_tracker tlsrx_combine
+EQ_SOURCES_tlsrx_tracker = rtl/top/tlsrx_context_pkg.sv rtl/common/tlsrx_sram_256x128.sv \
+  rtl/common/tlsrx_sram_256x64.sv rtl/top/tlsrx_segment.sv rtl/top/tlsrx_walker.sv rtl/top/tlsrx_notice_apply.sv \
+  rtl/top/tlsrx_tracker.sv
+EQ_SOURCES_tlsrx_combine = rtl/common/tlsrx_gf128_mul.sv rtl/common/tlsrx_gf128_square.sv \
+  rtl/common/tlsrx_gf128_step.sv rtl/top/tlsrx_combine.sv
+
+# The tracker keeps its registers one to one. The combine unit's power_response is a copy of power
+# with the same next state and no reset, so there the registers are left free and the copy may
+# differ from power only before the first clock edge.
+EQ_CLAIM_tlsrx_tracker = 'mode: strict' 'registers: paired'
+EQ_CLAIM_tlsrx_combine = 'mode: settled' 'settle_ticks: 1'
+
+$(EQ_RELEASE)/source/commit.txt:
+	rm -rf $(@D) && mkdir -p $(@D)
+	git archive -o $(@D)/rtl.tar $(EQ_RELEASE_COMMIT) rtl
+	tar -xf $(@D)/rtl.tar -C $(@D)
+	echo $(EQ_RELEASE_COMMIT) > $@
+
+$(EQ_RELEASE)/module.sdc:
+	@mkdir -p $(@D)
+	echo 'create_clock -name clk -period 943 [get_ports clk]' > $@
+
+# $(1) module, $(2) output folder, $(3) sources
+define eq_release_synth
+	rm -rf $(2) && mkdir -p $(2)
+	$(SYNTH_ENV) gatesyn tools/synth.tcl $(1) $(2) $(EQ_RELEASE)/module.sdc $(3) \
+	  > $(2)/synth.log 2>&1 || { tail -n 20 $(2)/synth.log; exit 1; }
+endef
+
+# $(1) job folder, $(2) module, $(3) claim
+define eq_release_job
+	printf '%s\n' 'input_paths: [in/release.v, in/present.v]' "verilog_design1_top: '$(2)'" "verilog_design2_top: '$(2)'" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQ_RELEASE_LIBS),'$(lib)'))]" \
+	  $(3) "clock: ['clk']" 'threads: $(EQ_THREADS)' 'budget_wall_s: $(EQ_RELEASE_BUDGET_S)' \
+	  "report_json: 'report.json'" "log_file: 'eqcheck.log'" > $(1)/job.yaml
+endef
+
+# $(1) module
+define eq_release_rules
+$(EQ_RELEASE)/$(1)/in/release.v: $(EQ_RELEASE)/source/commit.txt $(EQ_RELEASE)/module.sdc tools/synth.tcl
+	$$(call eq_release_synth,$(1),$(EQ_RELEASE)/$(1)/release,$(addprefix $(EQ_RELEASE)/source/,$(EQ_SOURCES_$(1))))
+	@mkdir -p $$(@D)
+	cp $(EQ_RELEASE)/$(1)/release/synth.v $$@
+
+$(EQ_RELEASE)/$(1)/in/present.v: $(EQ_SOURCES_$(1)) $(EQ_RELEASE)/module.sdc tools/synth.tcl
+	$$(call eq_release_synth,$(1),$(EQ_RELEASE)/$(1)/present,$(EQ_SOURCES_$(1)))
+	@mkdir -p $$(@D)
+	cp $(EQ_RELEASE)/$(1)/present/synth.v $$@
+endef
+$(foreach module,$(EQ_RELEASE_MODULES),$(eval $(call eq_release_rules,$(module))))
+
+.PHONY: eq-release eq-release-bad
+eq-release: $(foreach module,$(EQ_RELEASE_MODULES),$(EQ_RELEASE)/$(module)/in/release.v $(EQ_RELEASE)/$(module)/in/present.v)
+	$(call eq_release_job,$(EQ_RELEASE)/tlsrx_tracker,tlsrx_tracker,$(EQ_CLAIM_tlsrx_tracker))
+	$(call eq_run,$(EQ_RELEASE)/tlsrx_tracker,eqcheck.out)
+	$(call eq_release_job,$(EQ_RELEASE)/tlsrx_combine,tlsrx_combine,$(EQ_CLAIM_tlsrx_combine))
+	$(call eq_run,$(EQ_RELEASE)/tlsrx_combine,eqcheck.out)
+
+# BAD CASE
+# The combine unit with the copy's next state unmasked during a start must be found unequal
+# (exit 1): rsp_result then carries the last result ORed into the new G for a cycle.
+EQ_RELEASE_BAD = $(EQ_RELEASE)/combine_bad
+eq-release-bad: $(EQ_RELEASE)/tlsrx_combine/in/release.v
+	rm -rf $(EQ_RELEASE_BAD) && mkdir -p $(EQ_RELEASE_BAD)/in
+	sed 's/^\( *power_response <= selected_g | \)(power_step & {128{!pop}});/\1power_step;/' \
+	  rtl/top/tlsrx_combine.sv > $(EQ_RELEASE_BAD)/tlsrx_combine.sv
+	! cmp -s rtl/top/tlsrx_combine.sv $(EQ_RELEASE_BAD)/tlsrx_combine.sv
+	$(call eq_release_synth,tlsrx_combine,$(EQ_RELEASE_BAD)/present,\
+	  $(filter-out rtl/top/tlsrx_combine.sv,$(EQ_SOURCES_tlsrx_combine)) $(EQ_RELEASE_BAD)/tlsrx_combine.sv)
+	cp $(EQ_RELEASE)/tlsrx_combine/in/release.v $(EQ_RELEASE_BAD)/in/release.v
+	cp $(EQ_RELEASE_BAD)/present/synth.v $(EQ_RELEASE_BAD)/in/present.v
+	$(call eq_release_job,$(EQ_RELEASE_BAD),tlsrx_combine,$(EQ_CLAIM_tlsrx_combine))
+	cd -P $(EQ_RELEASE_BAD) && timeout $$(( $(EQ_RELEASE_BUDGET_S) + 120 )) $(EQ_EXE) --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; grep -h 'Verdict' eqcheck.out | cut -c1-200; \
+	  if [ $$status -eq 1 ]; then echo "$(EQ_RELEASE_BAD): found unequal as expected"; \
+	  else echo "$(EQ_RELEASE_BAD): eqcheck exit $$status, where 1 was expected"; exit 1; fi
