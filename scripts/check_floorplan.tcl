@@ -216,10 +216,6 @@ foreach bterm [$block getBTerms] {
   if { $level == "lane" } {
     if { $edge != "south" } {
       fail "lane pin $name is on the $edge edge"
-    } elseif { [matches $name {lin_* cfg_* comb_rsp*}] && $x >= $middle } {
-      fail "lane input $name is on the east half"
-    } elseif { [matches $name {lout_* note_* comb_req*}] && $x <= $middle } {
-      fail "lane output $name is on the west half"
     } elseif { [$bterm getSigType] == "CLOCK" || [matches $name {clk*}] } {
       if { abs($x - $middle) > 2 * $dbu } {
         fail "lane clock $name is [format %.1f [um [expr {$x - $middle}]]] um off the middle"
@@ -236,8 +232,39 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# LANE PIN WINDOWS
+# Each interface has a window of its own on the south edge, and the windows follow one another
+# from the east end: output data, combine requests and responses, input data, key writes, notices,
+# then scan, test and reset.
+if { $level == "lane" } {
+  set windows {lout_ {lout_*} comb_req {comb_req*} comb_rsp {comb_rsp*} lin_ {lin_*} cfg_ {cfg_*}
+    note_ {note_*} test {scan_* test_mode rst*}}
+  set spans {}
+  foreach {window patterns} $windows {
+    set xs {}
+    foreach bterm [$block getBTerms] {
+      if { [matches [$bterm getName] $patterns] && [llength [$bterm getBPins]] > 0 && [pin_edge $bterm] == "south" } {
+        lappend xs [lindex [pin_center $bterm] 0]
+      }
+    }
+    if { [llength $xs] > 0 } {
+      set xs [lsort -integer $xs]
+      lappend spans [list $window [lindex $xs 0] [lindex $xs end]]
+    }
+  }
+  foreach east [lrange $spans 0 end-1] west [lrange $spans 1 end] {
+    lassign $east east_name east_low east_high
+    lassign $west west_name west_low west_high
+    if { $east_low <= $west_high } {
+      fail [format "window %s starts at %.2f um, west of the end of window %s at %.2f um" \
+        $east_name [um $east_low] $west_name [um $west_high]]
+    }
+  }
+}
+
 # TOP CHANNELS
-# Lanes stand 2x2: north lanes R0, south lanes MX, and every gap is a channel.
+# Lanes stand 2x2, turned so that every pin edge faces the horizontal arm and every master's east
+# end faces the vertical arm: R0, MY, MX and R180 from the north-west. Every gap is a channel.
 if { $level == "top" } {
   if { [llength $lanes] != 4 } {
     fail "the top holds [llength $lanes] lanes, not 4"
@@ -248,7 +275,8 @@ if { $level == "top" } {
     foreach lane $lanes {
       set box [$lane getBBox]
       set north [expr {[$box yMin] > $center_y}]
-      set expected [expr {$north ? "R0" : "MX"}]
+      set west_side [expr {[$box xMin] < $middle}]
+      set expected [dict get {11 R0 10 MY 01 MX 00 R180} $north$west_side]
       if { [$lane getOrient] != $expected } {
         fail "lane [$lane getName] is placed [$lane getOrient], not $expected"
       }
