@@ -154,15 +154,24 @@ foreach side {west east} pin_column [list [lindex $lane_xs 0] [lindex $lane_xs e
     $iterm connect $end
 
     # The lane pins are on M5, and the router still ran the last link of the west lanes on M5
-    # all the way into the pin (top-8 trial). M5 is closed along that link, from 2 um past its
-    # buffer to 2.5 um before the pin, so that the link keeps to M7. M3 stays open: the cells
-    # under the link reach their pins on it, and closing it left the router six M2 spacing faults.
-    set link_start [[[$end getFirstOutput] getInst] getLocation]
-    set start_y [expr {[lindex $link_start 1] + ($pin_y > $centre_y ? 2 : -2) * $dbu}]
+    # all the way into the pin (top-8 trial). M5 is closed along that link, from the edge of its
+    # buffer to 2.5 um before the pin, so that the link keeps to M7. Release 1.2 began the
+    # closure 2 um past the buffer, and the router took the link down those 2 um on M5.
+    set link_box [[[$end getFirstOutput] getInst] getBBox]
+    set start_y [expr {$pin_y > $centre_y ? [$link_box yMax] : [$link_box yMin]}]
     set near_y [expr {$pin_y > $centre_y ? $pin_y - 2.5 * $dbu : $pin_y + 2.5 * $dbu}]
+    set link_left [expr {round(min($x, $pin_x) - 0.5 * $dbu)}]
+    set link_right [expr {round(max($x, $pin_x) + 0.5 * $dbu)}]
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
-      [expr {round(min($x, $pin_x) - 0.5 * $dbu)}] [expr {round(min($start_y, $near_y))}] \
-      [expr {round(max($x, $pin_x) + 0.5 * $dbu)}] [expr {round(max($start_y, $near_y))}]
+      $link_left [expr {round(min($start_y, $near_y))}] $link_right [expr {round(max($start_y, $near_y))}]
+
+    # No cell stands under the link. The tree's buffers and gates placed there reached their pins
+    # round the M5 closure on M4, off the trunk layers (trial T6, four nets), and the link's own
+    # buffer met their wires where it climbs to M7.
+    set lane_box [[$iterm getInst] getBBox]
+    set strip_y [expr {$pin_y > $centre_y ? [$lane_box yMin] : [$lane_box yMax]}]
+    odb::dbBlockage_create $block [expr {$link_left - round(0.5 * $dbu)}] [expr {round(min($start_y, $strip_y))}] \
+      [expr {$link_right + round(0.5 * $dbu)}] [expr {round(max($start_y, $strip_y))}]
   }
 }
 

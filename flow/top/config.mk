@@ -86,8 +86,9 @@ export CLOCK_TRUNK_LINK = 90
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export LANE_CLOCK_REPORT ?= $(PROJECT_DIR)/build/pnr/lane/clock_slow.log
 # Reach of one clock gate's copy, in um, over which it drives its registers directly, and the
-# fewest registers that get a copy of their own.
-export CLOCK_GATE_REACH = 15
+# fewest registers that get a copy of their own. At 15 um, the registers of one gate beside a
+# lane's input window spread over 40 um, and their clock slew reached 54.6 ps (trial T8).
+export CLOCK_GATE_REACH = 10
 export CLOCK_GATE_LEAST = 4
 # The tree is built on the register taps, the fabric clock and, added before the tree, the
 # outputs of the clock gates.

@@ -8,7 +8,9 @@ set die_ux [microns [$die xMax]]
 set die_uy [microns [$die yMax]]
 
 # LANES
-# Sorted by name, the lanes go north-west, north-east, south-west and south-east.
+# Sorted by name, the lanes go north-west, north-east, south-west and south-east. Each lane is
+# turned so that its pin edge faces the horizontal arm and the east end of its master, where the
+# pin windows are packed, faces the vertical arm.
 set lanes {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "tlsrx_lane" } {
@@ -28,7 +30,7 @@ set edge_channel 10.8
 set east_x [expr {ceil(($edge_channel + $lane_width + 10.0) / 0.432 - 1e-6) * 0.432}]
 set north_y [expr {$die_uy - $edge_channel - $lane_height}]
 foreach lane $lanes x [list $edge_channel $east_x $edge_channel $east_x] \
-  y [list $north_y $north_y $edge_channel $edge_channel] orient {R0 R0 MX MX} {
+  y [list $north_y $north_y $edge_channel $edge_channel] orient {R0 MY MX R180} {
   place_macro -macro_name [$lane getName] -location [list $x $y] -orientation $orient -exact
   $lane setPlacementStatus FIRM
 }

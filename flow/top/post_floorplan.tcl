@@ -1,3 +1,23 @@
+# BARRED THRESHOLD
+# The floorplan's timing repair swaps cells to their RVT twins although the don't-use list bars
+# them (trial T6: 18,712 cells, whose flops then broke the clock slew limit), so each goes back
+# to its LVT twin before the flops become scan flops.
+set block [ord::get_db_block]
+set restored 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if { ![string match *_ASAP7_75t_R $name] || [string match ICG* $name] } {
+    continue
+  }
+  set twin [[ord::get_db] findMaster [string range $name 0 end-1]L]
+  if { $twin == "NULL" } {
+    utl::error FLW 914 "[$inst getName] is $name, which has no LVT twin."
+  }
+  $inst swapMaster $twin
+  incr restored
+}
+utl::info FLW 915 "Returned $restored cells from RVT to LVT."
+
 source [file join [file dirname [info script]] .. common scan_replace.tcl]
 
 # CLOCK GATE TEST ENABLES

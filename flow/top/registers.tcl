@@ -125,6 +125,127 @@ utl::info FLW 961 [format "%d shared lane input registers, each with a north and
   [expr {$x_low / double($dbu)}] [expr {($y_middle - $strip_half_height) / double($dbu)}] \
   [expr {$x_high / double($dbu)}] [expr {($y_middle + $strip_half_height) / double($dbu)}]]
 
+# PER-LANE REGISTERS
+# A beat register of dispatch that drives the pins of one lane only is held beside that lane's
+# input window, so that the long wires carry dispatch's shared beat once toward the four lanes
+# rather than four buses from the centre. The descriptor registers stay with dispatch: beside the
+# east lanes, their paths from the tracker at the west end missed setup by 45 ps (trial T8). The box starts 4 um off the pin edge, which keeps the pins'
+# own wires clear, and is as deep as its registers need at a density of 35%. The key staging
+# registers stand beside their lanes without a box; boxes for them and for the combine unit's
+# lane registers overflowed the foot of the vertical arm (trial T3).
+set lane_units {u_dispatch.lin_data* u_dispatch.lin_seq* u_dispatch.lin_dup* u_dispatch.lin_entry*
+  u_dispatch.lin_bytes* u_dispatch.lin_sop* u_dispatch.lin_eop*}
+set window_gap [expr {4 * $dbu}]
+set lane_groups [dict create]
+dict for {name iterms} $loads {
+  if { [dict exists $members $name] } {
+    continue
+  }
+  set lanes_driven [lsort -unique [lmap iterm $iterms { [$iterm getInst] getName }]]
+  if { [llength $lanes_driven] != 1 } {
+    continue
+  }
+  set matched 0
+  foreach pattern $lane_units {
+    if { [string match $pattern $name] } {
+      set matched 1
+    }
+  }
+  if { !$matched } {
+    continue
+  }
+  set interface [lindex [split [[[lindex $iterms 0] getMTerm] getName] _] 0]
+  dict lappend lane_groups [lindex $lanes_driven 0]/$interface $name
+}
+set held 0
+dict for {key names} $lane_groups {
+  lassign [split $key /] lane_name interface
+  set lane [$block findInst $lane_name]
+  set xs {}
+  set pin_edge_y 0
+  set register_area 0.0
+  foreach name $names {
+    foreach iterm [dict get $loads $name] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      set pin_edge_y $y
+    }
+    set master [[$block findInst $name] getMaster]
+    set register_area [expr {$register_area + [$master getWidth] * double([$master getHeight])}]
+  }
+  set xs [lsort -integer $xs]
+  set left [expr {[lindex $xs 0] - 2 * $dbu}]
+  set right [expr {[lindex $xs end] + 2 * $dbu}]
+  set depth [expr {max(6 * $dbu, round($register_area / 0.35 / ($right - $left)))}]
+  set lane_box [$lane getBBox]
+  if { $pin_edge_y > ([$lane_box yMin] + [$lane_box yMax]) / 2 } {
+    set box [list $left [expr {$pin_edge_y + $window_gap}] $right [expr {$pin_edge_y + $window_gap + $depth}]]
+  } else {
+    set box [list $left [expr {$pin_edge_y - $window_gap - $depth}] $right [expr {$pin_edge_y - $window_gap}]]
+  }
+  set region_name lane_registers_[string map {u_ {}} $lane_name]_$interface
+  set region [odb::dbRegion_create $block $region_name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $region_name]
+  foreach name $names {
+    $group addInst [$block findInst $name]
+    incr held
+  }
+  utl::info FLW 966 [format "%s: %d registers over %.1f %.1f %.1f %.1f um." $region_name [llength $names] \
+    {*}[lmap value $box { expr {$value / double($dbu)} }]]
+}
+utl::info FLW 967 "$held per-lane registers held beside their lanes' windows."
+
+# EGRESS MERGE
+# The merge takes the four lanes' output buses, whose windows lie equally far either side of the
+# vertical arm, so it is held at the centre of the arm, under the shared input strip, and one
+# merged bus runs on to the egress ports at the east edge.
+set die_box [$block getDieArea]
+set die_middle_x [expr {([$die_box xMin] + [$die_box xMax]) / 2}]
+set egress_half_width [expr {20 * $dbu}]
+set egress_height [expr {24 * $dbu}]
+set egress_top [expr {$y_middle - $strip_half_height - 2 * $dbu}]
+set egress_box [list [expr {$die_middle_x - $egress_half_width}] [expr {$egress_top - $egress_height}] \
+  [expr {$die_middle_x + $egress_half_width}] $egress_top]
+set egress_cells [lmap inst [$block getInsts] { expr { [string match u_egress.* [$inst getName]] ? $inst : [continue] } }]
+if { [llength $egress_cells] == 0 } {
+  utl::error FLW 964 "No cell of the egress merge found."
+}
+set region [odb::dbRegion_create $block egress_merge]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}$egress_box
+set group [odb::dbGroup_create $region egress_merge]
+foreach inst $egress_cells {
+  $group addInst $inst
+}
+utl::info FLW 965 [format "%d cells of the egress merge held over %.1f %.1f %.1f %.1f um." \
+  [llength $egress_cells] {*}[lmap value $egress_box { expr {$value / double($dbu)} }]]
+
+# COMBINE UNIT
+# The combine unit stands at the centre of the arm, over the shared input strip. Left free, its
+# lane side drifted toward the north lanes' request windows and into the foot of the vertical
+# arm, whose routing then overflowed.
+set combine_half_width [expr {30 * $dbu}]
+set combine_height [expr {40 * $dbu}]
+set combine_bottom [expr {$y_middle + $strip_half_height + 2 * $dbu}]
+set combine_box [list [expr {$die_middle_x - $combine_half_width}] $combine_bottom \
+  [expr {$die_middle_x + $combine_half_width}] [expr {$combine_bottom + $combine_height}]]
+set combine_cells [lmap inst [$block getInsts] {
+  expr { [string match u_combine.* [$inst getName]] && ![$inst isBlock] && [$inst getGroup] == "NULL" ? $inst : [continue] } }]
+if { [llength $combine_cells] == 0 } {
+  utl::error FLW 968 "No cell of the combine unit found."
+}
+set region [odb::dbRegion_create $block combine_unit]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}$combine_box
+set group [odb::dbGroup_create $region combine_unit]
+foreach inst $combine_cells {
+  $group addInst $inst
+}
+utl::info FLW 969 [format "%d cells of the combine unit held over %.1f %.1f %.1f %.1f um." \
+  [llength $combine_cells] {*}[lmap value $combine_box { expr {$value / double($dbu)} }]]
+
 # RESYNC OUTPUT REGISTERS
 # The resync ports stand on the north edge, over the north-west lane, 225 um above the resync
 # queue in the arm. With the output registers beside the queue, their paths to the ports missed
