@@ -67,6 +67,13 @@ check-clock-lane:
 check-clock-top:
 	$(call check_pass,$(CHECK_TOP_ENV) CHECK_WORK=$(CHECK_DIR)/clock/top,scripts/clock_check.tcl,$(CHECK_DIR)/clock_top.log)
 
+# LANE CLOCK ARRIVAL
+# The arrival at the four lane clock pins at SS, from which the lane's own insertion budget
+# (CLOCK_LATENCY_MAX in flow/lane/config.mk) is set.
+.PHONY: lane-clock-arrival
+lane-clock-arrival:
+	$(call check_pass,$(CHECK_TOP_ENV) CHECK_WORK=$(CHECK_DIR)/arrival,scripts/lane_clock_arrival.tcl,$(CHECK_DIR)/lane_clock_arrival.log)
+
 # FLAT TIMING
 .PHONY: check-flat-timing
 check-flat-timing:

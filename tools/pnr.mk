@@ -260,7 +260,7 @@ $(eval $(call floorplan_check,top,flow/top))
 # The bad case must fail, and with each of these findings.
 FLOORPLAN_BAD = tests/cases/floorplan_bad
 FLOORPLAN_BAD_FINDINGS = "MAX_ROUTING_LAYER is M7" "is not 2:1" "placed R90" "in the keep-out" \
-  "lin_x is on the north edge" "lout_y is on the west half" "SCAN_MAX_CHAIN is 900" \
+  "lin_x is on the north edge" "window lout_ starts at 5.00 um, west of the end of window test" "SCAN_MAX_CHAIN is 900" \
   "crosses clock domains" "ff_c .* is not scanned" "ends on ff_b, which samples clk_a"
 
 .PHONY: pnr-check-floorplan-test
