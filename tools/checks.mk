@@ -17,7 +17,7 @@ include tools/sim.mk
 # FINAL VIEWS
 # Each level's routed database, netlist and SPEF, as the layout flow writes them, after the ECO
 # stage where it runs.
-CHECK_LANE_RESULTS ?= $(CHECK_PNR_DIR)/lane/results/asap7/tlsrx_lane/base
+CHECK_LANE_RESULTS ?= $(CHECK_PNR_DIR)/lane/results/asap7/tlsrx_lane/$(if $(filter 1,$(LANE_ECO)),eco,base)
 CHECK_TOP_RESULTS ?= $(CHECK_PNR_DIR)/top/results/asap7/tlsrx/$(if $(filter 1,$(TOP_ECO)),eco,base)
 CHECK_LANE_DB ?= $(CHECK_LANE_RESULTS)/6_final.odb
 CHECK_LANE_NETLIST ?= $(CHECK_LANE_RESULTS)/6_final.v

@@ -10,9 +10,11 @@ SIGNOFF_CORNER ?= SS
 SIGNOFF_ROLE ?= slow
 PNR_ABSTRACT_SOURCE ?= 6_final
 
-# The ECO stage takes the top's routed database to its export (TOP_ECO=1), and passes it through
-# unchanged where nothing misses. The lane's export takes its own routed database (LANE_ECO=0).
-LANE_ECO ?= 0
+# The ECO stage takes each level's routed database to its export, and passes it through unchanged
+# where nothing misses. The lane needs it too since its pins moved into windows (lane-9): laypnr's
+# timer holds scan_en constant in func and never saw the slew of its buffer tree, which sign-off
+# read at 102 ps on 11 pins. The ECO judges slew with the case analysis lifted.
+LANE_ECO ?= 1
 TOP_ECO ?= 1
 
 LANE_NETLIST ?= $(CURDIR)/build/synth/tlsrx_lane/synth.v
