@@ -91,7 +91,7 @@ export TNS_END_PERCENT = 100
 # The lane's share of the insertion delay budget, and the lane's skew and slew limits, in ps. The
 # share is the top's 590 ps less the trunk's latest arrival at the lane clock pins at SS with aging
 # (299.9 ps on trial T9, make lane-clock-arrival) and a margin of 7 ps for its spread between
-# layouts (doc/plan.rst, Clocking).
+# layouts (the plan, Clock tree).
 export CLOCK_LATENCY_MAX = 283
 export CLOCK_SKEW_MAX = 80
 export CLOCK_SLEW_MAX = 50

@@ -10,7 +10,7 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/tlsrx.sdc
 export DESIGN_SDC = $(SDC_FILE)
 
 # LANE VIEWS
-export LANE_ABSTRACT_DIR ?= $(PROJECT_DIR)/build/pnr/lane/results/asap7/tlsrx_lane/base
+export LANE_ABSTRACT_DIR ?= $(PROJECT_DIR)/build/pnr/lane/results/asap7/tlsrx_lane/eco
 # The lane's exported stream, whose pins lie on metal as well, is the one that sign-off reads.
 export LANE_GDS ?= $(PROJECT_DIR)/build/tlsrx_lane/final.gds
 
