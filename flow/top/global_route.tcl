@@ -30,3 +30,47 @@ foreach {bottom top} [list [expr {$north_edge - 15 * $dbu}] [expr {$north_edge +
     -layer M6 -adjustment 0.5
 }
 utl::info FLW 981 [format "Half of M6 kept free at the feet of the vertical arm, x %.1f to %.1f um." $left $right]
+
+# TRUNK TRACKS ALONG THE H-TREE
+# The same holds along the hand-built trunk: a net running on M6 moves between M6 tracks through two
+# free M7 tracks, and one on M7 through two free M6 tracks. Where vertical signals crowded M7 over
+# the H-tree's west run, the router took clock_west_1 down to M4 and M5 for 0.18 um (top-12).
+# Global routing keeps half of the crossing layer free within 2 um of every trunk run, the register
+# taps aside, whose nets spread over their regions.
+set band [expr {2 * $dbu}]
+set runs 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != $::env(CLOCK_TRUNK_BUFFER) || ![string match clock_*_buf [$inst getName]] } {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if { [string match clock_registers* [$net getName]] } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set low_x [tcl::mathfunc::min {*}$xs]
+  set high_x [tcl::mathfunc::max {*}$xs]
+  set low_y [tcl::mathfunc::min {*}$ys]
+  set high_y [tcl::mathfunc::max {*}$ys]
+  if { min($high_x - $low_x, $high_y - $low_y) > 10 * $dbu } {
+    utl::error FLW 983 "Trunk net [$net getName] is no straight run."
+  }
+  if { $high_x - $low_x > $high_y - $low_y } {
+    set middle [expr {($low_y + $high_y) / 2}]
+    set box [list $low_x [expr {$middle - $band}] $high_x [expr {$middle + $band}]]
+    set layer M7
+  } else {
+    set middle [expr {($low_x + $high_x) / 2}]
+    set box [list [expr {$middle - $band}] $low_y [expr {$middle + $band}] $high_y]
+    set layer M6
+  }
+  set_global_routing_region_adjustment [lmap value $box { expr {$value / double($dbu)} }] -layer $layer -adjustment 0.5
+  incr runs
+}
+utl::info FLW 982 "Half of the crossing layer kept free along $runs trunk runs."
