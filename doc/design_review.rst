@@ -222,3 +222,68 @@ requirements and the plan.
      - A group of fewer than four registers joins the nearest other group of its gate within
        30 um instead of getting its own copy.
      - gate count of the candidate and its power estimate
+
+Release 1.3: floorplan and clock trunk
+--------------------------------------
+
+The plan of release 1.3 moves the lanes' pins and the top's units to shorten the buses across the
+arm, and mends the clock trunk's layers at their cause. One reviewer read the requirements and
+that plan, and the fixes below are in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - One lane master cannot serve both ends of the arm. With both north lanes in one
+       orientation, a window u um from the master's west end lies 271.9 - u um from the die's
+       centre line in the north-west lane and 5.0 + u um in the north-east lane. The two always
+       sum to 276.9 um, so no pin order shortens the buses to dispatch and the combine unit. With
+       the north-east lane mirrored, the ``lout_`` buses to an egress merge at the east end
+       sum to about 544 um instead of 409.
+     - high
+     - The lanes stand R0, MY, MX and R180, so that every master's east end faces the vertical
+       arm. The pin windows are packed toward that end and the egress merge stands at the centre
+       of the arm. The window order follows the measured buses.
+     - bus lengths and repair buffers by interface on top-10, trials T2 and T4, and top-13
+       (``runs/floorplan_1_3.rst``)
+   * - A trunk fix can break the insertion cap. Top-10 had 5.4 ps of insertion room, and the
+       trunk costs about 0.54 ps per um, so a trunk path round the arm or across a north lane
+       fails the cap once the lane's budget is fixed.
+     - high
+     - The trunk keeps its path. The lane's budget is set from the arrival at the lane clock pins
+       measured on a trial top (T9, 299.9 ps) before the lane's sign-off.
+     - ``make lane-clock-arrival`` on T9, top-11 and top-13, and the top's clock check (top-13:
+       524.6 to 574.6 ps at SS)
+   * - Candidates are judged at global route, but the M5 jogs are made by the detailed router,
+       and 0.4 ps of slew room cannot be read at global route. Removing buffers raises the SLVT
+       share.
+     - high
+     - Candidates are shortlisted at global route on area, power and overflow, and chosen after
+       detailed routing and extraction, on the trunk-layer report, slew, insertion delay, skew,
+       setup and hold in both modes, flat setup and the SLVT share.
+     - the clock check on the routed trials T6, T8, T9, T10, T9b, T10b and T10c, and the
+       project's checks on top-11, top-12 and top-13
+   * - Equivalence cannot catch a change of function. CI proves the netlist equal to the RTL of
+       the same checkout, so a copied register that lost its enable passes, and synthesis can
+       merge the copies back into one.
+     - high
+     - The lock keeps every RTL file but the tracker's and the combine unit's. Each changed
+       module is proved equal to its release 1.2 version, with a bad case that must fail. The
+       copies are kept through synthesis and counted. Note that the combine unit's proof lets the
+       checker pair the registers itself, with free registers, so the first clock edge after
+       power-up goes unseen. Run register by register with the copy mapped to its original, the
+       proof ends undecided, so that form of the proof stays a miss (Verification of tlsrx, Proof
+       against release 1.2).
+     - ``make eq-release`` in ``make signoff`` and CI, ``make check-register-copies`` on the
+       synthesized and routed top
+   * - Buffers can move into the lanes. Windows packed toward the lane's inner end lengthen wires
+       inside the lane, so the top's area can fall while the lanes' rises.
+     - medium
+     - The lanes' cell area is reported beside the top's, and the sum must fall.
+     - the cell-mix checks of lane-9 and lane-8, 10,316.9 against 10,292.5 um2 (+24.4 a lane,
+       +97.6 for four), and of top-13 and top-10, 12,122.0 against 13,868.0 um2 (-1,746.0); the sum
+       falls by 1,648.4 um2 (runs/floorplan_1_3.rst)

@@ -14,9 +14,36 @@ lanes and placement. Release 1.2 has release 1.1's function and registers, with 
 again from RTL as top-10: the same outline, pins, bumps and lanes, clock gates at the top and
 7.4 mW less power (Release 1.2, below). It is not signed off at the top: its sign-off passes every
 check but the goals check, on the area goal (13,868 against 12,500 um2), and the project's clock
-check fails on two short trunk pieces off M6-M7. Every figure here names the run that made it. The
-run table (Runs) gives each run's RTL, flow and record, and "project checks" are the project's own
-clock, timing, cell and scan checks on that run.
+check fails on two short trunk pieces off M6-M7. Release 1.3 keeps the function, ports and
+registers and lays out both levels again as lane-9 and top-13, with the lanes' pins in one window
+for each interface and the lanes turned so that every window faces the centre of the arm
+(Release 1.3, below). Every figure here names the run that made it. The run table (Runs) gives
+each run's RTL, flow and record, and "project checks" are the project's own clock, timing, cell
+and scan checks on that run.
+
+Release 1.3
+-----------
+
+Release 1.3 keeps the engine's function, ports, registers, outline, pins and bump pattern, so a
+chip that integrates release 1.2 takes it unchanged at the engine's boundary. Inside the engine,
+both levels are laid out again from a new floorplan (Bistort-TLSRX implementation plan,
+Floorplan):
+
+- The lanes ``u_lane0`` to ``u_lane3`` stand R0, MY, MX and R180, where release 1.2 had R0 for
+  the north lanes and MX for the south lanes (Outline and pins, below).
+- The lane's pins stand in one window for each interface on its south edge, packed toward the
+  master's east end, which faces the vertical arm in every lane. The lane's ports are unchanged,
+  and its LEF and timing views follow the new pin places.
+- The lane's own insertion delay budget is 283 ps, in place of 300 ps. It is the 590 ps of the
+  engine less the top's measured arrival at the lane clock pins and 7 ps of margin (Clocks,
+  below).
+- The top's clock trunk stays on M6 and M7, but for the pin access pieces (Clock-trunk layers,
+  below).
+
+The combine unit holds a copy of its result register and the tracker's assertion has a guard,
+both proved equal to release 1.2 (Verification of tlsrx, Changes since release 1.2). The hand-off
+views of release 1.3 come from lane-9 and top-13. Its sign-off figures are given in
+``runs/floorplan_1_3.rst``.
 
 Release 1.2
 -----------
@@ -82,7 +109,7 @@ north edge. The south edge has no pins.
      - 10.80, 421.20
    * - ``u_lane1``
      - north-east
-     - R0
+     - MY
      - 287.71, 421.20
    * - ``u_lane2``
      - south-west
@@ -90,13 +117,14 @@ north edge. The south edge has no pins.
      - 10.80, 10.80
    * - ``u_lane3``
      - south-east
-     - MX
+     - R180
      - 287.71, 10.80
 
 Each lane is 266.76 by 133.38 um. The lanes' pins all face the horizontal arm between them
 (y = 144.18 to 421.20 um), where the top's logic stands, and the west and east pins of the engine
-stay within that arm's height. The vertical arm is 10.15 um wide and the edge channels are 10.80 and
-10.91 um.
+stay within that arm's height. Each lane's pin windows lie at the end of its edge that faces the
+vertical arm, which is the master's east end in every orientation above. The vertical arm is
+10.15 um wide and the edge channels are 10.80 and 10.91 um.
 
 Signals use M1 to M7, with routing from M2. M8 and M9 carry only power, and the supply pins are on
 M9. The lanes use M1 to M6 for signals and power, so the top's nets from the north edge reach the
@@ -292,15 +320,19 @@ Clocks
 H-tree to the four lane clock pins and to three taps for the top's own registers. Delay buffers
 bring the top's registers to the lanes' mean arrival, so the engine's registers see one insertion
 delay, lanes included. The specification allows 590 ps of insertion delay at SS with the aging
-derate, from ``clk_core`` to any flip-flop or SRAM clock pin, split as 250 ps to a lane clock pin,
-300 ps inside the lane and 40 ps of margin.
+derate, from ``clk_core`` to any flip-flop or SRAM clock pin. The lane's share is 283 ps, which is
+590 ps less the latest arrival at the lane clock pins measured on trial T9 (299.9 ps) and 7 ps of
+margin. On top-13 that arrival is 305.7 ps (``make lane-clock-arrival``).
 
 The chip balances its ``clk_core`` tree to that insertion delay. Each engine's clock pin is a sink
 whose registers lie up to 590 ps behind it at SS. The chip drives the four engines' pins with equal
 latency, so that their registers line up, and clocks its own registers at an engine's ports at that
 engine's mean arrival, because the port budgets count from there (Port budgets, below).
 
-Release 1.2 (top-10 with lane-8, project checks) takes 536.5 to 584.6 ps of ``clk_core``
+Release 1.3 (top-13 with lane-9, project checks) takes 524.6 to 574.6 ps of ``clk_core``
+insertion at SS, with 49.9 ps of block skew, 28.3 ps of lane skew and 46.6 ps of clock slew at the
+worst corner. Its ``clk_fabric`` takes 480.2 to 495.0 ps with 14.9 ps of skew and 33.5 ps of
+slew. Release 1.2 (top-10 with lane-8, project checks) takes 536.5 to 584.6 ps of ``clk_core``
 insertion at SS, with 48.2 ps of block skew and 49.6 ps of clock slew at the worst corner;
 ``clk_fabric`` takes 467.7 to 501.9 ps with 34.2 ps of skew and 45.5 ps of slew. The table gives
 release 1.0's figures.
@@ -339,10 +371,11 @@ release 1.0's figures.
      - 100
      - 50 at every corner
 
-The lane alone takes 236.7 to 275.3 ps at SS against its 300 ps (lane-8, project checks). The
-engine's constraints drive every input, the clock pins included, from a BUFx4 (RVT), and hold every
-clock path to 50 ps of transition, so both clocks must reach the pins within 50 ps. They reserve
-30 ps of setup and 10 ps of hold uncertainty on each clock.
+The lane alone takes 242.0 to 270.3 ps at SS against its 283 ps (lane-9, project checks), where
+lane-8 took 236.7 to 275.3 ps against 300 ps. The engine's constraints drive every input, the
+clock pins included, from a BUFx4 (RVT), and hold every clock path to 50 ps of transition, so both
+clocks must reach the pins within 50 ps. They reserve 30 ps of setup and 10 ps of hold uncertainty
+on each clock.
 
 ``clk_fabric`` needs no phase to ``clk_core``. Between the two clocks run only the bridge's request
 and acknowledge and the synchronized core reset, each into a two-flop synchronizer, and access and
@@ -544,13 +577,20 @@ hardened block. ``flow/common/trunk_layers.tcl`` gives each of them the layer ra
 pre-route hook, and ``flow/top/global_route.tcl`` at the top) and again in the ECO stage. The
 router's own clock layer range leaves out nets into clock gates, whose clock pin it counts as a
 register's, and this script covers them. Ways into the pins may still leave the range. The nets into
-the lanes' clock pins keep the router's own choice, and the top's clock script closes M5 along the
-last link to each lane pin. The chip can run the same script before its own global routing, with the
-two variables set to its trunk layers.
+the lanes' clock pins keep the router's own choice. The top's clock script closes M5 along the
+last link to each lane pin, from the edge of the link's buffer, and keeps every cell out from
+under the link. The top's global routing keeps half of M6 free at both feet of the vertical arm,
+where trunk nets change M7 tracks (Bistort-TLSRX implementation plan, Clock tree). The chip can run
+the same trunk-layer script before its own global routing, with the two variables set to its trunk
+layers.
 
 On lane-8 and top-8 no trunk net leaves its layers beyond the pin access pieces, which come to
 37.0 um in the lane and 77.4 um at the top (lane-8 and top-8, project checks, whose log excerpts
-in the runs folder hold the trunk-layer and insertion delay reports of both levels).
+in the runs folder hold the trunk-layer and insertion delay reports of both levels). On top-10
+two nets left M6-M7 by 1.34 and 0.13 um of M5. On lane-9 and top-13 none does, and the pin access
+pieces come to 36.9 um in the lane and 169.4 um at the top (project checks). On trial T10c, a
+placement that was not released, two nets of the register trees into clock gates still left M6-M7
+by 0.13 and 0.22 um (runs/floorplan_1_3.rst).
 
 Clock reports
 ~~~~~~~~~~~~~
@@ -576,7 +616,14 @@ Clock reports
      - ``make pnr-lane-clock``, ``make pnr-top-clock``, from ``tools/pnr.mk``, writing
        ``clock_slow.log`` and ``clock_fast.log`` in the level's layout folder
      - the level's ``CLOCK_LATENCY_MAX``, ``CLOCK_SKEW_MAX`` and ``CLOCK_SLEW_MAX``, which are
-       300, 80 and 50 ps in the lane and 590, 100 and 50 ps at the top
+       283, 80 and 50 ps in the lane and 590, 100 and 50 ps at the top
+   * - ``scripts/lane_clock_arrival.tcl``
+     - Arrival of ``clk_core`` at each lane clock pin, and the latest of the four, on the flat
+       top at SS in func. A missing pin or arrival stops it with an error.
+     - ``make lane-clock-arrival``, from ``tools/checks.mk``, writing
+       ``build/checks/lane_clock_arrival.log``
+     - none of its own. The lane's ``CLOCK_LATENCY_MAX`` is 590 ps less the latest arrival and
+       7 ps of margin
 
 The lane's ``clock_slow.log`` gives the top the lanes' mean insertion delay, to which the top's
 registers are balanced, and their range, which the top's own report adds behind each lane clock
@@ -659,7 +706,7 @@ set, which sets the derates again for that role.
      - 80 ps data, 50 ps clock
      - 80 ps data, 50 ps clock
    * - Insertion delay at SS
-     - 300 ps, the lane's share
+     - 283 ps, the lane's share
      - 590 ps, lanes included
    * - Skew
      - 80 ps
@@ -678,7 +725,7 @@ set, which sets the derates again for that role.
 signed off, and release 1.2's from the clean clone of commit 40c806c after its ``make signoff``
 (lane-8 and top-10, ``runs/excerpts/handoff_manifest_1_2.txt``); each manifest names the commit
 and the databases. Lane-8's LEF and Liberty at all three corners fed top-8, top-10 and their
-sign-off runs.
+sign-off runs, and lane-9's feed top-13.
 
 What the host must do
 ---------------------
@@ -712,6 +759,10 @@ release bars. For release 1.2, ``signoff/pending`` lists two items on top-10: th
 (13,868 against 12,500 um2), on which alone the top's release-bar run fails, and two trunk nets
 that leave M6-M7 by 1.34 and 0.13 um in the project's clock check. Neither changes a pin, a
 timing view or the power that the chip sees.
+
+For release 1.3, top-13 passes the project's clock check with its trunk on M6-M7, and its
+standard cells take 12,122.0 um2 (cell mix check), under the goal of 12,500 um2. The sign-off's
+figures are recorded in ``runs/floorplan_1_3.rst``.
 
 Beyond that, the following are open for integration:
 

@@ -282,13 +282,14 @@ Floorplan
 Lane
 ~~~~
 
-The lane is 2:1 in landscape, with its pins on the long south edge that faces the cross. Its
-outline follows from 52% utilization, counted as standard cells, taps and macros over the core
-area of the final layout. The six macros take 7,677 um2. The routed lane-4 run (runs/runs.rst)
-holds 10,378 um2 of cells and taps, 1.46 times the synthesized area once scan flip-flops, the tree,
-about 3,400 hold buffers and repair are in. So the core is (10,378 + 7,677) / 0.52 = 34,721 um2,
-which at 2:1 is 264.60 by 131.22 um, and with one site row around it the die is 266.76 by
-133.38 um. The 84 um tall ``fakeram_256x128`` macros stand upright and fit the 131 um height.
+The lane is 2:1 in landscape, with its pins on the long south edge, which faces the horizontal arm
+of the top. Its outline follows from 52% utilization, counted as standard cells, taps and macros
+over the core area of the final layout. The six macros take 7,677 um2. The routed lane-4 run
+(runs/runs.rst) holds 10,378 um2 of cells and taps, 1.46 times the synthesized area once scan
+flip-flops, the tree, about 3,400 hold buffers and repair are in. So the core is
+(10,378 + 7,677) / 0.52 = 34,721 um2, which at 2:1 is 264.60 by 131.22 um, and with one site row
+around it the die is 266.76 by 133.38 um. The 84 um tall ``fakeram_256x128`` macros stand upright
+and fit the 131 um height.
 
 - ``u_key_ram`` and ``u_hiv_ram`` stand on the west edge, mirrored so that their pins face east,
   next to the round loop.
@@ -296,32 +297,179 @@ which at 2:1 is 264.60 by 131.22 um, and with one site row around it the die is 
   and ``u_offset_ram`` stand along the north edge, in pairs that face each other across two
   channels of 20 and 16 um. The channels lead down to GHASH and keep soft placement blockages, so
   that their mouths stay free for the pin wiring.
-- Input pins (``lin_*``, ``cfg_*``, ``comb_rsp_*``) are on the west half of the south edge and
-  output pins on the east half, so data crosses the lane from west to east. The clock pin is at
-  the middle of the edge.
-- Signals and power use M1 to M6. Pins are on M4 and M5.
+- The clock pin is at the middle of the south edge (x = 133.40 um), alone in 4 um of edge, where
+  the top's H-tree reaches it.
+- Every other pin stands in the window of its interface (below). The windows are packed westward
+  from 12 um short of the east end, which faces the vertical arm in every lane of the top (Top,
+  below). The last 12 um stay free because in the top they lie at the foot of the vertical arm,
+  where the north edge's nets come down. With pins there (trial T1) the router overflowed 29 gcell
+  edges.
+- Data pins are on M5, two tracks apart (0.096 um, the pitch of release 1.2's lane), with 0.5 um
+  spare in each window.
+- Signals and power use M1 to M6.
+
+.. list-table:: Pin windows on the lane's south edge, from the east end
+   :header-rows: 1
+
+   * - Window
+     - Ports
+     - Pins
+     - x in the lane (um)
+     - Repair buffers on top-10 (um2)
+     - Far end in the top
+   * - ``lout_``
+     - ``lout_*``
+     - 207
+     - 234.39 to 254.76
+     - 714
+     - egress merge, centre of the arm
+   * - ``comb_req``
+     - ``comb_req_*``
+     - 405
+     - 195.01 to 234.39
+     - 966
+     - combine unit, centre of the arm
+   * - ``comb_rsp``
+     - ``comb_rsp_*``
+     - 137
+     - 181.36 to 195.01
+     - 375
+     - shared input strip, centre of the arm
+   * - ``lin_``
+     - ``lin_*``
+     - 542
+     - 124.82 to 181.36, without 131.38 to 135.38
+     - 574
+     - dispatch
+   * - ``cfg_``
+     - ``cfg_*``
+     - 488
+     - 77.48 to 124.82
+     - 109
+     - key staging registers beside the lane
+   * - ``note_``
+     - ``note_*``
+     - 27
+     - 74.38 to 77.48
+     - 70
+     - tracker, west end of the arm
+   * - test
+     - ``scan_*``, ``test_mode``, ``rst_*``
+     - 35
+     - 70.52 to 74.38
+     - 205 (scan)
+     - test ports on the north edge, core reset synchronizer
+
+The order follows the top's buses. The buffer column counts the repair buffers of top-10 on the
+paths between each interface's lane pins and their far ends (runs/floorplan_1_3.rst). The egress
+merge, the combine unit and dispatch stand at the centre of the arm, so their windows come first
+from the east end. ``lout_`` takes the innermost window, because with it there (trial T4) its
+buffers fell from 617 to 369 um2. The far ends of ``cfg_`` are the key staging registers, which
+stand 13 to 34 um from their pins wherever the window lies, and the notices go to the tracker at
+the west end.
+
+Inside the lane the pins pull the placement, and no constraint is added for it. In lane-9 the
+centroid of GHASH stands at x = 200 um, by ``comb_``, the input FIFO at 113 um, just west of
+``lin_``, and the output FIFO at 139 um, about 100 um west of ``lout_``, where it stood in
+lane-8. The lane keeps 52.1% utilization, with 10,316.9 um2 of standard cells against release
+1.2's 10,292.5 um2 (lane-8, both by the project's cell-mix check).
 
 Top
 ~~~
 
-The four lanes stand 2x2 around a central cross: the north lanes in R0 with their pins on their
-south edge, the south lanes in MX with their pins on their north edge. The die is
-10.80 + 266.76 + 10.15 + 266.76 + 10.91 = 565.38 um wide. With the same height the outline is
-square, and the horizontal arm between the lanes is 277 um tall. Every channel is under 12 um.
+The four lanes stand 2x2 around a central cross. Each is turned so that its pin edge faces the
+horizontal arm and the east end of its master, where the pin windows are packed, faces the
+vertical arm:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Orientation
+   * - ``u_lane0``
+     - north-west
+     - R0
+   * - ``u_lane1``
+     - north-east
+     - MY
+   * - ``u_lane2``
+     - south-west
+     - MX
+   * - ``u_lane3``
+     - south-east
+     - R180
+
+The die is 10.80 + 266.76 + 10.15 + 266.76 + 10.91 = 565.38 um wide. With the same height the
+outline is square, and the horizontal arm between the lanes is 277 um tall. Every channel is under
+12 um.
+
+With both north lanes in R0, as in release 1.2, a window u um from the master's west end lies
+271.9 - u um west of the die's centre line in the north-west lane and 5.0 + u um east of it in the
+north-east lane. The two always sum to 276.9 um, the width of a lane and the vertical arm, so no
+pin order could shorten the buses to the units at the centre (Design review, Release 1.3:
+floorplan and clock trunk).
 
 - The tracker and its two context SRAMs stand at the west of the arm, near the ingress pins on the
-  west edge. The dispatch and the combine unit are at the centre, and the egress merge is at the
-  east, near the egress pins on the east edge.
+  west edge. Dispatch, the combine unit and the egress merge stand at the centre, and one merged
+  bus runs from the egress merge to the egress pins on the east edge. In release 1.2 the egress
+  merge stood at the east end, and the lanes' four output buses ran there.
 - The dispatch's lane input registers and the AHB slave's key, H and IV staging registers have
-  one copy for each lane, which the placer puts near that lane's pins. With one copy for all four
-  lanes, every bit ran along both lane edges of the arm, and those nets broke the slew limit
-  after routing (RTL freeze, below).
+  one copy for each lane. With one copy for all four lanes, every bit ran along both lane edges of
+  the arm, and those nets broke the slew limit after routing (RTL freeze, below).
+- The combine unit's ``power`` register has a copy, ``power_response``, which alone drives the
+  lanes' ``comb_rsp_result``, so that ``power`` stays beside the multiplier (Verification of tlsrx,
+  Changes since release 1.2).
 - AHB-Lite, resync, clock, reset and test pins are on the north edge. Their nets reach the arm on
   M7 over the north lanes, whose obstructions stop at M6.
+- Signals use M1 to M7. M8 and M9 carry only power.
+
+The floorplan holds these groups of cells in boxes (inclusive regions). The counts and boxes are
+those of top-13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells on top-13
+     - Box, x and y (um)
+   * - Registers that drive the same input of all four lanes, ``power_response`` among them, each
+       with a north and a south branch buffer
+     - 143 registers
+     - 277.6 to 287.6, 267.7 to 297.7
+   * - Egress merge
+     - 1,396
+     - 262.7 to 302.7, 241.7 to 265.7
+   * - Combine unit, but for the registers above
+     - 6,914
+     - 252.7 to 312.7, 299.7 to 339.7
+   * - Dispatch's beat registers of one lane (``lin_data``, ``lin_seq``, ``lin_dup``,
+       ``lin_entry``, ``lin_bytes``, ``lin_sop``, ``lin_eop``)
+     - 188 a lane
+     - 134.3 to 194.1 (west lanes) or 371.2 to 431.0 (east lanes), 411.2 to 417.2 (north lanes)
+       or 148.1 to 154.1 (south lanes)
+   * - Resync output registers
+     - 43
+     - 230.6 to 267.6, 397.2 to 419.2
+
+- The shared registers stand in a strip at the centre of the arm, in columns 10 um wide, each
+  register in the column of the mean of its four lane pins. Left to the placer they stayed by
+  their fan-in at the west end, 400 um from the east lanes. Each drives one buffer for the two
+  north lanes and one for the two south lanes, so that every lane is reached the shortest way.
+- The egress merge stands under the strip, because the four ``lout_`` windows lie equally far
+  either side of the vertical arm. The combine unit stands over the strip. Left free, its lane
+  side drifted into the foot of the vertical arm, whose routing then fell 40 gcell edges short
+  (trial T7).
+- A box beside each lane's ``lin_`` window, 4 um off the pin edge, holds dispatch's beat registers
+  that drive that lane alone, so that the long wires carry the shared beat once toward the four
+  lanes. Dispatch's descriptor registers stay with dispatch, because beside the east lanes their
+  paths from the tracker missed setup by 45 ps (trial T8).
+- The key staging registers stand free beside their lanes, and the combine unit's lane registers
+  stay in the combine unit's box. Boxes beside the lanes for either overflowed the foot of the
+  vertical arm (trial T3).
 - The resync output registers stand at the arm's north edge under the north-west lane's inner
   corner, so that only the lane's height lies between them and their ports. Beside the resync
   queue they missed the output budget in flat timing by 15 ps (top-7).
-- Signals use M1 to M7. M8 and M9 carry only power.
 
 Clock tree
 ----------
@@ -329,11 +477,10 @@ Clock tree
 ``clk_core`` enters at the north edge over the vertical arm and runs down it to the centre of the
 horizontal arm, then as an H-tree to the four lane clock pins and to three tap points for the top's
 own registers. Trunk buffers are BUFx16f, at most 90 um apart. The runs to the lane clock pins keep
-3 um beside the lanes' centre columns, where the M7 power straps that feed the lanes stand, and
-the vertical layers under each last link are closed but for the 2.5 um before the pin, so that the
-link stays on M7. The tree builder makes the leaves below the taps, and delay buffers ahead of each
-tap bring the mean arrival of its registers near the lanes' mean, as long as its latest register
-stays 25 ps inside the insertion delay budget.
+3 um beside the lanes' centre columns, where the M7 power straps that feed the lanes stand. The
+tree builder makes the leaves below the taps, and delay buffers ahead of each tap bring the mean
+arrival of its registers near the lanes' mean, as long as its latest register stays 25 ps inside
+the insertion delay budget.
 
 Clock nets above the last buffer level, those that reach no register clock pin, are routed on M5
 and M6 in the lane and on M6 and M7 at the top. Each gets that layer range before global routing,
@@ -341,10 +488,47 @@ nets into clock gates included, which the router would otherwise count as leaves
 allowed off those layers is the way into a cell or block pin: a piece at most 2 um long that
 comes within 0.5 um of one of the net's own pins, as the clock check counts it.
 
+The last link into each lane clock pin is kept on M7 by two rules:
+
+- M5 is closed along the link from the edge of the link's buffer to 2.5 um before the pin.
+  Release 1.2 began the closure 2 um past the buffer, and the router took ``clock_west_south_1``
+  down those 2 um on M5 (1.34 um of wire).
+- No cell stands under the link. A hard placement blockage covers it from the buffer to the
+  lane's edge, 0.5 um wider than the M5 closure on each side. Tree buffers and gates placed there
+  reached their pins round the closure on M4, off the trunk layers (trial T6, four nets, among
+  them ``clknet_4_0__f_clock_registers_west`` with 2.29 um of M4).
+
+At both feet of the vertical arm, global routing keeps half of M6 free over x = 272.6 to
+292.7 um (the vertical arm and 5 um either side), from 15 um inside the horizontal arm to 10 um up
+the vertical arm. The trunk nets come down the arm on M7 with the tree's double spacing, so the
+router needs two free M6 tracks to move one of them to another M7 track. Where signals took 126 of
+the 203 M6 tracks across the arm, it dropped to M5 for a short jog instead
+(``clknet_2_1_0_clock_registers`` in release 1.2 and ``clknet_14_18__f_clk_fabric`` on trial T9,
+0.13 um each).
+
+Along each of the trunk's 16 runs, global routing keeps half of the crossing layer free within
+2 um of the run: M7 along a run on M6 and M6 along a run on M7. A run on M6 changes track through
+two free M7 tracks, and where vertical signals crowded M7 over the west run the router took
+``clock_west_1`` down to M4 and M5 for 0.18 um (top-12).
+
+With the two link rules and the free M6 and M7, the trunk stays on its layers on top-13, and the
+rules without the last one held on trials T9b and T10b, which have different placements. They do
+not reach the register trees' nets into clock gates among the registers: on trial T10c two such
+nets hopped between neighbouring gates' pins on M4 and M5 (runs/floorplan_1_3.rst).
+
 The budget is 590 ps of insertion delay at SS with the aging derate, from ``clk_core`` to any
-flip-flop or SRAM clock pin, lanes included. It is split as 250 ps from the pin to a lane clock
-pin, 300 ps inside the lane and 40 ps of margin. Skew is at most 100 ps over the block and 80 ps
-within a lane, and every clock pin sees at most 50 ps of slew at every corner.
+flip-flop or SRAM clock pin, lanes included. Skew is at most 100 ps over the block and 80 ps within
+a lane, and every clock pin sees at most 50 ps of slew at every corner.
+
+The top's share of the insertion delay is measured, not planned. ``make lane-clock-arrival``
+reads the latest arrival of ``clk_core`` at the four lane clock pins at SS with the aging derate,
+and on trial T9 it was 299.9 ps (299.5, 293.7, 299.9 and 293.2 ps at ``u_lane0`` to
+``u_lane3``). The lane's budget is 590 ps less that arrival and 7 ps of margin for its spread
+between layouts (trial T6 read 305.0 ps), so 283 ps (``CLOCK_LATENCY_MAX`` of the lane). The
+split is therefore about 300 ps to the lane clock pin, 283 ps inside the lane and 7 ps of margin,
+in place of the 250, 300 and 40 ps first planned. The arrival is measured on a trial top before
+the lane's sign-off, and again on the final top. On top-13 it is 305.7 ps (305.4, 296.3, 305.7
+and 296.0 ps), inside the margin, and the block's latest register clock comes at 574.6 ps.
 
 Each lane SRAM has a buffer chain of its own from an ungated tree net, chosen by its measured
 arrival, because an SRAM clock pin loads 25 fF and stands up to 90 um from the logic. The tree
@@ -354,11 +538,13 @@ Clock gates that the RTL places are ICG cells behind ``tlsrx_clock_gate``, with 
 on ``scan_en``. At the top, synthesis also turns every enable that 8 to 16 register bits share
 into the kit's LVT gate (ICGx4), and the layout ties each of these gates' test enable to
 ``scan_en``. A gate drives its registers without a tree of its own: right after global placement
-its registers are split into groups within 15 um of each other, each group of four or more gets a
+its registers are split into groups within 10 um of each other, each group of four or more gets a
 copy of the gate beside it (smaller groups join the nearest group of their gate), and every copy
 then joins the register tap of its own place like a register. The registers behind a gate so
 come one gate's delay, about 20 ps, after the registers beside it on the same tap. A tree behind
 each gate made its registers 40 to 90 ps late, or made the taps' trees wait for the deepest gate.
+At a reach of 15 um the registers of one gate beside a lane's input window spread over 40 um, and
+their clock slew reached 54.6 ps (trial T8). Top-11 has 337 gates and 262 copies.
 
 Power
 -----
@@ -499,3 +685,10 @@ The final outlines follow from the routed layouts of that RTL. The lane is 266.7
 10.91 um across, and the same down, which leaves a horizontal arm of 277 um. These outlines
 are goals of the specification from the freeze on: at most 35,600 um2 for the lane (35,580 um2
 drawn) and 320,000 um2 for the top (319,655 um2 drawn).
+
+Release 1.3 changes two top files, and both are proved equal to release 1.2 (Verification of
+tlsrx, Changes since release 1.2). The combine unit keeps the copy ``power_response`` for the
+lanes (Floorplan, above), because 3,353 of its repair buffers in release 1.1 served its ``power``
+word, which fed both its multiplier and the four lanes (runs/top_recovery.rst). The tracker's
+assertion on a lane's context copy is guarded on the copy's valid bit, which synthesis does not
+see.
