@@ -725,8 +725,9 @@ checks-bad``) lacks ``power_response[77]`` and must be reported with exactly tha
 
 The first column is the top synthesized with the guard alone, byte-identical with release 1.2's
 netlist. Both were synthesized on 27 December 2026 with 8 threads, and the check passes on the
-second. The routed top of release 1.2 fails it, because it has no ``power_response`` register. No
-routed top with the copy has been checked yet.
+second. The routed top of release 1.2 fails it, because it has no ``power_response`` register.
+On top-13's synthesized and routed netlists both words have 128 of 128 registers (``make checks``,
+runs/excerpts/own_checks_13.txt).
 
 Regenerating the cases
 ----------------------

@@ -368,3 +368,173 @@ A dash means the figure was not recorded for that run.
      - 0
      - 565.38 x 565.38
      - top_recovery.rst
+   * - lane-9
+     - lane 45,907 cells (as lane-8), pins in windows by interface, flow 0d8871e
+     - routed, ECO, GDS
+     - +44.0
+     - 0
+     - +6.4
+     - -
+     - 0
+     - 266.76 x 133.38
+     - floorplan_1_3.rst
+   * - T1
+     - trial: lanes R0, MY, MX, R180, windows from the east end
+     - global route
+     - +26.0
+     - 0
+     - met
+     - 658 tracks, 29 edges short
+     - -
+     - 565.38 x 565.38
+     - floorplan_1_3.rst
+   * - T2
+     - trial: T1 with the last 12 um of the edge free
+     - global route
+     - +18.7
+     - 0
+     - met
+     - 207 tracks
+     - -
+     - 565.38 x 565.38
+     - floorplan_1_3.rst
+   * - T3
+     - trial: T2 with boxes for dispatch's, the key staging's and the combine unit's lane registers
+     - global route (failed)
+     - -
+     - -
+     - -
+     - 1,140 tracks, 121 edges short
+     - -
+     - 565.38 x 565.38
+     - floorplan_1_3.rst
+   * - T4
+     - trial: T2 with ``lout_`` innermost
+     - global route
+     - +22.1
+     - 0
+     - met
+     - 232 tracks
+     - -
+     - 565.38 x 565.38
+     - floorplan_1_3.rst
+   * - T5
+     - trial: T4 with boxes for dispatch's lane registers
+     - global route (failed)
+     - -
+     - -
+     - -
+     - 1,455 tracks, 301 edges short
+     - -
+     - 565.38 x 565.38
+     - floorplan_1_3.rst
+   * - T6
+     - trial: T5 with the power copy and the combine unit held over the shared strip
+     - routed, ECO
+     - -7.6 at global route
+     - -
+     - +7.1
+     - 9 tracks
+     - -
+     - 565.38 x 565.38
+     - floorplan_1_3.rst
+   * - T7
+     - trial: T5 with the power copy
+     - global route (failed)
+     - -
+     - -
+     - -
+     - 780 tracks, 40 edges short
+     - -
+     - 565.38 x 565.38
+     - floorplan_1_3.rst
+   * - T8
+     - trial: T6 with RVT cells returned and lane-9's abstract
+     - routed, ECO
+     - -15.9 after the ECO
+     - -104
+     - +6.9
+     - 23 tracks
+     - -
+     - 565.38 x 565.38
+     - floorplan_1_3.rst
+   * - T9
+     - trial: T8 with beat registers only in the boxes, gate reach 10 um, last links kept clear
+     - routed, ECO, clock check
+     - +51.2
+     - 0
+     - +6.6
+     - 14 tracks
+     - -
+     - 565.38 x 565.38
+     - floorplan_1_3.rst
+   * - T10
+     - trial: T9 without the dispatch boxes
+     - routed, ECO, clock check
+     - +42.3
+     - 0
+     - +6.1
+     - -
+     - -
+     - 565.38 x 565.38
+     - floorplan_1_3.rst
+   * - T9b
+     - trial: T9 with half of M6 kept free at the feet of the vertical arm
+     - routed, ECO, clock check
+     - +29.9
+     - 0
+     - +6.7
+     - -
+     - -
+     - 565.38 x 565.38
+     - floorplan_1_3.rst
+   * - T10b
+     - trial: T10 with the same
+     - routed, ECO, clock check
+     - +50.4
+     - 0
+     - +6.1
+     - -
+     - -
+     - 565.38 x 565.38
+     - floorplan_1_3.rst
+   * - top-11
+     - 41,561 cells (with the power copy), flow b213c88, lane-9 before its ECO
+     - routed, GDS, project checks
+     - +29.9
+     - 0
+     - +6.7
+     - -
+     - 0
+     - 565.38 x 565.38
+     - floorplan_1_3.rst
+   * - T10c
+     - trial: T10b with half of the crossing layer kept free along the trunk's runs
+     - routed, ECO, clock check (fails on two nets into clock gates)
+     - +37.3
+     - 0
+     - +6.1
+     - -
+     - -
+     - 565.38 x 565.38
+     - floorplan_1_3.rst
+   * - top-12
+     - as top-11, with lane-9's ECO views
+     - routed, GDS, project checks (trunk-layer check fails on clock_west_1)
+     - +24.4
+     - 0
+     - +6.3
+     - -
+     - 0
+     - 565.38 x 565.38
+     - floorplan_1_3.rst
+   * - top-13
+     - 41,561 cells, flow 29929cb, with lane-9's ECO views
+     - routed, GDS, project checks, sign-off
+     - +47.6
+     - 0
+     - +7.0
+     - -
+     - 0
+     - 565.38 x 565.38
+     - floorplan_1_3.rst
