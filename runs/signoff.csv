@@ -4,37 +4,19 @@ tlsrx,bench_aes256_bits_per_cycle,34.13
 tlsrx,bench_cycles,114706
 tlsrx,bench_notified_bits_per_cycle,18.74
 tlsrx,bench_single_lane_bits_per_cycle,11.63
-tlsrx,cell_area_um2,13868
+tlsrx,cell_area_um2,12122
 tlsrx,core_area_um2,317217
 tlsrx,die_area_um2,319655
 tlsrx,excepted_endpoints,9064
 tlsrx,exceptions,12
-tlsrx,hold_slack_ns,0.007711
+tlsrx,hold_slack_ns,0.00775
 tlsrx,max_delays_ns,12.6645
 tlsrx,period_ns,0.943
-tlsrx,power_mw,270.642
-tlsrx,setup_slack_ns,0.040864
-tlsrx,synth_cells,41696
-tlsrx,timed_endpoints,50968
-tlsrx,wire_length_um,2.18334e+06
-tlsrx_eco1,bench_aes128_bits_per_cycle,46.54
-tlsrx_eco1,bench_aes256_bits_per_cycle,34.13
-tlsrx_eco1,bench_cycles,114706
-tlsrx_eco1,bench_notified_bits_per_cycle,18.74
-tlsrx_eco1,bench_single_lane_bits_per_cycle,11.63
-tlsrx_eco1,cell_area_um2,14722.9
-tlsrx_eco1,core_area_um2,317217
-tlsrx_eco1,die_area_um2,319655
-tlsrx_eco1,excepted_endpoints,9064
-tlsrx_eco1,exceptions,12
-tlsrx_eco1,hold_slack_ns,0.006995
-tlsrx_eco1,max_delays_ns,12.6645
-tlsrx_eco1,period_ns,0.943
-tlsrx_eco1,power_mw,278.004
-tlsrx_eco1,setup_slack_ns,0.026817
-tlsrx_eco1,synth_cells,47966
-tlsrx_eco1,timed_endpoints,50420
-tlsrx_eco1,wire_length_um,2.24952e+06
+tlsrx,power_mw,271.211
+tlsrx,setup_slack_ns,0.042583
+tlsrx,synth_cells,41561
+tlsrx,timed_endpoints,51604
+tlsrx,wire_length_um,1.60378e+06
 tlsrx_lane,bench_aes128_bits_per_cycle,46.54
 tlsrx_lane,bench_aes256_bits_per_cycle,34.13
 tlsrx_lane,bench_cycles,114706
