@@ -723,8 +723,9 @@ set, which sets the derates again for that role.
 
 ``make handoff`` collected release 1.0's views from the clean rebuild of lane-8 and top-8 that was
 signed off, and release 1.2's from the clean clone of commit 40c806c after its ``make signoff``
-(lane-8 and top-10, ``runs/excerpts/handoff_manifest_1_2.txt``); each manifest names the commit
-and the databases. Lane-8's LEF and Liberty at all three corners fed top-8, top-10 and their
+(lane-8 and top-10, ``runs/excerpts/handoff_manifest_1_2.txt``), and release 1.3's from the clean
+clone of commit 2ae2e36 during its ``make signoff`` (lane-9 and top-13,
+``runs/excerpts/handoff_manifest_1_3.txt``); each manifest names the commit and the databases. Lane-8's LEF and Liberty at all three corners fed top-8, top-10 and their
 sign-off runs, and lane-9's feed top-13.
 
 What the host must do
