@@ -201,6 +201,35 @@ into buffers, and lane-9 is that result.
    [INFO FLW-0970] Before the ECO: setup 44.0 ps (TNS 0 ps), hold 6.4 ps, 11 slew and 0 load violations.
    [INFO FLW-0970] After func round 1: setup 44.0 ps (TNS 0 ps), hold 6.4 ps, 0 slew and 0 load violations.
 
+Lane-9's cells by kind against lane-8's (cells and um2; names and masters as the layout flow gives
+them, read from each lane's final database): the pins' new places moved repair into the lane and
+took hold cells out of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - lane-8
+     - lane-9
+   * - Flip-flops
+     - 11,833 (4,315.9)
+     - 11,833 (4,315.9)
+   * - Logic
+     - 32,726 (3,623.1)
+     - 32,561 (3,616.0)
+   * - Repair buffers
+     - 16,154 (1,769.3)
+     - 18,219 (1,885.3)
+   * - Hold cells
+     - 6,559 (423.4)
+     - 5,256 (337.1)
+   * - Clock buffers and gates
+     - 795 (160.8)
+     - 755 (162.7)
+   * - All but taps and fill
+     - 68,067 (10,292.5)
+     - 68,624 (10,317.0)
+
 Clock budget
 ------------
 
@@ -336,11 +365,99 @@ figures are in the record and release runs below.
      - 126 of 203
      - 67 of 203
 
+Sign-off
+--------
+
+Lane-9's record run (``make record-lane``) ended SIGNOFF PASS (28 checks), and its release-bar run
+(``make signoff-verdict-lane``) SIGNOFF PASS (29 checks). Top-13's record run (``make record-top``,
+61 minutes, restarted once after the disk filled during its first attempt) ended:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 685 s
+   PASS  slack        48 of 48 items passed, 693 s
+   PASS  power        4 of 4 items passed, 1060 s
+           note: each tlsrx_lane counts with the 59.69 mW of its own run
+   PASS  ir           2 of 2 items passed, 2480 s
+   PASS  drc          3 of 3 items passed, 3964 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS tlsrx: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures against the release-bar run of release 1.2 (top-10, ``make signoff`` of commit
+40c806c):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-10
+     - top-13
+   * - Cell area (goal at most 12,500 um2)
+     - 13,868.0 um2
+     - 12,122.0 um2
+   * - Power with the lanes (goal at most 275.0 mW)
+     - 270.64 mW
+     - 271.21 mW
+   * - Power by group: internal, switching, leakage
+     - 17.83, 6.83, 0.73 mW
+     - 18.02, 6.83, 0.60 mW
+   * - Power by group: clock, sequential, combinational, macros
+     - 6.73, 6.80, 5.89, 251.22 mW
+     - 6.58, 7.07, 5.83, 251.73 mW
+   * - Setup at SS and hold at FF, func
+     - +40.9, +7.7 ps
+     - +42.6, +7.8 ps
+   * - Setup at SS and hold at FF, shift
+     - +1,135.4, +7.7 ps
+     - +1,253.3, +7.8 ps
+   * - Static IR drop, VDD and VSS
+     - 1.05%, 1.05%
+     - 1.06%, 1.05%
+   * - Wire
+     - 2,183,337 um
+     - 1,603,783 um
+   * - Placed cells, timed endpoints
+     - 96,507, 50,968
+     - 81,210, 51,604
+   * - Cells at synthesis
+     - 41,696
+     - 41,561
+   * - Mutants caught, all and control; coverage, lines and branches
+     - 90%, 100%; 99.6%, 98.5%
+     - 90%, 100%; 99.6%, 98.5%
+
+Power rises by 0.57 mW although the top lost 1,746 um2 of cells: the lanes count 59.69 mW each in
+place of 59.55 mW (+0.57 mW for four), while the top's own cells draw 25.45 mW in internal,
+switching and leakage power against 25.39 mW. Lane-9's sign-off reads a cell
+area of 10,316.9 um2, power 59.69 mW, setup +49.8 ps and hold +6.4 ps, against lane-8's 10,286.3
+um2, 59.55 mW, +55.5 ps and +7.6 ps.
+
+``make signoff`` of commit 2ae2e36 (the record committed) ran in a clean clone, with its synthesis
+and layout steps built in that clone from commit 89ab3e8 (582 s), whose sources differ from
+2ae2e36 only in ``runs/``, ``doc/`` and ``signoff/pending``. The clone's layouts are byte-identical
+with the main build's lane-9 and top-13 (netlist, SPEF, LEF and DEF checksums). All nine steps
+passed in 6,167 s (``runs/excerpts/top_release_1_3.txt``):
+
+.. code-block:: text
+
+   verdict-lane       pass   1742
+   verdict-top        pass   4242
+   checks             pass   161
+   saturation         pass   17
+   SIGNOFF PASS tlsrx_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tlsrx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A CI run of commit 2ae2e36 in a clean clone with an empty home folder passed 11 of 11 steps in
+702 s, the new proof against release 1.2 among them.
+
 What failed or went unchecked
 -----------------------------
 
 - The trials were judged on the flow's own figures and the project's clock check. Only lane-9 and
   top-13 went through the sign-off; top-11 and top-12 went through the project checks.
+- ``make signoff`` did not rebuild the layouts from an empty folder: they were built in the same
+  clone one commit chain earlier, from sources that differ only in documents, run records and the
+  pending list.
 - T3, T5 and T7 failed global routing and were not routed further. T6 and T8 were routed but not
   checked beyond the clock check and the ECO's report.
 - T10c fails the trunk-layer check on two nets into clock gates (above). The released layout passes
@@ -352,6 +469,10 @@ What failed or went unchecked
   was added and the run repeated.
 - The output FIFO did not follow the ``lout_`` window inside the lane, since no constraint was
   added there.
+- The trials were shortlisted on the top's cell area, overflow and flow slack. The power estimate
+  of ``scripts/power_estimate.tcl`` was not run on them, and only one lane variant (lane-9's
+  windows) was laid out, so the lanes' cell area was read for that variant alone; power was judged
+  at top-13's sign-off (271.21 mW).
 - A CI run of commit 8e735ac failed its lane equivalence step: the bad case, the placed netlist's
   first XOR2x2 turned into an XNOR, fell on a comparator bit ahead of an OR4 in lane-9's netlist,
   and the checker left it undecided after 794 s (the run shared the machine with a lane sign-off
