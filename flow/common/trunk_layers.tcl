@@ -31,3 +31,42 @@ foreach net [[ord::get_db_block] getNets] {
 set trunk_range $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_net_routing -layers $trunk_range [get_nets $trunk_nets]
 utl::info FLW 960 "[llength $trunk_nets] clock trunk nets routed on $trunk_range."
+
+# TRUNK TRACKS AT CLOCK GATES
+# A net of the tree that comes down to clock gates needs, like the trunk's runs, two free tracks of
+# the other trunk layer to move between tracks of its own. Where the registers' signals crowded the
+# trunk layers over neighbouring gates, the router went down to M4 and M5 for the move instead
+# (trial T10c, 0.13 and 0.22 um on two such nets). Global routing keeps half of both trunk layers
+# free within 2 um of each clock gate's clock pin on these nets.
+set trunk_layer_names {}
+set inside 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if { [$layer getName] == $::env(MIN_CLK_ROUTING_LAYER) } {
+    set inside 1
+  }
+  if { $inside && [$layer getType] == "ROUTING" } {
+    lappend trunk_layer_names [$layer getName]
+  }
+  if { [$layer getName] == $::env(MAX_ROUTING_LAYER) } {
+    break
+  }
+}
+set gate_dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set gate_band 2.0
+set gate_pins 0
+foreach name $trunk_nets {
+  foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+    if { ![$iterm isInputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {$x / double($gate_dbu)}]
+    set y [expr {$y / double($gate_dbu)}]
+    foreach layer $trunk_layer_names {
+      set_global_routing_region_adjustment [list [expr {$x - $gate_band}] [expr {$y - $gate_band}] \
+        [expr {$x + $gate_band}] [expr {$y + $gate_band}]] -layer $layer -adjustment 0.5
+    }
+    incr gate_pins
+  }
+}
+utl::info FLW 989 "Half of [join $trunk_layer_names { and }] kept free around $gate_pins clock gate pins on trunk nets."

@@ -66,12 +66,28 @@ export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export SCAN_MAX_CHAIN = 800
 
+# SPARE CELLS
+# Clusters go in after the placement's repair, within 25 um of every logic cell and SRAM
+# pin, placed for 22 um, and kept 5 um off the pin edge.
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/spares.tcl
+export SPARE_RADIUS = 25
+export SPARE_RADIUS_MARGIN = 3
+export SPARE_PIN_STRIP = 5
+export SPARE_MACRO_HALO = $(word 1,$(MACRO_PLACE_HALO))
+
 # CLOCK TREE
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The latest registers hang behind the input queue's clock gates, three levels down, where leaves
+# of 20 pins took 47 ps. With the spares' flip-flops among the sinks these registers came at 289 ps
+# (trial S2), over the lane's share below. BUFx16f drives the upper levels' nets of 50 to 80 um,
+# and the tree aims at 35 ps of slew at the registers: 267.0 ps on trial S6, against 275.4 at the
+# libraries' own aim (trial S5).
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_BUF_DISTANCE = 60
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/pre_cts.tcl
+export CTS_ARGS = -distance_between_buffers $(CTS_BUF_DISTANCE) -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list {$(CTS_BUF_LIST)} -max_slew 35
+export PRE_CTS_TCL = $(LANE_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC_FILE = $(SDC_FILE)
@@ -90,8 +106,8 @@ export TNS_END_PERCENT = 100
 # CLOCK CHECKS
 # The lane's share of the insertion delay budget, and the lane's skew and slew limits, in ps. The
 # share is the top's 590 ps less the trunk's latest arrival at the lane clock pins at SS with aging
-# (299.9 ps on trial T9, make lane-clock-arrival) and a margin of 7 ps for its spread between
-# layouts (the plan, Clock tree).
-export CLOCK_LATENCY_MAX = 283
+# (305.8 ps on trial tA with the lane's spares, make lane-clock-arrival) and a margin of 7 ps for its
+# spread between layouts (the plan, Clock tree).
+export CLOCK_LATENCY_MAX = 277
 export CLOCK_SKEW_MAX = 80
 export CLOCK_SLEW_MAX = 50

@@ -4,9 +4,10 @@ set block [ord::get_db_block]
 # The top's registers are balanced to the lanes' flops: delay buffers ahead of each tap bring
 # the mean arrival of its registers as near as they get to that at the lane clock pins plus the
 # lanes' own mean insertion delay, which the lane's clock report gives. A buffer stays out where
-# the tap's latest register would come within 25 ps of the insertion delay limit: the routed
+# the tap's latest register would come within 35 ps of the insertion delay limit: the routed
 # tree ran up to 20 ps later than this estimate, and a tap balanced by its mean alone left its
-# latest register 11 ps over the limit (top-8 trials).
+# latest register 11 ps over the limit (top-8 trials). With the spares' flip-flops among the
+# sinks, a margin of 25 ps left the latest register 0.1 ps over the limit (trial S10).
 set report [open $::env(LANE_CLOCK_REPORT)]
 if { ![regexp {mean ([0-9.]+) ps} [read $report] -> lane_latency] } {
   utl::error FLW 952 "$::env(LANE_CLOCK_REPORT) gives no mean insertion delay."
@@ -65,7 +66,7 @@ proc sink_arrival { sinks } {
 proc sink_latest { sinks } {
   return [tcl::mathfunc::max {*}[lmap pin $sinks { get_property $pin arrival_max_rise }]]
 }
-set latest_limit [expr {$::env(CLOCK_LATENCY_MAX) - 25.0}]
+set latest_limit [expr {$::env(CLOCK_LATENCY_MAX) - 35.0}]
 
 set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
 set_propagated_clock [all_clocks]

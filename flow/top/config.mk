@@ -72,6 +72,15 @@ export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/steiner.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export SCAN_MAX_CHAIN = 800
 
+# SPARE CELLS
+# Clusters go in after the placement's repair, within 35 um of every logic cell and SRAM
+# pin, placed for 33 um, and kept 5 um off the die's and the lanes' pin edges.
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/post_resize.tcl
+export SPARE_RADIUS = 35
+export SPARE_RADIUS_MARGIN = 2
+export SPARE_PIN_STRIP = 5
+export SPARE_MACRO_HALO = $(word 1,$(MACRO_PLACE_HALO))
+
 # SHARED LANE INPUTS
 export LANE_INPUT_BUFFER = BUFx4_ASAP7_75t_L
 
@@ -109,12 +118,15 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
 
 # REPAIR
 # The estimates price signal wire as M5, which routed nets on lower layers exceed; repair keeps a
-# fifth of the slew limit in hand for them.
-export SLEW_MARGIN = 20
+# tenth of the slew limit in hand for them, and the ECO stage repairs slew on the extracted wires.
+# With a fifth, and 20 ps of setup margin below, the top with its spares took 12,559.7 um2 of
+# cells against the goal of 12,500 um2 (trial S10), and 12,412.9 um2 with both halved (trial S13).
+export SLEW_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
 # Routing moved the slack of single paths by up to 70 ps between layouts of one placement (top-8
-# trials), so repair before routing keeps 20 ps in hand.
-export SETUP_SLACK_MARGIN = 20
+# trials). Repair before routing keeps 10 ps in hand, since the cells of that margin count against
+# the area goal, and the ECO stage repairs what routing then misses.
+export SETUP_SLACK_MARGIN = 10
 
 # CLOCK CHECKS
 # Insertion delay from clk_core to the top's registers, which are balanced to the lanes'
