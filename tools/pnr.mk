@@ -74,10 +74,10 @@ lane_PICTURE_LAYERS = M5 M6
 top_PICTURE_LAYERS = M9
 
 FLOORPLAN_HOOKS = flow/common/scan_replace.tcl
-PLACE_HOOKS = flow/common/scan_stitch.tcl
+PLACE_HOOKS = flow/common/scan_stitch.tcl flow/common/spares.tcl
 CTS_HOOKS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/sram_clocks.tcl
 LEVEL_FLOORPLAN = pins.tcl macros.tcl registers.tcl pdn.tcl bumps.tcl parasitics.tcl post_floorplan.tcl
-LEVEL_PLACE = steiner.tcl post_global_place.tcl
+LEVEL_PLACE = steiner.tcl post_global_place.tcl post_resize.tcl
 LEVEL_CTS = pre_cts.tcl post_cts.tcl clock_trunk.tcl clock_balance.tcl
 ROUTE_HOOKS = flow/common/trunk_layers.tcl
 LEVEL_ROUTE = global_route.tcl steiner.tcl
