@@ -35,6 +35,8 @@ set die [$block getDieArea]
 set logic 0
 set slvt 0
 set cell_area 0
+set spare_cells 0
+set spare_area 0
 set tap_area 0
 set macro_area 0
 set lanes {}
@@ -58,6 +60,10 @@ foreach instance [$block getInsts] {
   }
   incr logic
   set cell_area [expr {$cell_area + $area}]
+  if { [string match spare_c* [$instance getName]] } {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $area}]
+  }
   if { [string match *_SL $name] } {
     incr slvt
   }
@@ -85,6 +91,8 @@ puts [format "%-28s %12.1f" "tap area, um2" [expr {$tap_area / $micron2}]]
 puts [format "%-28s %12.1f" "macro area, um2" [expr {$macro_area / $micron2}]]
 puts [format "%-28s %12.1f" "core area, um2" [expr {$core_area / $micron2}]]
 puts [format "%-28s %11.1f%%" "utilization" $utilization]
+puts [format "Spares and ties: %d cells, %.1f um2, %.2f%% of the standard cell area" $spare_cells \
+  [expr {$spare_area / $micron2}] [expr {100.0 * $spare_area / $cell_area}]]
 if { $level == "lane" && abs($utilization - $utilization_target) > $utilization_tolerance } {
   lappend failures [format "lane utilization %.1f%% is outside %.0f%% +- %.0f points" \
     $utilization $utilization_target $utilization_tolerance]

@@ -479,15 +479,21 @@ foreach bterm [$block getBTerms] {
     fail "chain from [$bterm getName] ends on [$last getName], which samples $source"
   }
 }
+
+# Spare flops stay off the chains, and scripts/spare_check.tcl checks them.
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if { [is_scan_flop $inst] && ![dict exists $on_chain [$inst getName]] } {
+  if { [string match spare_* [$inst getName]] && ([is_scan_flop $inst] || [regexp {^DFF[HL]Q} $master]) } {
+    incr spare_flops
+  } elseif { [is_scan_flop $inst] && ![dict exists $on_chain [$inst getName]] } {
     fail "scan flop [$inst getName] is on no chain"
   } elseif { [regexp {^DFF[HL]Q} $master] } {
     fail "flop [$inst getName] ($master) is not scanned"
   }
 }
-puts "[llength $macros] SRAMs, [llength $lanes] lanes, $chains chains, [dict size $on_chain] chained flops"
+puts "[llength $macros] SRAMs, [llength $lanes] lanes, $chains chains, [dict size $on_chain] chained flops,\
+  $spare_flops spare flops off the chains"
 
 # VERDICT
 if { [llength $failures] > 0 } {

@@ -156,9 +156,15 @@ foreach scan_in $scan_ins {
   lappend chains [list $index $length $inverted $end]
 }
 
+# Spare flip-flops, in the level and inside its lanes, are off the chains and counted apart.
 set scan_flops 0
+set spare_flops 0
 foreach pin [get_pins -hierarchical -quiet */SI] {
-  incr scan_flops
+  if { [string match spare_* [lindex [split [get_full_name [$pin instance]] /] end]] } {
+    incr spare_flops
+  } else {
+    incr scan_flops
+  }
 }
 
 puts [format "%-6s %8s %8s  %s" chain length inverts end]
@@ -166,7 +172,7 @@ foreach chain $chains {
   lassign $chain index length inverted end
   puts [format "%-6s %8d %8s  %s" $index $length [expr {$inverted ? "yes" : "no"}] $end]
 }
-puts "[dict size $on_chain] of $scan_flops scan flip-flops are on a chain"
+puts "[dict size $on_chain] of $scan_flops scan flip-flops are on a chain, and $spare_flops spare flip-flops are not"
 foreach chain $chains {
   if { [lindex $chain 1] > $chain_max } {
     puts "note: chain [lindex $chain 0] is longer than the plan's $chain_max flip-flops"
