@@ -54,10 +54,10 @@ endef
 
 .PHONY: checks checks-lane checks-top checks-bad
 checks: checks-lane checks-top check-xreset-rtl check-xreset-netlist check-register-copies
-checks-lane: check-clock-lane check-cell-mix-lane check-scan-lane
-checks-top: check-clock-top check-flat-timing check-cell-mix-top check-scan-top
+checks-lane: check-clock-lane check-cell-mix-lane check-scan-lane check-spares-lane
+checks-top: check-clock-top check-flat-timing check-cell-mix-top check-scan-top check-spares-top
 checks-bad: check-clock-bad check-flat-timing-bad check-cell-mix-bad check-scan-bad check-xreset-bad \
-  check-register-copies-bad
+  check-register-copies-bad check-spares-bad
 
 # CLOCK TREE
 .PHONY: check-clock-lane check-clock-top
@@ -86,6 +86,29 @@ check-cell-mix-lane:
 
 check-cell-mix-top:
 	$(call check_pass,$(CHECK_TOP_ENV),scripts/cell_mix.tcl,$(CHECK_DIR)/cell_mix_top.log)
+
+# SPARE CELLS
+# The map lists each spare and tie of a level with its cluster, place and clock net, and goes into
+# the hand-off. The check runs on each level's final database, and on the placed lane for CI.
+SPARE_MAP_LANE = build/tlsrx_lane/spare_map.tsv
+SPARE_MAP_TOP = build/tlsrx/spare_map.tsv
+CHECK_LANE_PLACED_DB ?= $(CHECK_PNR_DIR)/lane/results/asap7/tlsrx_lane/base/3_place.odb
+
+.PHONY: spare-map-lane spare-map-top check-spares-lane check-spares-top check-spares-lane-placed
+spare-map-lane:
+	$(call check_pass,$(CHECK_LANE_ENV) SPARE_MAP=$(SPARE_MAP_LANE),scripts/spare_map.tcl,$(CHECK_DIR)/spare_map_lane.log)
+
+spare-map-top:
+	$(call check_pass,$(CHECK_TOP_ENV) SPARE_MAP=$(SPARE_MAP_TOP),scripts/spare_map.tcl,$(CHECK_DIR)/spare_map_top.log)
+
+check-spares-lane:
+	$(call check_pass,$(CHECK_LANE_ENV),scripts/spare_check.tcl,$(CHECK_DIR)/spares_lane.log)
+
+check-spares-top:
+	$(call check_pass,$(CHECK_TOP_ENV),scripts/spare_check.tcl,$(CHECK_DIR)/spares_top.log)
+
+check-spares-lane-placed:
+	$(call check_pass,$(CHECK_ENV) CHECK_LEVEL=lane CHECK_DB=$(CHECK_LANE_PLACED_DB),scripts/spare_check.tcl,$(CHECK_DIR)/spares_placed.log)
 
 # SCAN SHIFT
 # The chains are traced from the netlist, and their lengths and inversions go to the bench as an
@@ -204,3 +227,24 @@ check-register-copies-bad:
 	@grep -q '^FAIL u_combine.power_response: 127 of 128 registers, missing bits 77$$' $(CHECK_BAD)/register_copies.log || \
 	  { cat $(CHECK_BAD)/register_copies.log; echo "$(CHECK_BAD)/register_copies.log: the missing bit 77 is not reported"; exit 1; }
 	@echo "$(CHECK_BAD)/register_copies.log: failed as expected"
+
+# The lane case holds one fault of each kind. Its netlist holds a spare flip-flop whose SE takes
+# scan_en, which the scan enable check must name.
+SPARE_BAD = tests/cases/spare_check_bad
+SPARE_BAD_FINDINGS = "input spare_c000_nand2x1_1/A is on stray, not on spare_c000_low" \
+  "output spare_c000_nor2x1_1/Y is connected to used" \
+  "spare_c000_sdfhx1_1/CLK is clocked through clock gate u_gate" \
+  "spare_c000_bufx4_2 is [0-9.]+ um from the centre of spare_c000" \
+  "logic cell u_far is [0-9.]+ um from the nearest cluster centre, over 25" \
+  "cluster spare_c001 is missing spare_c001_xor2x2_1" \
+  "spare_c001_invx2_1 is INVx2_ASAP7_75t_SL, not INVx2_ASAP7_75t_L"
+
+.PHONY: check-spares-bad
+check-spares-bad:
+	$(call check_fail,CHECK_LEVEL=lane CHECK_DB=$(SPARE_BAD)/lane.def CHECK_LEFS="$(CHECK_BAD_LEFS)",\
+	  scripts/spare_check.tcl,$(CHECK_BAD)/spares.log,$(SPARE_BAD_FINDINGS))
+	@if python3 scripts/scan_enable_check.py $(SPARE_BAD)/scan_enable.v spare_bad > $(CHECK_BAD)/spares_scan_enable.log 2>&1; \
+	  then cat $(CHECK_BAD)/spares_scan_enable.log; echo "$(CHECK_BAD)/spares_scan_enable.log: the bad case passed"; exit 1; fi
+	@grep -q '^SCAN ENABLE CHECK FAIL: 1 spare flip-flops .* spare_c000_sdfhx1_2/SE$$' $(CHECK_BAD)/spares_scan_enable.log || \
+	  { cat $(CHECK_BAD)/spares_scan_enable.log; echo "$(CHECK_BAD)/spares_scan_enable.log: spare_c000_sdfhx1_2/SE is not reported"; exit 1; }
+	@echo "$(CHECK_BAD)/spares_scan_enable.log: failed as expected"

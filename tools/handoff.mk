@@ -25,7 +25,8 @@ $(top_FINAL)/tlsrx_typical.lib: $(lane_FINAL)/tlsrx_lane_typical.lib
 define handoff_level
 $(1)_HANDOFF_VIEWS := $(2).lef $(2)_slow.lib $(2)_typical.lib $(2)_fast.lib
 $(1)_HANDOFF_EXPORTS := $(2).v $(2).spef $(2)_func.sdc $(2)_shift.sdc
-$(1)_HANDOFF_FILES := $$(addprefix $(HANDOFF_DIR)/$(2)/,$(2).gds $$($(1)_HANDOFF_VIEWS) $$($(1)_HANDOFF_EXPORTS))
+$(1)_HANDOFF_FILES := $$(addprefix $(HANDOFF_DIR)/$(2)/,$(2).gds $$($(1)_HANDOFF_VIEWS) $$($(1)_HANDOFF_EXPORTS) \
+  spare_map.tsv)
 
 $(HANDOFF_DIR)/$(2)/$(2).gds: $$($(1)_EXPORT)/final.gds
 	mkdir -p $$(@D)
@@ -38,6 +39,12 @@ $$(addprefix $(HANDOFF_DIR)/$(2)/,$$($(1)_HANDOFF_VIEWS)): $(HANDOFF_DIR)/$(2)/%
 $$(addprefix $(HANDOFF_DIR)/$(2)/,$$($(1)_HANDOFF_EXPORTS)): $(HANDOFF_DIR)/$(2)/%: $$($(1)_EXPORT)/views/%
 	mkdir -p $$(@D)
 	cp $$< $$@
+
+# The spare map is written from the same final database as the views.
+$(HANDOFF_DIR)/$(2)/spare_map.tsv: $$($(1)_FINAL)/6_final.odb scripts/spare_map.tcl
+	$$(MAKE) --no-print-directory spare-map-$(1) CHECK_PNR_DIR=$(PNR_DIR)
+	mkdir -p $$(@D)
+	cp $$($(1)_EXPORT)/spare_map.tsv $$@
 endef
 
 $(eval $(call handoff_level,lane,tlsrx_lane))
@@ -62,7 +69,8 @@ handoff_rows = printf '%-6s %-62s %-22s %s\n' $(1) $(patsubst $(CURDIR)/%,%,$($(
   $(call handoff_row,$(2)/$(2).v,$(1),netlist,-,) \
   $(call handoff_row,$(2)/$(2).spef,$(1),parasitics,SS TT FF,one RC set) \
   $(call handoff_row,$(2)/$(2)_func.sdc,$(1),constraints,func at SS,) \
-  $(call handoff_row,$(2)/$(2)_shift.sdc,$(1),constraints,shift at SS,)
+  $(call handoff_row,$(2)/$(2)_shift.sdc,$(1),constraints,shift at SS,) \
+  $(call handoff_row,$(2)/spare_map.tsv,$(1),spare map,-,spares and ties with cluster and clock)
 
 $(HANDOFF_MANIFEST): $(lane_HANDOFF_FILES) $(top_HANDOFF_FILES) FORCE
 	@commit="$$(git -C $(CURDIR) describe --always --dirty)" || { echo "the manifest needs the commit of a git checkout" >&2; exit 1; }; \
@@ -84,8 +92,9 @@ $(HANDOFF_MANIFEST): $(lane_HANDOFF_FILES) $(top_HANDOFF_FILES) FORCE
 	  echo "SS view unchanged), so the level above must apply long_life.sdc to the block, as the"; \
 	  echo "top does to its lanes. The kit has one set of RC rules, so one extraction of each"; \
 	  echo "level serves SS, TT and FF, as in sign-off. The SRAMs have a typical Liberty view"; \
-	  echo "only, and every timing view that rests on them is an estimate. SHA256SUMS holds the"; \
-	  echo "checksum of each file."; } | sed 's/ *$$//' > $@.new
+	  echo "only, and every timing view that rests on them is an estimate. Each spare map lists"; \
+	  echo "the level's spare cells and ties by cluster, with their place in um and the clock net"; \
+	  echo "of each spare flip-flop. SHA256SUMS holds the checksum of each file."; } | sed 's/ *$$//' > $@.new
 	rm -f $@.runs $@.files
 	cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(lane_HANDOFF_FILES) $(top_HANDOFF_FILES)) > SHA256SUMS
 	mv $@.new $@
