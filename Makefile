@@ -119,9 +119,9 @@ ci-checks-bad:
 ci-synth-lane:
 	$(MAKE) synth-lane SYNTH_THREADS=$(THREADS)
 
-# The lane through global placement, its placement checks and its floorplan check.
+# The lane through placement, its placement checks, its floorplan check and the spare check.
 ci-place-lane:
-	$(MAKE) pnr-lane-checks pnr-lane-check-floorplan PNR_THREADS=$(THREADS)
+	$(MAKE) pnr-lane-checks pnr-lane-check-floorplan check-spares-lane-placed PNR_THREADS=$(THREADS)
 
 ci-equivalence-lane:
 	$(MAKE) eq-lane eq-lane-bad EQ_THREADS=$(THREADS)
@@ -172,9 +172,11 @@ signoff-release-equivalence:
 
 signoff-layout-lane:
 	$(MAKE) pnr-lane-final pnr-lane-abstract pnr-lane-clock pnr-lane-export PNR_THREADS=$(THREADS)
+	$(MAKE) spare-map-lane
 
 signoff-layout-top:
 	$(MAKE) pnr-top-final pnr-top-export PNR_THREADS=$(THREADS)
+	$(MAKE) spare-map-top
 
 signoff-verdict-lane:
 	$(call signoff_verdict,signoff/tlsrx_lane.toml,$(SIGNOFF_DIR)/tlsrx_lane,--release -j $(SIGNOFF_WHOLE_JOBS),PASS)
