@@ -1,5 +1,5 @@
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
-HANDOFF_RELEASE = 1.3
+HANDOFF_RELEASE = 1.4
 HANDOFF_MANIFEST = $(HANDOFF_DIR)/MANIFEST.txt
 
 # Masters whose Liberty has a typical view only. Every timing view of a level that holds one, or
