@@ -17,9 +17,65 @@ check but the goals check, on the area goal (13,868 against 12,500 um2), and the
 check fails on two short trunk pieces off M6-M7. Release 1.3 keeps the function, ports and
 registers and lays out both levels again as lane-9 and top-13, with the lanes' pins in one window
 for each interface and the lanes turned so that every window faces the centre of the arm
-(Release 1.3, below). Every figure here names the run that made it. The run table (Runs) gives
+(Release 1.3, below). Release 1.4 keeps all of that and lays both levels out again, as lane-10
+and top-14, with clusters of spare cells in the base layers for a later fix in metal alone
+(Release 1.4, below). Every figure here names the run that made it. The run table (Runs) gives
 each run's RTL, flow and record, and "project checks" are the project's own clock, timing, cell
 and scan checks on that run.
+
+Release 1.4
+-----------
+
+Release 1.4 keeps release 1.3's function, ports, registers, outline, pins, bump pattern and
+floorplan, so a chip that integrates release 1.3 takes it unchanged at the engine's boundary.
+Both levels are laid out again with spare cells in their base layers (lane-10 and top-14), for a
+later fix in metal and vias alone.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level holds clusters of 20 spares, each cluster with a tie-low and a tie-high of its own
+(Bistort-TLSRX implementation plan, Spare cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spares of one cluster
+     - Count
+   * - ``NAND2x1``, ``NAND2x2``, ``NOR2x1``, ``NOR2x2``, ``AOI22x1``, ``OAI22x1``, ``INVx2``,
+       ``BUFx4``
+     - 2 each
+   * - ``XOR2x2``, ``XNOR2x2``
+     - 1 each
+   * - ``SDFHx1`` (scan flip-flop with an inverted output ``QN``)
+     - 2
+
+All cells are the kit's LVT cells (``*_ASAP7_75t_L``). A cluster's instances are named
+``spare_cNNN_<cell>_<k>`` (``spare_c012_nor2x2_2``), and its ties ``spare_cNNN_tielo`` and
+``spare_cNNN_tiehi``. The tie-low drives the net ``spare_cNNN_low``, which holds every input of
+the cluster's gates and the D, SI and SE pins of its flip-flops. No spare output is connected, and
+the tie-high's output is free, for an ECO that needs a constant 1. Every cell of a logic level
+(taps, fill and spares aside) stands within 25 um of a cluster's centre in a lane and 35 um at the
+top, so that a fix's wire stays under about 50 um.
+
+The spare flip-flops are clocked from the start, on the ungated clock of the registers around
+them: ``clk_core`` in the lanes, ``clk_core`` in the top's arm and ``clk_fabric`` along the top's
+north edge, where the host bus's ports stand. They are sinks of the built clock tree, so the
+insertion delay, skew and clock slew figures below include them. They are on no scan chain: an
+ECO that uses one rewires D and QN, and stitches it into the nearest chain in metal where it must
+be scanned. A flip-flop's clock pin must not be moved to another net, since a metal fix cannot add
+or size a clock buffer.
+
+The spare map of each level, written from the routed database by ``scripts/spare_map.tcl``
+(``make spare-map-lane``, ``make spare-map-top``), lists every spare and tie with its master, role
+(spare or tie), cluster, place in um in the level's own coordinates and, for a flip-flop, its clock
+net. ``make handoff`` puts it beside the level's views as ``spare_map.tsv``. An ECO names its
+spares under ``[frozen]`` ``except`` with the instance names of the map. ``make check-spares-lane``
+and ``make check-spares-top`` (``scripts/spare_check.tcl``) prove on a database that every spare
+is still a spare: inputs on its cluster's tie-low, outputs unconnected, flip-flop clocks on an
+ungated clock net, each cell within 5 um of its cluster's centre, and the coverage radius. A used
+spare fails that check by design, so after an ECO the check's findings list exactly the spares
+the ECO took.
 
 Release 1.3
 -----------
@@ -320,14 +376,21 @@ Clocks
 H-tree to the four lane clock pins and to three taps for the top's own registers. Delay buffers
 bring the top's registers to the lanes' mean arrival, so the engine's registers see one insertion
 delay, lanes included. The specification allows 590 ps of insertion delay at SS with the aging
-derate, from ``clk_core`` to any flip-flop or SRAM clock pin. The lane's share is 283 ps, which is
-590 ps less the latest arrival at the lane clock pins measured on trial T9 (299.9 ps) and 7 ps of
-margin. On top-13 that arrival is 305.7 ps (``make lane-clock-arrival``).
+derate, from ``clk_core`` to any flip-flop or SRAM clock pin. The lane's share is 277 ps, which is
+590 ps less the latest arrival at the lane clock pins measured on trial S9 of release 1.4 (305.8 ps)
+and 7 ps of margin; release 1.3's was 283 ps, from trial T9 (299.9 ps). On top-14 that arrival is
+299.5 ps, and on top-13 it was 305.7 ps (``make lane-clock-arrival``).
 
 The chip balances its ``clk_core`` tree to that insertion delay. Each engine's clock pin is a sink
 whose registers lie up to 590 ps behind it at SS. The chip drives the four engines' pins with equal
 latency, so that their registers line up, and clocks its own registers at an engine's ports at that
 engine's mean arrival, because the port budgets count from there (Port budgets, below).
+
+Release 1.4 (top-14 with lane-10, project checks in the release's clean clone) takes 501.3 to
+575.5 ps of ``clk_core`` insertion at SS, with 74.2 ps of block skew, 30.9 ps of lane skew and
+46.6 ps of clock slew at the worst corner, over 55,582 sinks, the spare flip-flops among them. Its
+``clk_fabric`` takes 496.7 to 530.3 ps with 33.6 ps of skew and 32.5 ps of slew, over 2,288 sinks, 64
+of them spare flip-flops along the north edge.
 
 Release 1.3 (top-13 with lane-9, project checks) takes 524.6 to 574.6 ps of ``clk_core``
 insertion at SS, with 49.9 ps of block skew, 28.3 ps of lane skew and 46.6 ps of clock slew at the
@@ -371,8 +434,10 @@ release 1.0's figures.
      - 100
      - 50 at every corner
 
-The lane alone takes 242.0 to 270.3 ps at SS against its 283 ps (lane-9, project checks), where
-lane-8 took 236.7 to 275.3 ps against 300 ps. The engine's constraints drive every input, the
+The lane alone takes 240.7 to 271.6 ps at SS against its 277 ps (lane-10, project checks), where
+lane-9 took 242.0 to 270.3 ps against 283 ps and lane-8 236.7 to 275.3 ps against 300 ps. In the
+lane's layout, the RTL's clock gates take their LVT twin (ICGx1), since they head the branches of the
+latest registers. The engine's constraints drive every input, the
 clock pins included, from a BUFx4 (RVT), and hold every clock path to 50 ps of transition, so both
 clocks must reach the pins within 50 ps. They reserve 30 ps of setup and 10 ps of hold uncertainty
 on each clock.
@@ -676,6 +741,11 @@ files. They come from each level's exported layout and from the layout's view st
      - ``tlsrx_func.sdc``, ``_shift.sdc``
      - func, shift
      - Written at SS with the slow role (below).
+   * - Spare map
+     - ``spare_map.tsv``
+     - ``spare_map.tsv``
+     - none
+     - Every spare and tie with its cluster, place and clock net (Release 1.4, above).
 
 The Liberty views are timing models of the routed level, written with its propagated clocks and
 extracted wires, a source latency of 0 and no driving cell on the inputs. Only the slow view
@@ -706,7 +776,7 @@ set, which sets the derates again for that role.
      - 80 ps data, 50 ps clock
      - 80 ps data, 50 ps clock
    * - Insertion delay at SS
-     - 283 ps, the lane's share
+     - 277 ps, the lane's share (283 ps in release 1.3)
      - 590 ps, lanes included
    * - Skew
      - 80 ps
@@ -725,8 +795,10 @@ set, which sets the derates again for that role.
 signed off, and release 1.2's from the clean clone of commit 40c806c after its ``make signoff``
 (lane-8 and top-10, ``runs/excerpts/handoff_manifest_1_2.txt``), and release 1.3's from the clean
 clone of commit 2ae2e36 during its ``make signoff`` (lane-9 and top-13,
-``runs/excerpts/handoff_manifest_1_3.txt``); each manifest names the commit and the databases. Lane-8's LEF and Liberty at all three corners fed top-8, top-10 and their
-sign-off runs, and lane-9's feed top-13.
+``runs/excerpts/handoff_manifest_1_3.txt``), and release 1.4's from the clean clone of the release
+after its ``make signoff`` (lane-10 and top-14, ``runs/excerpts/handoff_manifest_1_4.txt``); each
+manifest names the commit and the databases. Lane-8's LEF and Liberty at all three corners fed
+top-8, top-10 and their sign-off runs, lane-9's feed top-13, and lane-10's top-14.
 
 What the host must do
 ---------------------

@@ -479,8 +479,8 @@ horizontal arm, then as an H-tree to the four lane clock pins and to three tap p
 own registers. Trunk buffers are BUFx16f, at most 90 um apart. The runs to the lane clock pins keep
 3 um beside the lanes' centre columns, where the M7 power straps that feed the lanes stand. The
 tree builder makes the leaves below the taps, and delay buffers ahead of each tap bring the mean
-arrival of its registers near the lanes' mean, as long as its latest register stays 25 ps inside
-the insertion delay budget.
+arrival of its registers near the lanes' mean, as long as its latest register stays 35 ps inside
+the insertion delay budget (25 ps until release 1.3).
 
 Clock nets above the last buffer level, those that reach no register clock pin, are routed on M5
 and M6 in the lane and on M6 and M7 at the top. Each gets that layer range before global routing,
@@ -512,23 +512,34 @@ two free M7 tracks, and where vertical signals crowded M7 over the west run the 
 ``clock_west_1`` down to M4 and M5 for 0.18 um (top-12).
 
 With the two link rules and the free M6 and M7, the trunk stays on its layers on top-13, and the
-rules without the last one held on trials T9b and T10b, which have different placements. They do
+rules without the last one held on trials T9b and T10b, which have different placements. They did
 not reach the register trees' nets into clock gates among the registers: on trial T10c two such
-nets hopped between neighbouring gates' pins on M4 and M5 (runs/floorplan_1_3.rst).
+nets hopped between neighbouring gates' pins on M4 and M5 (runs/floorplan_1_3.rst). Those nets
+too need two free tracks of the other trunk layer to change track, and the registers' signals
+crowd both layers over the gates. So global routing keeps half of both trunk layers free within
+2 um of every clock gate's clock pin on a trunk net, in the lane (M5 and M6) and at the top (M6
+and M7). The rule holds in both levels' flows (``flow/common/trunk_layers.tcl``), and every
+routed candidate of release 1.4 is held to the clock check (runs/spares_1_4.rst).
 
 The budget is 590 ps of insertion delay at SS with the aging derate, from ``clk_core`` to any
 flip-flop or SRAM clock pin, lanes included. Skew is at most 100 ps over the block and 80 ps within
 a lane, and every clock pin sees at most 50 ps of slew at every corner.
 
 The top's share of the insertion delay is measured, not planned. ``make lane-clock-arrival``
-reads the latest arrival of ``clk_core`` at the four lane clock pins at SS with the aging derate,
-and on trial T9 it was 299.9 ps (299.5, 293.7, 299.9 and 293.2 ps at ``u_lane0`` to
-``u_lane3``). The lane's budget is 590 ps less that arrival and 7 ps of margin for its spread
-between layouts (trial T6 read 305.0 ps), so 283 ps (``CLOCK_LATENCY_MAX`` of the lane). The
-split is therefore about 300 ps to the lane clock pin, 283 ps inside the lane and 7 ps of margin,
-in place of the 250, 300 and 40 ps first planned. The arrival is measured on a trial top before
-the lane's sign-off, and again on the final top. On top-13 it is 305.7 ps (305.4, 296.3, 305.7
-and 296.0 ps), inside the margin, and the block's latest register clock comes at 574.6 ps.
+reads the latest arrival of ``clk_core`` at the four lane clock pins at SS with the aging derate.
+The lane's budget is 590 ps less that arrival and 7 ps of margin for its spread between layouts
+(``CLOCK_LATENCY_MAX`` of the lane). In release 1.3 trial T9 read 299.9 ps, so 283 ps, and top-13
+read 305.7 ps. With the spares, trial S9 read 305.8 ps on lane-10's abstract (304.8, 295.0, 305.8
+and 294.9 ps at ``u_lane0`` to ``u_lane3``), so the lane's budget is 277 ps. The split is
+therefore about 306 ps to the lane clock pin, 277 ps inside the lane and 7 ps of margin, in place
+of the 250, 300 and 40 ps first planned. The arrival is measured on a trial top before the lane's
+sign-off, and again on the final top (runs/spares_1_4.rst).
+
+In the lane, the latest registers hang behind the input queue's clock gates, three tree levels
+down. The lane's tree builds with BUFx16f among its cells and aims at 35 ps of slew at the
+registers, and the RTL's clock gates take their LVT twin (ICGx1) before the tree is built. With the
+spares' flip-flops among the sinks and the builder's own aim, these registers came at 275 to
+289 ps (trials S2 to S5); with both, lane-10 reads 240.7 to 271.6 ps.
 
 Each lane SRAM has a buffer chain of its own from an ungated tree net, chosen by its measured
 arrival, because an SRAM clock pin loads 25 fF and stands up to 90 um from the logic. The tree
@@ -591,6 +602,102 @@ behind one clock gate together, because shift links between gated and free branc
 hold buffers. At the top the gates are named by their place before the chains are stitched, so
 that each chain meets the gates of its stripe in order going upward. ASAP7's SDFH has only an inverted output, so chains invert. Each lane has 16 chains
 brought to top ports, and the top has 16 chains of its own.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells in their base layers, so that a logic fix after tape-out
+can be made in metal and vias alone. A cluster holds 20 spares and the two ties that hold them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of one cluster
+     - Count
+     - Width, um
+   * - NAND2x1, NAND2x2, NOR2x1, NOR2x2
+     - 2 each
+     - 0.324, 0.540, 0.324, 0.540
+   * - INVx2
+     - 2
+     - 0.216
+   * - AOI22x1, OAI22x1
+     - 2 each
+     - 0.540
+   * - XOR2x2, XNOR2x2
+     - 1 each
+     - 0.594
+   * - BUFx4
+     - 2
+     - 0.378
+   * - SDFHx1, the chains' own flip-flop
+     - 2
+     - 1.350
+   * - TIELOx1 and TIEHIx1, which hold the cluster and are no spares
+     - 1 each
+     - 0.162
+
+The gates cover what a metal fix usually needs: a term in a decode or an enable, an inverted
+sense, a parity or compare bit, and a sticky bit in a flip-flop. A used spare may drive 50 um of
+wire, and at SS a NAND2x1 reaches the 80 ps data slew limit at about 6 fF, so each kind of gate
+also comes at x2 and the cluster holds two BUFx4. All cells are LVT, the flavour of the logic, and
+none is barred in the flow. The cells are 11.02 um wide in one row height (0.27 um), so a cluster
+takes 2.974 um2: 2.887 um2 of spares and 0.087 um2 of ties. It stands in four rows of about
+2.8 um.
+
+Every spare gate input and the flip-flops' D, SI and SE go to the cluster's tie-low, and no spare
+output is connected. The tie-high drives nothing until an ECO needs a constant 1. The spare
+flip-flops stay off the scan chains, and their clock pins are on the ungated clock of the
+registers around them before the clock tree is built, so that the tree builder balances them like
+any sink: a metal fix cannot add or size a clock buffer. In the lane that is ``clk_core``. At the
+top, clusters in the arm take the clock of the eight registers nearest to them, and clusters north
+of the arm, along the north edge where the host bus's ports stand, take ``clk_fabric``, whose tree
+starts at that edge.
+
+Spares are placed after the placement's repair (the flow's resize step), so that the repair
+buffers count among the cells that they serve, and before detailed placement. Every cell of the
+logic (not taps, fill or spares) and every SRAM pin must have a cluster centre within the radius:
+25 um in the lane and 35 um at the top, so that a fix wire stays under about 50 um. The centres
+are found on a hexagonal lattice whose rows are 1.5 r apart and whose points are r * sqrt(3) apart
+in a row, with r the radius less a margin (3 um in the lane and 2 um at the top) for the cells that
+the clock tree and the later repairs add. Each lattice point nearest to some
+logic cell is kept. A point is moved to the nearest free place if it falls in a keep-out, and a
+cell that the moved points leave out of reach gets a cluster beside it. Points whose every cell
+is within reach of another are then dropped. The keep-outs are the macros with their 2 um halo, a
+5 um strip along the level's pin edges and the lanes' pin windows, and at the top the columns of
+the H-tree's last links. In the lane's macro channels the only places in reach lie under the soft
+blockages that keep the global placer out of the channels' mouths, and clusters may stand there.
+
+One lattice point covers 2.598 r2, 1,257 um2 in the lane (r = 22 um) and 2,829 um2 at the top
+(r = 33 um). The plan first counted about 28 clusters a lane and 50 at the top at the full radius.
+The margin, the lane's macro channels and the top's edge channels add to that, and the four lanes
+and the top carry 191 clusters in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spares
+     - Spare and tie area, um2
+     - Share of the level's cell area
+   * - Lane (lane-10)
+     - 30
+     - 600
+     - 89.2
+     - 0.85% of 10,456.7 um2
+   * - Top (top-14)
+     - 71
+     - 1,420
+     - 211.2
+     - 1.70% of 12,412.9 um2
+
+Each cluster's cells take the free span of their row nearest to the cluster's centre, clear of taps,
+and are fixed there before detailed placement, which moves the logic off them. The spare gates and
+ties and the tie-low nets carry dont_touch, so that no repair sizes, removes or buffers them. The
+spare flip-flops do not, since the tree builder stops at a dont_touch sink. Every spare's instance
+name begins with ``spare_cNNN_``, its cluster's name: ``spare_c007_nand2x2_1``, and the ties
+``spare_c007_tielo`` and ``spare_c007_tiehi``.
 
 Timing budgets
 --------------

@@ -538,3 +538,143 @@ A dash means the figure was not recorded for that run.
      - 0
      - 565.38 x 565.38
      - floorplan_1_3.rst
+   * - S1 (lane)
+     - lane 45,907 cells (as lane-9), spares after global placement
+     - routed, ECO, sign-off logic and timing checks
+     - +29.4
+     - 0
+     - +6.5
+     - -
+     - -
+     - 266.76 x 133.38
+     - spares_1_4.rst
+   * - S2 (lane)
+     - as S1, spares after the resize step, fixed before the tree
+     - routed, ECO, clock report (fails on insertion delay)
+     - +46.4
+     - 0
+     - +6.5
+     - -
+     - -
+     - 266.76 x 133.38
+     - spares_1_4.rst
+   * - S3 (lane)
+     - as S2, BUFx16f in the tree
+     - routed, ECO, clock report
+     - +58.7
+     - 0
+     - +6.4
+     - -
+     - -
+     - 266.76 x 133.38
+     - spares_1_4.rst
+   * - S6 (lane)
+     - as S5, the tree's slew aim at 35 ps
+     - routed, clock report
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 266.76 x 133.38
+     - spares_1_4.rst
+   * - lane-10
+     - lane 45,907 cells, spares on fixed row spans (trial S7), flow 4e0f6f8
+     - routed, ECO, GDS, project checks, sign-off
+     - +58.6
+     - 0
+     - +6.3
+     - -
+     - 0
+     - 266.76 x 133.38
+     - spares_1_4.rst
+   * - S1 (top)
+     - 41,561 cells (as top-13), spares after global placement
+     - routed, ECO, spare check (fails on reach)
+     - +35.4
+     - 0
+     - +6.7
+     - -
+     - -
+     - 565.38 x 565.38
+     - spares_1_4.rst
+   * - S3 (top)
+     - as S1 with S2's spare stage, S3's lane views
+     - routed, ECO, project checks (fail on reach and insertion)
+     - +51.3
+     - 0
+     - +6.8
+     - -
+     - -
+     - 565.38 x 565.38
+     - spares_1_4.rst
+   * - S5 (top)
+     - SRAM pins alone as points, S5's lane views
+     - routed, ECO, project checks (fail on insertion 732.8 ps)
+     - -77.4
+     - -24,978
+     - +0.5
+     - -
+     - -
+     - 565.38 x 565.38
+     - spares_1_4.rst
+   * - S8
+     - clusters north of the arm on clk_fabric, margin 4 um, lane-10's views
+     - routed, ECO, project checks (area over the goal)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 565.38 x 565.38
+     - spares_1_4.rst
+   * - S9
+     - as S8, margin 1 um, seven threads
+     - routed, ECO, project checks (trunk-layer check fails on one net), sign-off logic and timing checks
+     - +32.0
+     - 0
+     - +6.3
+     - -
+     - -
+     - 565.38 x 565.38
+     - spares_1_4.rst
+   * - S10
+     - as S8, margin 2 um
+     - routed, ECO, project checks (fail on insertion and area)
+     - +42.2
+     - 0
+     - +6.7
+     - -
+     - -
+     - 565.38 x 565.38
+     - spares_1_4.rst
+   * - S11
+     - S10, the tree's non-default rule on its root level only
+     - routed, ECO, project checks (fail on insertion and area)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 565.38 x 565.38
+     - spares_1_4.rst
+   * - S12
+     - S10, 10 ps of setup margin, tap balance margin 35 ps
+     - routed, ECO, project checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 565.38 x 565.38
+     - spares_1_4.rst
+   * - top-14
+     - 41,561 cells, S12 with a slew margin of a tenth (trial S13), flow 4e0f6f8, lane-10's views
+     - routed, ECO, GDS, project checks, sign-off
+     - +23.1
+     - 0
+     - +7.2
+     - -
+     - 0
+     - 565.38 x 565.38
+     - spares_1_4.rst
