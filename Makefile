@@ -19,6 +19,7 @@ endif
 
 # EQUIVALENCE RULES
 -include tools/eq.mk
+-include tools/mutant_proofs.mk
 
 # PROJECT CHECKS
 -include tools/checks.mk

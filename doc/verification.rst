@@ -516,7 +516,10 @@ Survivors that change no output:
   4-bit value is below 8 exactly when its bit 3 is 0.
 - An AES slot that is still running may take the other slot's last round output into its result
   register. Its own last round writes that register again in the cycle that marks it finished, and
-  only a finished slot is read.
+  only a finished slot is read. The loop's own ports still show the difference, because
+  ``done_block`` carries the head slot's result register while ``done_valid`` is low too. The lane
+  takes ``done_block`` only with ``done_valid``: the tag check masks it with ``mask_valid``, and the
+  keystream queue pushes it with ``keystream_valid``.
 - ``desc_room`` of a lane's input queue stuck at 1. A descriptor row takes the port fields only while
   fewer than eight descriptors are held behind the stream's pointer, and the lane never holds more
   than six. The source presents a beat only while ``in_lane_ready`` is high, and the dispatch stage
@@ -528,6 +531,99 @@ Survivors that change no output:
   other than a segment's first carries at most one: the opening clear comes only with a segment's
   first beat, and the run of the current record appears later only in the beat after its header,
   where no further header can end because a plausible record is at least 17 bytes long.
+
+Each of these mutants is compared with the original module. The module's reset is asserted in the
+first cycle and released after it, every other input is free, and every output is compared in every
+cycle. The mutation is a one-line patch applied to a copy of the source at build time
+(``tests/mutants``). The equivalence checker takes no RTL as its candidate, so synthesis builds each
+module once from its original sources, and the checker proves the original and the mutated RTL each
+equal to that netlist. Where it ends without an answer, sby takes the two copies side by side from
+any power-up state that they share, with its pdr engine and a bounded search. A proof that ends
+undecided or out of time fails the target. The runs of ``make mutant-proofs`` and ``make
+mutant-proofs-ports`` on 27 December 2026 (4 threads a job, one job at a time) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Compared at
+     - Result
+     - Decided by
+     - Wall time
+   * - Walker, ``ARMED`` compare
+     - the walker's ports (no registers)
+     - proved
+     - equivalence checker
+     - 3 s
+   * - Resync queue, ``room``
+     - the queue's ports
+     - proved
+     - equivalence checker
+     - 1 s
+   * - AES slot, result write
+     - the loop's ports
+     - counterexample at ``done_block``
+     - equivalence checker
+     - 2 s
+   * - AES slot, result write
+     - the loop's ports, ``done_block`` only while ``done_valid`` is high
+     - proved
+     - equivalence checker
+     - 93 s
+   * - ``desc_room``
+     - the queue's ports
+     - counterexample at ``plan_desc``
+     - equivalence checker
+     - 13 s
+   * - ``desc_room``
+     - the queue behind its feed (below)
+     - counterexample at ``stream_desc``, from power-up
+     - sby (smtbmc), after the checker ended without an answer in 643 s
+     - 26 s
+   * - ``desc_room``
+     - the feed's descriptor count, at most seven
+     - proved, and seven is reached
+     - sby (pdr)
+     - 462 s, and 4 s to reach seven
+
+The times are those of the proof against the netlist. Each netlist was also proved equal to its
+original RTL, in 5 s or less. At the ports of the AES loop and of the input queue, sby's bounded
+search finds a trace as well (``make mutant-proofs-ports``). In the AES trace a slot that is running
+at power-up takes a round output into its result register in the reset cycle. The queue's trace
+starts with pointers that show eight or more descriptors held.
+
+The feed models what surrounds lane 0's input queue, around the dispatch stage's own RTL:
+
+- The source presents a beat of lane 0 only while ``in_lane_ready`` is high, and the beats of a
+  segment follow the length given with its first beat (the interface note). The other lanes are
+  idle, and the dispatch stage keeps their counts apart.
+- The tracker's ingress, lookup, split and walk stages take one cycle each, since their valid
+  registers load in every cycle.
+- A beat carries at most two descriptors, because the walker's count is the sum of two flags. A beat
+  of a segment that follows a beat with two carries at most one, because a beat with two clears
+  ``run_pending`` and the opening clear comes only with a segment's first beat. This is weaker than
+  the argument's rule for a beat other than a segment's first, which was not checked against the
+  walker.
+- The planner and the stream take only stored beats and descriptors, and the lane's input and
+  credit registers are those of the RTL. ``enable``, the holds, the notices and all data are free.
+
+Behind the feed the count stays at seven or below once the beat being committed is counted, from the
+first clock edge after power-up on, so ``desc_room`` stays high. It reaches seven in a run where a
+beat other than a segment's first carries two descriptors, which the feed allows. The counterexample
+therefore comes from power-up alone. When the pointers at power-up show eight or more descriptors
+held, the first clock edge, with the reset asserted, writes descriptor row 0 in the mutant only, and
+``stream_desc`` shows that row in the first cycle after the reset, while the queue holds nothing.
+Rows written in that edge stay until the queue's write pointer reaches them, however long the reset
+lasts. From a power-up with the queue's pointers at 0 the mutant would therefore write exactly the
+rows that the original writes, but no tool has compared the two queues from that state. The checker
+found no run in which they part and ended without an answer.
+
+``make mutant-proofs-bad`` changes each module once more where the change must show: state bit 0
+stuck at 0 in the same walker compare, bit 3 of the same resync sum inverted, the AES phase compare
+inverted and ``desc_room`` stuck at 0. The checker finds each unequal under the claim that its
+mutant was given (at ``context_out``, ``room``, ``done_block`` and ``stream_desc``), and sby finds
+the last one unequal behind the feed too. ``make mutant-proofs`` fails on ``desc_room`` (wall time
+782 s), and ``make mutant-proofs-bad`` and ``make mutant-proofs-ports`` pass (72 s and 517 s).
 
 The lane mutant that drops ``!key_capture`` from the planner's end-of-load condition (the netlist
 shares it between ``state``, ``loaded`` and ``cache_valid``) is open. It ends a load one cycle early
@@ -546,9 +642,12 @@ bench outside sign-off on 26 December 2026, with and without the change, the mut
 stays open.
 
 The mutants runs of 26 December 2026 on the present RTL and bench catch 27 of 30 and 20 of 20 at the
-top, and 30 of 30 and 18 of 20 at the lane. The survivors are the four listed above that change no
-output (walker, resync queue and AES slot at the top, ``desc_room`` at the lane) and the
-``key_capture`` mutant. The joins in flight, the back-to-back transfers and the bounds on the figures
+top, and 30 of 30 and 18 of 20 at the lane. The survivors are the four listed above (walker, resync
+queue and AES slot at the top, ``desc_room`` at the lane) and the ``key_capture`` mutant. ``make
+mutant-proofs`` of 27 December 2026 proves the walker and the resync queue equal to the original at
+their own ports, and the AES slot as the lane reads it, all with the equivalence checker. For
+``desc_room`` it ends in a counterexample from power-up (sby), so that survivor is not proved and
+the target fails. The joins in flight, the back-to-back transfers and the bounds on the figures
 catch none of them. Each of those was seen to fail on a changed copy of the design or a changed case
 instead (above).
 

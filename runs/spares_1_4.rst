@@ -85,7 +85,7 @@ ran in copies of the working tree with their own build folders.
      - top: margin 1 um (seven threads)
      - 12,347.2 um2, largest reach 34.57 um; one trunk net, ``clknet_5_2__f_clock_registers_west``,
        0.17 um on M4 and M5 (below); arrival 305.8 ps, from which the lane's share is set; the
-       sign-off's logic and timing checks pass (below). S9b, the same with laypnr's area price at 5,
+       sign-off's logic and timing checks pass (below). S9b, the same with the layout tool's area price at 5,
        gave the same layout
    * - S10
      - top: margin 2 um, eight threads
