@@ -287,3 +287,62 @@ that plan, and the fixes below are in the plan.
      - the cell-mix checks of lane-9 and lane-8, 10,316.9 against 10,292.5 um2 (+24.4 a lane,
        +97.6 for four), and of top-13 and top-10, 12,122.0 against 13,868.0 um2 (-1,746.0); the sum
        falls by 1,648.4 um2 (runs/floorplan_1_3.rst)
+
+Release 1.4: spare cells
+------------------------
+
+Release 1.4 lays both levels out again with spare-cell clusters for a later fix in metal alone,
+and closes two items left by release 1.3: the trunk-layer rule on nets into clock gates, and
+proofs for the mutants said to change no output. One reviewer read the requirements, the plan and
+the sign-off command's help, and the fixes below are in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Spare flip-flops cannot be clocked in metal. A flip-flop with its clock tied low must later
+       be hung on a leaf net, adding 0.46 fF of pin and up to 50 um of wire to a leaf sized to the
+       50 ps slew limit, or be driven through a spare BUFx4, about 45 ps at SS with aging, against
+       574.6 ps of 590 ps of insertion.
+     - high
+     - Each spare flip-flop's clock is on the ungated clock of the registers around it before the
+       tree is built, so the tree builder balances it. At the top, clusters north of the arm take
+       ``clk_fabric``: on trial S5 one on the north edge took ``clk_core`` from registers across a
+       lane, and the west register tap's tree, balanced to its detour, came 200 ps late.
+     - the clock check on lane-10 and top-14 with the spare flip-flops among the sinks (11,899 and
+       55,582 sinks; 240.7 to 271.6 and 501.3 to 575.5 ps at SS; skew 30.9 and 74.2 ps; slew 44.9 and
+       46.6 ps), and the spare check's clock item (``runs/spares_1_4.rst``)
+   * - Spare gates too weak for their reach. At SS a NAND2x1 reaches 76 ps of output slew at
+       5.76 fF, and a used spare 35 um from its sink drives about 50 um of wire, 6 to 8 fF.
+     - medium
+     - The cluster holds x2 NAND, NOR, XOR and XNOR gates beside the x1 ones, and two BUFx4.
+     - the cluster table (Bistort-TLSRX implementation plan, Spare cells) and the spare check's
+       roster of each cluster's masters on lane-10 and top-14 (191 clusters)
+   * - Mutant proofs undecidable by plain induction, and outside the team's equivalence checker.
+       Two copies of the resync queue can differ in a count that backpressure hides for any number
+       of cycles, and the same holds for the AES slot's result register.
+     - medium
+     - A sequential proof from reset with the equivalence checker first, and a prover that finds
+       its own invariant (abc pdr) only where the checker was seen to fail.
+     - ``make mutant-proofs`` and ``make mutant-proofs-bad`` (Verification of tlsrx): the walker and
+       the resync queue proved by the checker; the AES slot proved as the lane reads it and unequal
+       at its own ports; ``desc_room`` unequal from power-up, where the checker ended without an
+       answer and sby found the trace; each bad case unequal
+   * - Spares protected the wrong way. A fixed placement status does not stop repair from sizing or
+       removing a cell, and a pending row leaves the release open.
+     - medium
+     - Spares are made after the placement's repair with their inputs tied. Gates, ties and the
+       tie-low nets get dont_touch; the flip-flops stay free of it, since the tree builder stops at
+       a dont_touch sink. The trial's logic and timing checks were run before the design was
+       committed to, and none flagged a spare, so no listing was needed.
+     - the sign-off's logic and timing checks on trials S1 (lane) and S9 (top), 10 of 10 each,
+       and the spare check on lane-10 and top-14 (``runs/spares_1_4.rst``)
+   * - Tie cells counted as spares. The tie-low that holds a cluster drives 46 pins, so a check that
+       every spare output is unconnected fails on it, and no spare constant 0 is left.
+     - low
+     - The tie-low and tie-high hold the cluster and are no spares: 20 spares and two ties.
+     - the spare check and its bad case (``make check-spares-bad``)
