@@ -189,6 +189,11 @@ $(MUTANT_STATUS)/in_fifo_env-count: $(MUTANT_FIFO_MUTANT)
 $(MUTANT_STATUS)/in_fifo_env-six: $(MUTANT_FIFO_MUTANT)
 	$(MUTANT_SBY) tests/mutants/in_fifo.sby six $< $(MUTANT_DIR)/sby/in_fifo_six FAIL $@ $(MUTANT_SBY_LIMIT_S)
 
+# The two queues behind the feed from the reset state: the queues' registers with a reset power up
+# at their reset values, the rows and the rest free and alike in both.
+$(MUTANT_STATUS)/in_fifo_env-reset: $(MUTANT_FIFO_MUTANT)
+	$(MUTANT_SBY) tests/mutants/in_fifo.sby reset $< $(MUTANT_DIR)/sby/in_fifo_reset PASS $@ $(MUTANT_SBY_LIMIT_S)
+
 # BAD CASES
 # Each must fail the proof that its mutant is given.
 $(MUTANT_STATUS)/walker-bad: $(MUTANT_DIR)/walker/bad/in/ref.v
@@ -205,6 +210,9 @@ $(MUTANT_STATUS)/in_fifo_env-bad: $(MUTANT_DIR)/in_fifo_env/bad/in/ref.v
 
 $(MUTANT_STATUS)/in_fifo_env-bad_pair: $(MUTANT_FIFO_BAD)
 	$(MUTANT_SBY) tests/mutants/in_fifo.sby feed $< $(MUTANT_DIR)/sby/in_fifo_feed_bad FAIL $@ $(MUTANT_SBY_LIMIT_S)
+
+$(MUTANT_STATUS)/in_fifo_env-bad_reset: $(MUTANT_FIFO_BAD)
+	$(MUTANT_SBY) tests/mutants/in_fifo.sby reset $< $(MUTANT_DIR)/sby/in_fifo_reset_bad FAIL $@ $(MUTANT_SBY_LIMIT_S)
 
 # SUMMARY
 # $(1) legs. A leg with no status file failed to run.
@@ -223,14 +231,16 @@ endef
 # TARGETS
 # mutant-proofs holds one claim for each mutant: the walker and the resync queue at their ports,
 # the AES loop as the lane reads it, the input queue behind its feed. mutant-proofs-ports holds
-# the AES loop and the input queue at their own ports and the descriptor count.
+# the AES loop and the input queue at their own ports and the descriptor count, and
+# mutant-proofs-reset the input queue behind its feed from the reset state, with its bad case.
 MUTANT_PROOF_LEGS = walker-original walker-mutant resync-original resync-mutant aes_read-original aes_read-mutant \
   in_fifo_env-original in_fifo_env-mutant
 MUTANT_BAD_LEGS = walker-bad resync-bad aes_read-bad in_fifo_env-bad in_fifo_env-bad_pair
+MUTANT_RESET_LEGS = in_fifo_env-reset in_fifo_env-bad_reset
 MUTANT_PORT_LEGS = aes-original aes-mutant aes-trace in_fifo-original in_fifo-mutant in_fifo-trace in_fifo_env-count \
   in_fifo_env-six
 
-.PHONY: mutant-proofs mutant-proofs-bad mutant-proofs-ports
+.PHONY: mutant-proofs mutant-proofs-bad mutant-proofs-ports mutant-proofs-reset
 mutant-proofs:
 	rm -f $(addprefix $(MUTANT_STATUS)/,$(MUTANT_PROOF_LEGS) $(addsuffix .eqcheck,$(MUTANT_PROOF_LEGS)))
 	-$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(addprefix $(MUTANT_STATUS)/,$(MUTANT_PROOF_LEGS))
@@ -245,3 +255,8 @@ mutant-proofs-ports:
 	rm -f $(addprefix $(MUTANT_STATUS)/,$(MUTANT_PORT_LEGS))
 	-$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(addprefix $(MUTANT_STATUS)/,$(MUTANT_PORT_LEGS))
 	$(call mutant_summary,$(MUTANT_PORT_LEGS))
+
+mutant-proofs-reset:
+	rm -f $(addprefix $(MUTANT_STATUS)/,$(MUTANT_RESET_LEGS))
+	-$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(addprefix $(MUTANT_STATUS)/,$(MUTANT_RESET_LEGS))
+	$(call mutant_summary,$(MUTANT_RESET_LEGS))
