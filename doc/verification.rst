@@ -539,8 +539,8 @@ cycle. The mutation is a one-line patch applied to a copy of the source at build
 module once from its original sources, and the checker proves the original and the mutated RTL each
 equal to that netlist. Where it ends without an answer, sby takes the two copies side by side from
 any power-up state that they share, with its pdr engine and a bounded search. A proof that ends
-undecided or out of time fails the target. The runs of ``make mutant-proofs`` and ``make
-mutant-proofs-ports`` on 27 December 2026 (4 threads a job, one job at a time) gave:
+undecided or out of time fails the target. The runs of ``make mutant-proofs``, ``make
+mutant-proofs-ports`` and ``make mutant-proofs-reset`` on 27 December 2026 (4 threads a job) gave:
 
 .. list-table::
    :header-rows: 1
@@ -581,6 +581,11 @@ mutant-proofs-ports`` on 27 December 2026 (4 threads a job, one job at a time) g
      - sby (smtbmc), after the checker ended without an answer in 643 s
      - 26 s
    * - ``desc_room``
+     - the queue behind its feed, from the reset state
+     - undecided, out of time
+     - sby (pdr)
+     - 5,400 s
+   * - ``desc_room``
      - the feed's descriptor count, at most seven
      - proved, and seven is reached
      - sby (pdr)
@@ -615,15 +620,20 @@ held, the first clock edge, with the reset asserted, writes descriptor row 0 in 
 ``stream_desc`` shows that row in the first cycle after the reset, while the queue holds nothing.
 Rows written in that edge stay until the queue's write pointer reaches them, however long the reset
 lasts. From a power-up with the queue's pointers at 0 the mutant would therefore write exactly the
-rows that the original writes, but no tool has compared the two queues from that state. The checker
-found no run in which they part and ended without an answer.
+rows that the original writes. ``make mutant-proofs-reset`` compares the two queues behind the feed
+from that state: the pointers and ``plan_valid`` power up at their reset values, and the rows, the
+view registers and the gate latches power up free but alike. pdr ended without an answer after its
+5,400 s, so ``desc_room`` is not proved equal from reset either. Its bad case, ``desc_room`` stuck
+at 0, fails the same task in 546 s: the reset edge writes descriptor row 1 in the original only,
+and ``plan_desc`` differs in the second cycle.
 
 ``make mutant-proofs-bad`` changes each module once more where the change must show: state bit 0
 stuck at 0 in the same walker compare, bit 3 of the same resync sum inverted, the AES phase compare
 inverted and ``desc_room`` stuck at 0. The checker finds each unequal under the claim that its
 mutant was given (at ``context_out``, ``room``, ``done_block`` and ``stream_desc``), and sby finds
 the last one unequal behind the feed too. ``make mutant-proofs`` fails on ``desc_room`` (wall time
-782 s), and ``make mutant-proofs-bad`` and ``make mutant-proofs-ports`` pass (72 s and 517 s).
+782 s), and so does ``make mutant-proofs-reset`` (5,400 s, its bad case passing), while ``make
+mutant-proofs-bad`` and ``make mutant-proofs-ports`` pass (72 s and 517 s).
 
 The lane mutant that drops ``!key_capture`` from the planner's end-of-load condition (the netlist
 shares it between ``state``, ``loaded`` and ``cache_valid``) is open. It ends a load one cycle early

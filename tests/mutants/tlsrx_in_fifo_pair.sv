@@ -2,7 +2,8 @@
 module tlsrx_in_fifo_pair
   import tlsrx_context_pkg::*;
 #(
-  parameter bit FEED = 1                 // 0: the queue's own inputs are free
+  parameter bit FEED = 1,                // 0: the queue's own inputs are free
+  parameter bit RESET_STATE = 0          // 1: the queues' reset registers power up at their reset values
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -220,6 +221,19 @@ module tlsrx_in_fifo_pair
                u_mutant.plan_valid, u_mutant.plan_entry, u_mutant.plan_sop, u_mutant.plan_eop,
                u_mutant.plan_bytes, u_mutant.plan_desc_count, u_mutant.plan_desc0_head,
                u_mutant.plan_desc1_head, u_mutant.stream_entry, u_mutant.stream_sop, u_mutant.stream_eop});
+    end
+  end
+
+  // RESET STATE
+  // The pointers and plan_valid power up at their reset values, and the mutant's follow by the
+  // assumption above. The rows, the view registers, the gate latches and the feed stay free.
+  if (RESET_STATE) begin : g_reset_state
+    always_comb begin
+      if (power_up) begin
+        assume ({u_original.write_pointer, u_original.plan_pointer, u_original.stream_pointer,
+                 u_original.desc_write_pointer, u_original.desc_plan_pointer, u_original.desc_stream_pointer,
+                 u_original.plan_valid} == '0);
+      end
     end
   end
 
