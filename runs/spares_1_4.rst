@@ -357,17 +357,59 @@ removal check of ``u_resync_reset.first`` from ``rst_core_n`` at SS: the ECO sta
 and scan inputs in shift with no margin, and here the pad landed at +0.03 ps, where top-13's had
 +7.9 ps. In func the worst hold is +7.1 ps at FF.
 
+Sign-off
+--------
+
+``make signoff`` of commit 738f7cc ran in a clean clone with an empty build folder, beside the
+mutant proof of ``desc_room`` from reset and, at its end, a CI run. Every level was built again from
+its sources, and all nine steps passed in 11,285 s (``runs/excerpts/lane_release_1_4.txt``,
+``runs/excerpts/top_release_1_4.txt``):
+
+.. code-block:: text
+
+   step               result seconds
+   synth-lane         pass   15
+   synth-top          pass   21
+   release-equivalence pass   29
+   layout-lane        pass   280
+   layout-top         pass   530
+   verdict-lane       pass   2775
+   verdict-top        pass   7294
+   checks             pass   284
+   saturation         pass   57
+   SIGNOFF PASS tlsrx_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tlsrx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars' record check passed 19 of 19 items in the lane and 20 of 20 at the top, and the
+figures equal the record runs' (cell area 10,457 and 12,413 um2, power 60.11 and 273.78 mW, setup
++68.9 and +20.1 ps, hold +6.8 and +0.03 ps). The top's goals check passed 5 of 5, and its mutants
+and coverage checks read 27 of 30 and 20 of 20 mutants and 99.6% of lines and 98.5% of branches,
+as in release 1.3. The checks step ran the spare check on both routed levels:
+
+.. code-block:: text
+
+   PASS spare check: 30 clusters, 600 spares, 60 ties, 68999 logic cells, largest reach 22.26 um at
+   rebuffer10959 (limit 25), spare area 86.6 um2, 0.83% of 10456.7 um2
+   PASS spare check: 71 clusters, 1420 spares, 142 ties, 82611 logic cells, largest reach 32.86 um
+   at rebuffer13080 (limit 35), spare area 205.0 um2, 1.65% of 12412.9 um2
+
+The spare check's area counts the spares alone, and the cell mix counts them with their ties
+(89.2 and 211.2 um2). ``make handoff`` in the same clone collected both levels' views with the
+spare maps (``runs/excerpts/handoff_manifest_1_4.txt``).
+
 What failed or went unchecked
 -----------------------------
 
 - The trunk-layer rule on a tree net among the registers, beside the supply grid's via stacks, is
   reached by no rule (trial S9, above). Top-14 passes.
-- Trials S9 to S13 ran on a copy of lane-10, and S9 with seven threads; the record runs ran in the
-  copy of trial S13, whose layouts are byte-identical with those that the release clone's
-  ``make signoff`` built.
+- Trials S9 to S13 ran on a copy of lane-10, and S9 with seven threads. The record runs ran in the
+  copy of trial S13. A first clean clone, of commit 81d5c6b, built layouts byte-identical with
+  S13's, and its lane verdict passed, but the machine was replaced during its top verdict. The
+  release run above, on the new machine, rebuilt both levels, and its figures equal the record's,
+  but no checksum compares its layouts with S13's.
 - The top's record run covered only the checks whose figures moved (placement, routing, power, ir,
   slack, constrained, exceptions, goals, levels). Its goals check erred on the two bench figures,
-  which only the bench check measures; the whole run of ``make signoff`` covers them.
+  which only the bench check measures. The release run's whole sign-off measured them and passed.
 - The power figures of trials S1 to S13 were not measured, but for S5's lane.
 - The top's area goal is met by 87.1 um2, within the spread of about 200 um2 seen between
   placements (trials S8 to S13), so a later change to the top's placement may miss it.
