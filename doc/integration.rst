@@ -795,7 +795,7 @@ set, which sets the derates again for that role.
 signed off, and release 1.2's from the clean clone of commit 40c806c after its ``make signoff``
 (lane-8 and top-10, ``runs/excerpts/handoff_manifest_1_2.txt``), and release 1.3's from the clean
 clone of commit 2ae2e36 during its ``make signoff`` (lane-9 and top-13,
-``runs/excerpts/handoff_manifest_1_3.txt``), and release 1.4's from the clean clone of the release
+``runs/excerpts/handoff_manifest_1_3.txt``), and release 1.4's from the clean clone of commit 738f7cc
 after its ``make signoff`` (lane-10 and top-14, ``runs/excerpts/handoff_manifest_1_4.txt``); each
 manifest names the commit and the databases. Lane-8's LEF and Liberty at all three corners fed
 top-8, top-10 and their sign-off runs, lane-9's feed top-13, and lane-10's top-14.
