@@ -395,7 +395,9 @@ as in release 1.3. The checks step ran the spare check on both routed levels:
 
 The spare check's area counts the spares alone, and the cell mix counts them with their ties
 (89.2 and 211.2 um2). ``make handoff`` in the same clone collected both levels' views with the
-spare maps (``runs/excerpts/handoff_manifest_1_4.txt``).
+spare maps (``runs/excerpts/handoff_manifest_1_4.txt``). A CI run of commit 90db41f, whose sources
+differ from this record's commit only in ``runs/``, ``doc/`` and ``README.rst``, passed 11 of 11
+steps in 873 s in a clean clone with an empty home folder, while ``make handoff`` ran beside it.
 
 What failed or went unchecked
 -----------------------------
