@@ -1942,6 +1942,194 @@ module tlsrx_tb;
     end
   endtask
 
+  // FABRIC RESET DURING AN ACCESS
+  // A flow of the lane, neither named by the case nor keyed, other than avoid.
+  function automatic int spare_flow(input int lane, input int avoid);
+    for (int flow = 252 + lane; flow >= 0; flow -= 4) begin
+      if (!flow_named[flow] && !flow_valid[flow] && flow != avoid) begin
+        return flow;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The master writes IV0 to IV2 back to back while the slave is in reset, and its last address phase is
+  // sampled on the first rising edge after the pin rises. None of these writes may be performed.
+  task automatic reset_write_stream();
+    for (int round = 0; round < 8; round++) begin
+      string where;
+      int count;
+      where = $sformatf("writes through a fabric reset, round %0d", round);
+      ahb_busy = 1'b1;
+      @(posedge clk_fabric);
+      #(fabric_drive_ns);
+      avoid_edges();
+      rst_fabric_n = 1'b0;
+      count = 0;
+      fork
+        begin
+          #(RESET_MIN_NS + round * fabric_ns / 8.0);
+          avoid_edges();
+          rst_fabric_n = 1'b1;
+        end
+        begin
+          forever begin
+            bit risen;
+            @(posedge clk_fabric);
+            risen = rst_fabric_n === 1'b1;
+            #(fabric_drive_ns);
+            hwdata = (count > 0) ? 32'h0002_0000 | (round << 8) | (count - 1) : '0;
+            if (risen) begin
+              break;
+            end
+            hsel = 1'b1;
+            haddr = ADDR_IV0 + 4 * (count % 3);
+            htrans = 2'b10;
+            hwrite = 1'b1;
+            hsize = 3'b010;
+            count++;
+          end
+          hsel = 1'b0;
+          htrans = 2'b00;
+          haddr = '0;
+          hwrite = 1'b0;
+          @(posedge clk_fabric);
+          #(fabric_drive_ns);
+          hwdata = '0;
+        end
+      join
+      ahb_busy = 1'b0;
+      for (int k = 0; k < 3; k++) begin
+        expect_read(ADDR_IV0 + 4 * k, 32'h0, 32'hFFFF_FFFF, 1'b0, $sformatf("%s: IV%0d after %0d writes", where, k, count));
+      end
+    end
+    $display("BENCH INFO writes through a fabric reset: 8 rounds checked");
+  endtask
+
+  // ARM of a keyed flow with the fabric reset swept over the handover. Performed, it must have taken the
+  // staged arguments.
+  task automatic reset_arm_handover();
+    int flow;
+    int performed;
+    int points;
+    logic [31:0] seq;
+    logic [31:0] record;
+    flow = spare_flow(1, -1);
+    if (flow < 0) begin
+      fail("ARM through a fabric reset: no spare flow");
+      return;
+    end
+    expect_write(ADDR_COMMAND, (OP_SET_KEY << 8) | flow, 1'b0, "ARM through a fabric reset: SET_KEY");
+    flow_valid[flow] = 1'b1;
+    performed = 0;
+    points = 40;
+    for (int point = 0; point < points; point++) begin
+      string where;
+      bit error;
+      logic [31:0] unused;
+      int cycles;
+      logic [31:0] state;
+      where = $sformatf("ARM through a fabric reset, point %0d", point);
+      seq = 32'hA000_0000 | (point << 12) | 32'h5A5;
+      record = 32'h0300_0000 | (point << 4) | 32'h9;
+      expect_write(ADDR_ARG_SEQ, seq, 1'b0, {where, ": ARG_SEQ"});
+      expect_write(ADDR_ARG_RECORD_LO, record, 1'b0, {where, ": ARG_RECORD_LO"});
+      expect_write(ADDR_ARG_RECORD_HI, 32'h0000_0077, 1'b0, {where, ": ARG_RECORD_HI"});
+      fork
+        begin
+          ahb_transfer(1'b1, ADDR_COMMAND, (OP_ARM << 8) | flow, 3'b010, 3'b000, 1'b1, unused, error, cycles);
+        end
+        begin
+          wait (ahb_started);
+          #(4.0 + point * 0.137);
+          assert_reset(RESET_FABRIC, RESET_MIN_NS);
+        end
+      join
+      wait_core_side_up(where);
+      expect_write(ADDR_COMMAND, (OP_READ << 8) | flow, 1'b0, {where, ": READ"});
+      ahb_read(ADDR_CTX0, state, error);
+      if (error || state[31] !== 1'b1 || (state[2:0] !== 3'd0 && state[2:0] !== 3'd1)) begin
+        fail($sformatf("%s: CTX0 %h, %s", where, state, answer_name(error)));
+      end
+      if (state[2:0] == 3'd1) begin
+        performed++;
+        expect_read(ADDR_CTX0 + 32'h8, seq, 32'hFFFF_FFFF, 1'b0, {where, ": CTX2 of the armed flow"});
+        expect_read(ADDR_CTX0 + 32'hC, record, 32'hFFFF_FFFF, 1'b0, {where, ": CTX3 of the armed flow"});
+        expect_write(ADDR_COMMAND, (OP_SET_KEY << 8) | flow, 1'b0, {where, ": SET_KEY back to IDLE"});
+      end
+    end
+    $display("BENCH INFO ARM through a fabric reset: %0d of %0d performed", performed, points);
+    if (performed == 0 || performed == points) begin
+      fail($sformatf("ARM through a fabric reset: %0d of %0d performed, so the sweep missed the handover", performed,
+                     points));
+    end
+  endtask
+
+  // A READ waits on the core side behind a long pass-through segment of its lane when the fabric reset
+  // comes. The READ of a keyed flow after the release must be performed for itself.
+  task automatic reset_stale_acknowledge();
+    int keyed;
+    keyed = pick_flow(1'b1, -1);
+    if (keyed < 0) begin
+      fail("stale acknowledge: no keyed flow");
+      return;
+    end
+    for (int round = 0; round < 3; round++) begin
+      string where;
+      int lane;
+      int busy;
+      int waiting;
+      int segment;
+      byte bytes[$];
+      bit error;
+      logic [31:0] unused;
+      int cycles;
+      lane = (keyed + 1 + round) % 4;
+      busy = spare_flow(lane, -1);
+      waiting = spare_flow(lane, busy);
+      where = $sformatf("stale acknowledge, round %0d", round);
+      if (waiting < 0) begin
+        fail({where, ": no spare flows"});
+        return;
+      end
+      for (int k = 0; k < 4000 + next_random(host_random) % 4000; k++) begin
+        bytes.push_back(8'(next_random(host_random)));
+      end
+      segment = segment_flow.size();
+      void'(add_segment(busy, flow_next_seq[busy], bytes, 1'b0));
+      expect_pass_through(segment);
+      while (!(lane_open[lane] && lane_beat[lane] > 4)) begin
+        @(posedge clk_core);
+      end
+      fork
+        begin
+          ahb_transfer(1'b1, ADDR_COMMAND, (OP_READ << 8) | waiting, 3'b010, 3'b000, 1'b1, unused, error, cycles);
+        end
+        begin
+          wait (ahb_started);
+          repeat (5 + next_random(host_random) % 20) @(posedge clk_fabric);
+          #(0.2);
+          assert_reset(RESET_FABRIC, RESET_MIN_NS + (next_random(host_random) % 5000) / 1000.0);
+        end
+      join
+      if (!lane_open[lane]) begin
+        fail({where, ": the segment ended before the reset"});
+      end
+      wait_core_side_up(where);
+      expect_write(ADDR_COMMAND, (OP_READ << 8) | keyed, 1'b0, {where, ": READ of a keyed flow"});
+      expect_read(ADDR_CTX0, 32'h8000_0000, 32'h8000_0000, 1'b0, {where, ": CTX0 of the keyed flow"});
+      fence();
+      wait_items(live_item.size());
+    end
+    $display("BENCH INFO stale acknowledge: 3 rounds checked");
+  endtask
+
+  task automatic reset_access_checks();
+    reset_write_stream();
+    reset_arm_handover();
+    reset_stale_acknowledge();
+  endtask
+
   // TAG FAILURES
   function automatic logic [31:0] tag_expected();
     return (tag_seen > TAG_FAILURES_MAX) ? TAG_FAILURES_MAX : 32'(tag_seen);
@@ -2668,6 +2856,9 @@ module tlsrx_tb;
       sweep(kind);
       if (kind == RESET_CORE) begin
         sweep_back_to_back();
+      end
+      if (kind == RESET_FABRIC) begin
+        reset_access_checks();
       end
       liveness("after the sweep");
     end

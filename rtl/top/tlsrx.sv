@@ -227,6 +227,8 @@ module tlsrx #(
   // ==========================================================================
   // Host interface
   logic         core_in_reset;
+  logic         request_up;
+  logic         request_stale;
   logic         access_valid;
   logic         access_write;
   logic [2:0]   access_register;
@@ -770,6 +772,8 @@ module tlsrx #(
     .hresp            (slave_error),
     .hrdata           (hrdata),
     .core_in_reset    (core_in_reset),
+    .request_up       (request_up),
+    .request_stale    (request_stale),
     .access_valid     (access_valid),
     .access_write     (access_write),
     .access_register  (access_register),
@@ -792,15 +796,17 @@ module tlsrx #(
     .access_done   (access_done),
     .access_error  (access_error),
     .core_in_reset (core_in_reset),
+    .request_up    (request_up),
+    .request_stale (request_stale),
     .clk_core      (clk_core),
     .rst_core_n    (core_reset_n),
     .request_valid (request_valid),
     .request_done  (request_done)
   );
 
-  // The access fields and staging registers hold still while the request is up, and the response
-  // registers hold still while the acknowledge is up. The lanes take the key, H and IV straight
-  // from the staging registers, which hold still while cfg_valid is up.
+  // The access fields and staging registers hold still while the request is up, also through a fabric
+  // reset, and the response registers hold still while the acknowledge is up. The lanes take the key,
+  // H and IV straight from the staging registers while cfg_valid is up, which is before request_done.
   tlsrx_config u_config (
     .clk              (clk_core),
     .rst_n            (core_reset_n),

@@ -17,6 +17,8 @@ module tlsrx_ahb (
 
   // CORE ACCESS THROUGH THE BRIDGE
   input  logic         core_in_reset,
+  input  logic         request_up,
+  input  logic         request_stale,
   output logic         access_valid,
   output logic         access_write,
   output logic [2:0]   access_register,
@@ -51,20 +53,32 @@ module tlsrx_ahb (
 
   // ADDRESS PHASE
   // The address phase is registered as it comes and decoded in the first data cycle, which is
-  // always a wait state. So every AHB input reaches a register through at most one gate.
+  // always a wait state. So every AHB input reaches a register through at most one gate. While a
+  // stale request is up, or a write deferred behind it is not yet performed, a transfer waits here
+  // undecoded.
   logic         requested;
+  logic         waiting;
+  logic         pending;
+  logic         holding;
+  logic         stage_held;
+  logic         deferred_valid;
   logic [11:0]  address;
   logic         address_write;
   logic [2:0]   address_size;
   logic         start;
 
   assign start = hsel && htrans[1] && hready;
+  assign stage_held = request_stale || deferred_valid;
+  assign holding = pending && stage_held;
 
   always_ff @(posedge clk) begin
     requested <= start;
-    address <= haddr[11:0];
-    address_write <= hwrite;
-    address_size <= hsize;
+    waiting <= holding;
+    if (!holding) begin
+      address <= haddr[11:0];
+      address_write <= hwrite;
+      address_size <= hsize;
+    end
   end
 
   // DECODE
@@ -112,14 +126,16 @@ module tlsrx_ahb (
 
   // A transfer started in the last reset cycle had no wait state: its data phase has ended.
   assign answered = hreadyout || !rst_n;
-  assign decode = phase == IDLE && requested && !answered;
-  assign fabric_write = phase == IDLE && requested && address_write && legal && !core_side;
+  assign pending = phase == IDLE && (requested || waiting) && !answered;
+  assign decode = pending && !stage_held;
+  assign fabric_write = phase == IDLE && (requested || waiting) && !holding && rst_n && address_write &&
+                        legal && !core_side;
 
   // SLAVE STATE
   // While the synchronized reset is low, hreadyout is high at the port, so a transfer whose data
-  // phase ends in reset, or that starts in the last reset cycle, completes with OKAY. A fabric-side
-  // write among them is still taken; this covers a write that the master starts in the first
-  // fabric cycle after the pin rises. Every other such transfer is ignored.
+  // phase ends in reset, or that starts in the last reset cycle, completes with OKAY. Of these only
+  // a fabric-side write that starts in the last reset cycle is taken. While a stale request is up
+  // that write is deferred until the request has fallen and the staging registers are cleared.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= IDLE;
@@ -167,7 +183,7 @@ module tlsrx_ahb (
     case (phase)
       ERROR_FIRST: ready_next = 1'b1;
       CORE_WAIT: ready_next = access_done && !access_error;
-      default: ready_next = !decode || (legal && !core_side);
+      default: ready_next = !pending || (!stage_held && legal && !core_side);
     endcase
   end
 
@@ -189,7 +205,44 @@ module tlsrx_ahb (
     end
   end
 
+  // DEFERRED WRITE
+  // Only the write taken in the last reset cycle can meet a stale request, since every later transfer
+  // waits for it.
+  logic         deferred_write;
+  logic [11:0]  deferred_address;
+  logic [31:0]  deferred_data;
+
+  assign deferred_write = deferred_valid && !request_stale;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deferred_valid <= 1'b0;
+    end else if (fabric_write && request_stale) begin
+      deferred_valid <= 1'b1;
+    end else if (deferred_write) begin
+      deferred_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fabric_write && request_stale) begin
+      deferred_address <= address;
+      deferred_data <= hwdata;
+    end
+  end
+
   // REGISTER FILE
+  // The staging registers hold still while a request is up, so a fabric reset clears them only once a
+  // stale request has fallen.
+  logic         clear;
+  logic         stage_write;
+  logic [11:0]  stage_address;
+  logic [31:0]  stage_data;
+
+  assign clear = (!rst_n || request_stale) && !request_up;
+  assign stage_write = (fabric_write && !request_stale) || deferred_write;
+  assign stage_address = deferred_write ? deferred_address : address;
+  assign stage_data = deferred_write ? deferred_data : hwdata;
   assign command_is_read = access_write && access_register == 3'd3 && access_data[11:8] == 4'd5;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_stage_iv
@@ -198,23 +251,23 @@ module tlsrx_ahb (
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (fabric_write) begin
+      if (stage_write) begin
         for (int k = 0; k < 8; k++) begin
-          if (address == 12'h020 + 12'(4 * k)) begin
-            stage_key[lane][255 - 32 * k -: 32] <= hwdata;
+          if (stage_address == 12'h020 + 12'(4 * k)) begin
+            stage_key[lane][255 - 32 * k -: 32] <= stage_data;
           end
         end
         for (int k = 0; k < 4; k++) begin
-          if (address == 12'h040 + 12'(4 * k)) begin
-            stage_hash[lane][127 - 32 * k -: 32] <= hwdata;
+          if (stage_address == 12'h040 + 12'(4 * k)) begin
+            stage_hash[lane][127 - 32 * k -: 32] <= stage_data;
           end
         end
         for (int k = 0; k < 3; k++) begin
-          if (address == 12'h050 + 12'(4 * k)) begin
-            iv_words[lane][k] <= hwdata;
+          if (stage_address == 12'h050 + 12'(4 * k)) begin
+            iv_words[lane][k] <= stage_data;
           end
         end
-      end else if (!rst_n) begin
+      end else if (clear) begin
         stage_key[lane] <= '0;
         stage_hash[lane] <= '0;
         iv_words[lane] <= '0;
@@ -223,17 +276,17 @@ module tlsrx_ahb (
   end
 
   always_ff @(posedge clk) begin
-    if (fabric_write) begin
-      if (address == 12'h060) begin
-        stage_seq <= hwdata;
+    if (stage_write) begin
+      if (stage_address == 12'h060) begin
+        stage_seq <= stage_data;
       end
-      if (address == 12'h064) begin
-        stage_record[31:0] <= hwdata;
+      if (stage_address == 12'h064) begin
+        stage_record[31:0] <= stage_data;
       end
-      if (address == 12'h068) begin
-        stage_record[63:32] <= hwdata;
+      if (stage_address == 12'h068) begin
+        stage_record[63:32] <= stage_data;
       end
-    end else if (!rst_n) begin
+    end else if (clear) begin
       stage_seq <= '0;
       stage_record <= '0;
     end
