@@ -859,7 +859,8 @@ def rearm():
     case = Case("rearm", [
         "Key change and re-arm under traffic: PASS, SET_KEY and ARM at a later record boundary after a",
         "KeyUpdate, a re-arm without PASS at a boundary and inside a record, a flow programmed",
-        "while other flows' segments are in flight, and SET_KEY repeated under short records.",
+        "while other flows' segments are in flight, SET_KEY repeated under short records, and SET_KEY",
+        "right behind a segment whose records must finish under the old key, H and IV.",
     ])
     case.param("timeout", 400000)
 
@@ -952,8 +953,128 @@ def rearm():
     for k in range(mark, len(case.lines)):
         case.lines[k] = case.lines[k].replace("W ", "W! ", 1)
     case.barrier()
+
+    key_changes(case)
     case.end()
     return case
+
+
+def key_changes(case):
+    # SET_KEY right after the last beat of a segment is accepted. Every record accepted before it must
+    # finish under the old key, H and IV, also where the lane still holds many of them, where the new
+    # key is staged only after the last beat, where only H or only the IV changes, and where the record
+    # has fully arrived and waits for its join.
+    def staged(action):
+        # Staging writes go out while the segment before them is taken.
+        mark = len(case.lines)
+        action()
+        for k in range(mark, len(case.lines)):
+            case.lines[k] = case.lines[k].replace("W ", "W! ", 1)
+
+    def stage(key, static_iv, hash_key=None):
+        case.stage(engine.KEY, key)
+        case.stage(engine.HASH, hash_key or AES(key).encrypt(bytes(16)))
+        case.stage(engine.IV, static_iv)
+
+    def rekey(stream, key, static_iv, early=True, hash_key=None):
+        if early:
+            staged(partial(stage, key, static_iv, hash_key))
+        else:
+            stage(key, static_iv, hash_key)
+        case.command(stream.flow, engine.SET_KEY, len(key) == 32)
+
+    def short_records(stream, count):
+        for _ in range(count):
+            stream.add_record(case.random.randint(0, 29))
+
+    # SHORT RECORDS
+    # Records of 1 to 30 ciphertext bytes in one segment, so the lane still holds many of them at the
+    # command.
+    short = Stream(case, 4)
+    short_records(short, 40)
+    short.program()
+    short.arm()
+    case.fence()
+    short.send(0, len(short.data))
+    new_key = case.random.randbytes(16)
+    new_iv = case.random.randbytes(12)
+    rekey(short, new_key, new_iv)
+    first_new = len(short.records)
+    short.static_iv = new_iv
+    for number in range(4):
+        short.add_record(case.random.randint(17, 200), key=new_key, number=number)
+    short.arm(first_new)
+    short.send(short.offset(first_new), len(short.data))
+    case.barrier()
+
+    # ONE LONG RECORD
+    # The key is staged only after the record's last beat was accepted.
+    single = Stream(case, 5)
+    single.add_record(1499)
+    single.program()
+    single.arm()
+    case.fence()
+    single.send(0, len(single.data))
+    new_key = case.random.randbytes(16)
+    new_iv = case.random.randbytes(12)
+    rekey(single, new_key, new_iv, early=False)
+    single.static_iv = new_iv
+    single.add_record(300, key=new_key, number=0)
+    single.arm(1)
+    single.send(single.offset(1), len(single.data))
+    case.barrier()
+
+    # H ALONE
+    # The flow takes no traffic under the changed H.
+    hash_only = Stream(case, 6)
+    short_records(hash_only, 40)
+    hash_only.program()
+    hash_only.arm()
+    case.fence()
+    hash_only.send(0, len(hash_only.data))
+    rekey(hash_only, hash_only.key, hash_only.static_iv, hash_key=case.random.randbytes(16))
+    case.barrier()
+
+    # IV ALONE
+    iv_only = Stream(case, 7, 32)
+    short_records(iv_only, 40)
+    iv_only.program()
+    iv_only.arm()
+    case.fence()
+    iv_only.send(0, len(iv_only.data))
+    new_iv = case.random.randbytes(12)
+    rekey(iv_only, iv_only.key, new_iv)
+    first_new = len(iv_only.records)
+    iv_only.static_iv = new_iv
+    for number in range(3):
+        iv_only.add_record(case.random.randint(17, 200), number=number)
+    iv_only.arm(first_new)
+    iv_only.send(iv_only.offset(first_new), len(iv_only.data))
+    case.barrier()
+
+    # RECORD WAITING FOR ITS JOIN
+    # The header comes alone and a piece reaches the record's end, then the first two blocks fill the
+    # gap. The join of 1,023 blocks keeps the record's verdict waiting for about 100 cycles.
+    joined = Stream(case, 8)
+    joined.add_record(16 * (JOIN_BLOCKS + 2) - 1)
+    joined.program()
+    joined.arm()
+    case.fence()
+    fill = 5 + 32
+    joined.send(0, 5)
+    joined.send(fill, len(joined.data))
+    case.settle()
+    new_key = case.random.randbytes(16)
+    new_iv = case.random.randbytes(12)
+    staged(partial(stage, new_key, new_iv))
+    joined.send(5, fill)
+    case.command(joined.flow, engine.SET_KEY)
+    first_new = len(joined.records)
+    joined.static_iv = new_iv
+    joined.add_record(200, key=new_key, number=0)
+    joined.arm(first_new)
+    joined.send(joined.offset(first_new), len(joined.data))
+    case.barrier()
 
 
 def short_segments():

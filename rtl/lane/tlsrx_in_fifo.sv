@@ -43,7 +43,10 @@ module tlsrx_in_fifo (
   output logic [15:0]  stream_dup,
   input  logic         stream_pop,
   output logic [173:0] stream_desc,
-  input  logic         stream_desc_pop
+  input  logic         stream_desc_pop,
+
+  // STATE
+  output logic         empty
 );
 
   // BEAT STORE
@@ -198,6 +201,8 @@ module tlsrx_in_fifo (
       stream_eop <= eop[stream_pointer[3:0]];
     end
   end
+
+  assign empty = stream_pointer == write_pointer;
 
   // POINTERS
   always_ff @(posedge clk) begin

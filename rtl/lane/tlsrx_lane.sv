@@ -147,6 +147,7 @@ module tlsrx_lane #(
   logic         stream_pop;
   logic [173:0] stream_desc;
   logic         stream_desc_pop;
+  logic         queue_empty;
 
   tlsrx_in_fifo u_in_fifo (
     .clk              (clk),
@@ -186,7 +187,8 @@ module tlsrx_lane #(
     .stream_dup       (stream_dup),
     .stream_pop       (stream_pop),
     .stream_desc      (stream_desc),
-    .stream_desc_pop  (stream_desc_pop)
+    .stream_desc_pop  (stream_desc_pop),
+    .empty            (queue_empty)
   );
 
   // CREDITS
@@ -204,6 +206,8 @@ module tlsrx_lane #(
   // One access a cycle is granted, in the order configuration, tag check, stream, planner. The key,
   // H and IV of a write go straight to the memories' data pins, which register them. They are held
   // from cfg_valid until cfg_ready, and the write comes after cfg_valid has been registered.
+  // The write also waits until the lane is drained, because every beat in the input queue and every
+  // tag check under way reads its flow's row again, up to the status beat.
   logic         plan_key_request;
   logic [5:0]   plan_key_entry;
   logic         plan_key_grant;
@@ -215,6 +219,7 @@ module tlsrx_lane #(
   logic         tag_key_grant;
   logic         cfg_write;
   logic         cfg_done_late;
+  logic         drained;
   logic         key_enable;
   logic         hiv_enable;
   logic         tag_key_wanted;
@@ -224,7 +229,7 @@ module tlsrx_lane #(
   logic [255:0] hiv_word;
 
   // The request stays visible for two cycles after cfg_ready, so it is taken again only after that.
-  assign cfg_write = cfg_pending && !cfg_ready && !cfg_done_late;
+  assign cfg_write = cfg_pending && !cfg_ready && !cfg_done_late && drained;
   assign tag_key_grant = !cfg_write && tag_key_request;
   assign stream_key_grant = !cfg_write && !tag_key_request && stream_key_request;
   assign plan_key_grant = !cfg_write && !tag_key_request && !stream_key_request && plan_key_request;
@@ -554,6 +559,9 @@ module tlsrx_lane #(
     .status_ready (status_ready),
     .status_beat  (status_beat)
   );
+
+  // A verdict or a join leaves its beat in the input queue until the tag check has started.
+  assign drained = queue_empty && !in_valid && verdict_idle;
 
   // OUTPUT QUEUE
   // The queue's head register drives the output ports.

@@ -369,7 +369,7 @@ module tlsrx #(
     .beat_notified         (beat_notified),
     .notice_release        (notice_release),
     .start_hold            (start_hold),
-    .command_hold          (command_hold),
+    .command_hold          (command_hold | cfg_valid),
     .lane_quiet            (lane_quiet),
     .lane_sealed           (lane_sealed),
     .lin_valid             (lin_valid),
@@ -406,6 +406,9 @@ module tlsrx #(
   // ==========================================================================
   // DECRYPT LANES
   // ==========================================================================
+  // A key write holds the lane's segment starts from the request until cfg_ready. The lane sees the
+  // request only once it is quiet, so every beat accepted before the command is in its queue, and it
+  // writes once that queue and its tag check have drained.
 
   tlsrx_lane u_lane0 (
     .clk_core        (clk_core),
@@ -471,7 +474,7 @@ module tlsrx #(
     .comb_rsp_valid  (comb_rsp_valid[0]),
     .comb_rsp_result (comb_rsp_result[0]),
     .comb_rsp_id     (comb_rsp_id[0]),
-    .cfg_valid       (cfg_valid[0]),
+    .cfg_valid       (cfg_valid[0] && lane_quiet[0]),
     .cfg_ready       (cfg_ready[0]),
     .cfg_entry       (cfg_entry),
     .cfg_key         (stage_key[0]),
@@ -543,7 +546,7 @@ module tlsrx #(
     .comb_rsp_valid  (comb_rsp_valid[1]),
     .comb_rsp_result (comb_rsp_result[1]),
     .comb_rsp_id     (comb_rsp_id[1]),
-    .cfg_valid       (cfg_valid[1]),
+    .cfg_valid       (cfg_valid[1] && lane_quiet[1]),
     .cfg_ready       (cfg_ready[1]),
     .cfg_entry       (cfg_entry),
     .cfg_key         (stage_key[1]),
@@ -615,7 +618,7 @@ module tlsrx #(
     .comb_rsp_valid  (comb_rsp_valid[2]),
     .comb_rsp_result (comb_rsp_result[2]),
     .comb_rsp_id     (comb_rsp_id[2]),
-    .cfg_valid       (cfg_valid[2]),
+    .cfg_valid       (cfg_valid[2] && lane_quiet[2]),
     .cfg_ready       (cfg_ready[2]),
     .cfg_entry       (cfg_entry),
     .cfg_key         (stage_key[2]),
@@ -687,7 +690,7 @@ module tlsrx #(
     .comb_rsp_valid  (comb_rsp_valid[3]),
     .comb_rsp_result (comb_rsp_result[3]),
     .comb_rsp_id     (comb_rsp_id[3]),
-    .cfg_valid       (cfg_valid[3]),
+    .cfg_valid       (cfg_valid[3] && lane_quiet[3]),
     .cfg_ready       (cfg_ready[3]),
     .cfg_entry       (cfg_entry),
     .cfg_key         (stage_key[3]),
