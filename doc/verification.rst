@@ -237,6 +237,13 @@ are never unknown, and the two-cycle ERROR response and ``hreadyout`` during a f
 checks that ``in_lane_ready[i]`` is low in the cycle after lane ``i`` took the last beat of a
 segment, the one cycle of a lane's timing that the interface note fixes.
 
+Every status beat with code 1 or 2 is also checked against the data beats that have left. The
+testbench keeps the sequence numbers and byte counts of the last 4,096 data beats of each flow at the
+egress, and a status beat fails the run unless those beats hold every byte of its record, header and
+tag included. So the beat with the record's last byte and the beat that completed the record must
+both have left. A byte marked in ``out_dup`` counts as well, because its first copy left before it.
+The check covers every flow, also those that no case line describes.
+
 The testbench also measures, for each lane, the longest run of cycles in which ``in_lane_ready`` stays
 high while a segment of the lane is open with at least four beats still to send. A lane with room in
 its queue takes such beats in consecutive cycles until its descriptor credits run short, which takes
@@ -267,8 +274,13 @@ other cycle only halves the lane's ready, which no data check sees.
    * - ``tagfail``
      - Corrupted tags and ciphertext, in order on one flow and out of order on an AES-256 flow (an
        error inside a segment ahead of a gap, a tag error in a tag-region segment ahead).
-       ``out_ready`` high 70% of cycles.
+       ``out_ready`` high 70% of cycles. Then one flow a lane with 300 records of 1 to 40 ciphertext
+       bytes in segments of 1 to 100 bytes, most of them 8 bytes or less. Every fifth of these
+       records is completed by an out-of-order piece: its end arrives ahead of a gap, and the piece
+       that fills the gap comes last.
      - Code 2 for each corrupted record, code 1 for the others, plaintext of the corrupted ciphertext.
+       Every status beat of the short records leaves after the data beats that hold its record's
+       bytes (above).
      -
    * - ``ahb``
      - Every register, unmapped, unaligned, byte and halfword accesses, ``STATUS_CLEAR``, ``READ`` in

@@ -342,7 +342,9 @@ def corrupt(stream, offset, mask=0x01):
 def tagfail():
     case = Case("tagfail", [
         "Records with a corrupted tag or corrupted ciphertext give code 2, in order and out of order.",
-        "Clean records around them give code 1.",
+        "Clean records around them give code 1. Then one flow a lane with 300 records of 1 to 40",
+        "ciphertext bytes in short segments, every fifth completed by an out-of-order piece, where every",
+        "status beat must leave after the data beats that hold its record's bytes.",
     ])
     case.param("timeout", 200000)
     case.param("out_ready_pct", 70)
@@ -387,6 +389,7 @@ def tagfail():
     shuffled.send(third + 200, third + 400)
 
     case.barrier()
+    status_order(case)
     case.end()
     return case
 
@@ -1382,6 +1385,42 @@ def tag_status():
     case.read(engine.STATUS)
     case.end()
     return case
+
+
+def status_order(case):
+    # One flow a lane with in-order records of 1 to 40 ciphertext bytes in segments of 1 to 100 bytes,
+    # most of them 8 bytes or less. Every fifth record is completed by an out-of-order piece: its end
+    # arrives ahead of a gap, and the piece that fills the gap comes last.
+    streams = [Stream(case, flow) for flow in range(20, 24)]
+    for stream in streams:
+        for _ in range(300):
+            stream.add_record(case.random.randrange(0, 40))
+        stream.program()
+        stream.arm()
+    case.fence()
+
+    # In-order segments run across record boundaries but stop at the start of each record completed
+    # out of order.
+    def pieces(stream):
+        order = []
+        position = 0
+        for k in range(4, len(stream.records) + 5, 5):
+            limit = stream.offset(k) if k < len(stream.records) else len(stream.data)
+            while position < limit:
+                size = case.random.randrange(1, 9) if case.random.random() < 0.7 else case.random.randrange(1, 101)
+                end = min(position + size, limit)
+                order.append((position, end))
+                position = end
+            if k < len(stream.records):
+                stop = stream.offset(k + 1) if k + 1 < len(stream.records) else len(stream.data)
+                gap = case.random.randrange(limit + 5, stop - 1)
+                ahead = case.random.randrange(gap + 1, stop)
+                order += [(limit, gap), (ahead, stop), (gap, ahead)]
+                position = stop
+        return order
+
+    interleave([sends(stream, pieces(stream)) for stream in streams])
+    case.barrier()
 
 
 def tag_saturate():

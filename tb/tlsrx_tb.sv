@@ -53,6 +53,9 @@ module tlsrx_tb;
   localparam int  BURST_BEATS  = 32;
   localparam int  BURST_READY  = 3;
 
+  // Data beats of a flow kept for the status order check, enough for a 16 KB record with resends.
+  localparam int  DEPARTED_BEATS = 4096;
+
   // CLOCKS AND RESETS
   real  period_ns;
   real  fabric_ns;
@@ -280,6 +283,8 @@ module tlsrx_tb;
   longint data_beats_seen;
   longint status_beats_seen;
   longint resync_seen;
+  int unsigned departed_seq [256][$];
+  int     departed_count [256][$];
   bit     measuring;
   longint measure_bytes;
   longint measure_start;
@@ -1015,6 +1020,51 @@ module tlsrx_tb;
     status_beats_seen++;
   endtask
 
+  // STATUS ORDER
+  // Every byte of a verdict's record must have left in a data beat of its flow before the status beat. A byte
+  // marked duplicate left earlier in its first copy, so every beat counts.
+  function automatic void note_departure();
+    int flow;
+    flow = out_flow;
+    departed_seq[flow].push_back(out_seq);
+    departed_count[flow].push_back((out_eop && out_bytes != 0) ? int'(out_bytes) : 16);
+    if (departed_seq[flow].size() > DEPARTED_BEATS) begin
+      void'(departed_seq[flow].pop_front());
+      void'(departed_count[flow].pop_front());
+    end
+  endfunction
+
+  task automatic check_status_order();
+    int flow;
+    int record_bytes;
+    int seen;
+    int unsigned record_seq;
+    bit covered [];
+
+    flow = out_flow;
+    if (out_data[7:0] === 8'd3) begin
+      return;
+    end
+    record_seq = out_seq;
+    record_bytes = 5 + int'(out_data[63:48]);
+    covered = new[record_bytes];
+    seen = 0;
+    for (int k = departed_seq[flow].size() - 1; k >= 0 && seen < record_bytes; k--) begin
+      for (int i = 0; i < departed_count[flow][k]; i++) begin
+        int unsigned position;
+        position = departed_seq[flow][k] + i - record_seq;
+        if (position < record_bytes && !covered[position]) begin
+          covered[position] = 1'b1;
+          seen++;
+        end
+      end
+    end
+    if (seen < record_bytes) begin
+      fail($sformatf("status beat of flow %0d (record %h, record_seq %h, code %0d) before the data beats with all its bytes: %0d of %0d bytes out",
+                     flow, out_data[127:64], out_seq, out_data[7:0], seen, record_bytes));
+    end
+  endtask
+
   task automatic check_resync();
     int flow;
     int live;
@@ -1057,8 +1107,10 @@ module tlsrx_tb;
           if (quiet) begin
             fail($sformatf("beat of flow %0d left after a core reset before traffic resumed", out_flow));
           end else if (out_status === 1'b1) begin
+            check_status_order();
             check_status_beat();
           end else begin
+            note_departure();
             check_data_beat();
           end
         end

@@ -566,16 +566,35 @@ module tlsrx_lane #(
   // OUTPUT QUEUE
   // The queue's head register drives the output ports.
   logic         out_full;
+  logic         status_hold;
+  logic         status_push;
+  logic         data_push;
 
-  assign status_ready = !out_full;
-  assign stream_out_ready = !out_full && !status_valid;
+  // The verdict comes before the end of the beat that completed the record, so its status beat
+  // waits until that data beat has entered the queue. A beat completes at most one record, so the
+  // held status never blocks a second tag check that the beat waits for.
+  assign status_push = status_valid && !status_hold;
+  assign data_push = stream_out_valid && stream_out_ready && !stream_out_beat[76];  // bit 76 marks a status beat
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_hold <= 1'b0;
+    end else if (verdict_valid) begin
+      status_hold <= 1'b1;
+    end else if (data_push) begin
+      status_hold <= 1'b0;
+    end
+  end
+
+  assign status_ready = !out_full && !status_hold;
+  assign stream_out_ready = !out_full && !status_push;
 
   tlsrx_out_fifo u_out_fifo (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (scan_en),
-    .push        ((status_valid || stream_out_valid) && !out_full),
-    .push_beat   (status_valid ? status_beat : stream_out_beat),
+    .push        ((status_push || stream_out_valid) && !out_full),
+    .push_beat   (status_push ? status_beat : stream_out_beat),
     .pop         (lout_ready),
     .full        (out_full),
     .head_valid  (lout_valid),
