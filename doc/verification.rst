@@ -304,13 +304,16 @@ other cycle only halves the lane's ready, which no data check sees.
        that links two fragments while the record's tag is checked. Then records whose header comes
        alone, ahead of their pieces: on flows of entries 7 and 10 taking turns, with three pieces
        ahead so all four slots are in use, and on flows 48 to 51 with two, so the first bytes join
-       slot 0 from slot 2. Last, flows that leave offload or are re-armed while a join of their
-       record is in the combine unit (below).
+       slot 0 from slot 2. Then flows that leave offload or are re-armed while a join of their
+       record is in the combine unit (below). Last, on every lane a segment that needs a fifth
+       fragment and runs on into the second or third record after the refused one, on one lane after
+       duplicate bytes and on one followed by ``PASS``.
      - Duplicates marked and unchanged, every tag passes where the record arrived whole, code 3 and
        requests with reasons 1 and 2, offload again after ``CONFIRM``, the record number of a status
-       beat whose tag check overlaps a join, a verdict for every record of the two scenarios before
-       the last. Code 1 for a record that fully arrived before its flow left offload, code 3 and a
-       clean verdict for the next record where the flow was re-armed.
+       beat whose tag check overlaps a join, a verdict for every record of the two scenarios whose
+       header comes alone. Code 1 for a record that fully arrived before its flow left offload, code 3 and a
+       clean verdict for the next record where the flow was re-armed. Code 3 for the refused record
+       and no status for the records run on into.
      - R2, R5, R8, R16
    * - ``resync``
      - ``rsync_ready`` held low while nine flows lose a record header, then released. A lost header with
@@ -379,8 +382,8 @@ one more cycle after a segment end. ``tagfail`` and ``short_segments`` both stop
 Joins in flight
 ~~~~~~~~~~~~~~~
 
-The last scenario of ``reorder`` covers R16, in which a flow leaves offload while the join that
-completes its record is still in the combine unit. The record's header comes alone, a piece ahead
+The scenario of ``reorder`` on joins in flight covers R16, in which a flow leaves offload while the
+join that completes its record is still in the combine unit. The record's header comes alone, a piece ahead
 reaches the record's end, and then the record's first two blocks fill the gap, so one join with
 n = 1,023 goes out. Its ten multiplications keep the combine unit busy for about 100 cycles. After a
 wait of 90 cycles the flow's next segment starts beyond the record's end on flows 56 to 59, one a

@@ -98,6 +98,7 @@ class Flow:
         self.window = b""
         self.abandon = None
         self.full = False
+        self.refused = None
         self.cipher = None
         self.hash_key = 0
         self.static_iv = bytes(12)
@@ -285,6 +286,10 @@ class Engine:
             flow.full = False
 
     def abandoned(self, flow):
+        # Once a range is refused, the lane has settled the outcome of the record it belonged to, and
+        # the later records of that segment passed unchanged.
+        if flow.full:
+            return flow.refused
         if flow.length is not None and flow.decrypted and not flow.complete:
             return ("T", flow.number, flow.record, flow.length, ABANDONED, flow.record_seq)
         return None
@@ -423,8 +428,6 @@ class Engine:
             flow.expected = seq_add(flow.record_seq, end)
 
     def next_record(self, flow):
-        if flow.state == OFFLOAD and flow.full:
-            raise ModelLimit("a refused range is followed by a record boundary in the same segment")
         flow.record_seq = seq_add(flow.record_seq, flow.record_end)
         flow.record = (flow.record + 1) % (1 << 64)
         flow.header = b""
@@ -434,6 +437,8 @@ class Engine:
 
     def header_complete(self, flow, segment, index):
         if not plausible(flow.header):
+            if flow.state == OFFLOAD and flow.full:
+                raise ModelLimit("an implausible header follows a refused range in the same segment")
             if flow.state == OFFLOAD:
                 self.enter_search(flow, IMPLAUSIBLE)
             else:
@@ -505,6 +510,7 @@ class Engine:
             fragment.end = stop
         else:
             if len(flow.fragments) == FRAGMENTS:
+                flow.refused = self.abandoned(flow)
                 flow.full = True
                 return
             if sum(fragment.pieces for fragment in flow.fragments) >= FRAGMENTS:

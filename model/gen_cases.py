@@ -533,7 +533,8 @@ def reorder():
         "pieces held ahead on four flows of every lane at once, taking turns segment by segment,",
         "on every lane a join right behind a record's verdict, all four slots in use on two flows of",
         "every lane taking turns, and a record's first bytes arriving after two pieces ahead. Last,",
-        "flows that leave offload or are re-armed while a join of their record is in the combine unit.",
+        "flows that leave offload or are re-armed while a join of their record is in the combine unit,",
+        "and a fifth fragment in an in-order segment that runs on into later records.",
     ])
     case.param("timeout", 400000)
     case.param("out_ready_pct", 50)
@@ -653,6 +654,7 @@ def reorder():
 
     joins_in_flight(case)
     case.barrier()
+    refused_run_on(case)
     case.end()
     return case
 
@@ -1444,6 +1446,48 @@ def tag_saturate():
     case.read(engine.STATUS)
     case.end()
     return case
+
+
+def refused_run_on(case):
+    # On every lane a record of length 1,016 arrives up to position 100, then three ranges ahead of
+    # it. After a wait, one segment from position 100 (from 60 on lane 2) needs a fifth fragment and
+    # runs on 20 bytes into the second or third record after it. The flow's next segment follows, on
+    # lane 3 after a PASS. Each entry gives the flow, the refused record, the records run on into and
+    # where the refused segment starts.
+    plans = [(120, 0, 2, 100), (121, 1, 3, 100), (122, 0, 2, 60), (123, 1, 2, 100)]
+    streams = []
+    for flow, refused, run_on, start in plans:
+        stream = Stream(case, flow, 32 if flow % 2 else 16)
+        for size in (400, 999, 300, 250, 200, 600):
+            stream.add_record(999 if len(stream.records) == refused else size)
+        stream.program()
+        stream.arm()
+        streams.append(stream)
+    case.fence()
+
+    first = []
+    for (flow, refused, run_on, start), stream in zip(plans, streams):
+        r = stream.offset(refused)
+        pieces = [(0, r + 1), (r + 1, r + 100)] + [(r + p, r + p + 50) for p in (200, 400, 600)]
+        first.append(sends(stream, pieces))
+    interleave(first)
+    case.barrier()
+    case.wait(3000)
+    case.engine.settle()
+
+    second = []
+    for (flow, refused, run_on, start), stream in zip(plans, streams):
+        r = stream.offset(refused)
+        stop = stream.offset(refused + run_on, 20)
+        script = sends(stream, [(r + start, stop)])
+        if flow == 123:
+            script.append(partial(case.command, flow, engine.PASS))
+        script += sends(stream, [(stop, stop + 400), (stop + 400, len(stream.data))])
+        second.append(script)
+    interleave(second)
+    case.barrier()
+    for stream in streams:
+        case.read_context(stream.flow)
 
 
 # CONSISTENCY CHECK

@@ -237,6 +237,23 @@ def test_fifth_fragment_goes_to_search_with_reason_2():
     gen_cases.check_case(bench.case.lines)
 
 
+def test_refused_range_that_runs_on_abandons_the_refused_record():
+    bench = Bench(record_sizes=(999, 300, 200, 400))
+    bench.arm()
+    bench.send(0, 1)
+    bench.send(1, 100)
+    for start in (200, 400, 600):
+        bench.send(start, start + 50)
+    stop = bench.record(2) + 20
+    result = bench.send(100, stop)
+    assert not any(result.plain) and not any(result.dup)
+    assert bench.flow().full
+    bench.send(stop, len(bench.stream.data))
+    assert bench.statuses() == [["T", "5", f"{7:016x}", "1016", "3", f"{0x1000:08x}"]]
+    assert bench.requests()[0][3] == "2"
+    gen_cases.check_case(bench.case.lines)
+
+
 def test_gap_beyond_record_end_resyncs_through_confirm():
     bench = Bench(record_sizes=(500, 300, 700, 200, 100))
     bench.arm()

@@ -500,7 +500,7 @@ module tlsrx_plan (
         end else if (beat_valid && two_valid && two_covered) begin
           do_dup = item_room;
         end else if (beat_valid && two_valid && !two_extend_hit && !two_free_hit) begin
-          do_full = 1'b1;
+          do_full = item_room;
         end else if (beat_valid && two_valid) begin
           do_new = item_room && (!two_pop || (keystream_room && !issue_valid));
         end
@@ -556,9 +556,28 @@ module tlsrx_plan (
     end
   end
 
-  // A record already sent to the tag check has fully arrived and keeps its verdict.
-  assign clear_freed = frag_valid;
-  assign clear_abandon = desc_kind == 2'd3 && !(checked && checked_record == desc_record[1:0]);
+  // A record already sent to the tag check has fully arrived and keeps its verdict, and a record
+  // that was refused a range got its status then. Code 3 also needs a slot of the record, because
+  // the tracker walks a refused segment on into records that the lane passed unchanged.
+  logic         record_held;
+  logic         refused_cipher;
+
+  always_comb begin
+    record_held = 1'b0;
+    refused_cipher = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (frag_valid[k] && slot_record[k] == desc_record[1:0]) begin
+        record_held = 1'b1;
+      end
+      if (frag_valid[k] && slot_record[k] == run_record && slot_start[k] < cipher_length) begin
+        refused_cipher = 1'b1;
+      end
+    end
+  end
+
+  assign clear_freed = do_full ? 4'b0000 : frag_valid;
+  assign clear_abandon = do_full ? refused_cipher
+                       : desc_kind == 2'd3 && !(checked && checked_record == desc_record[1:0]) && record_held;
 
   // ITEM
   logic [2:0]   item_kind;
@@ -574,7 +593,7 @@ module tlsrx_plan (
     if (do_run) begin
       item_kind = KIND_RUN;
     end
-    if (do_clear) begin
+    if (do_clear || do_full) begin
       item_kind = KIND_CLEAR;
     end
     if (do_dup) begin
@@ -595,7 +614,7 @@ module tlsrx_plan (
     end
   end
 
-  assign item_valid = do_run || do_clear || do_end || do_dup || do_new || do_join || do_verdict;
+  assign item_valid = do_run || do_clear || do_end || do_dup || do_new || do_join || do_verdict || do_full;
   assign item = {
     item_kind,
     cursor[3:0],
@@ -603,7 +622,8 @@ module tlsrx_plan (
     item_index,
     item_slot,
     pair_second,
-    two_pop && do_new,
+    // A clear with this bit set is the refusal, whose status the stream sends at the segment end
+    two_pop && do_new || do_full,
     !two_extend_hit,
     !two_extend_hit && offset == 15'd0,
     piece_complete,
@@ -734,7 +754,7 @@ module tlsrx_plan (
       note_valid <= 1'b0;
     end else begin
       note_valid <= 1'b0;
-      flag_dirty <= do_clear || do_new || do_join || do_verdict;
+      flag_dirty <= do_clear || do_new || do_join || do_verdict || do_full;
       flag_dirty_entry <= entry;
 
       if (cfg_write) begin
@@ -788,9 +808,10 @@ module tlsrx_plan (
       end
 
       // Descriptors
+      // A refusal holds for the rest of the segment, later records included.
       if (do_run) begin
         run_active <= 1'b1;
-        run_full <= 1'b0;
+        run_full <= seg_full;
         new_range <= 1'b1;
         offset <= one_run_offset;
         record_length <= desc_length;
@@ -829,6 +850,8 @@ module tlsrx_plan (
       if (do_full) begin
         run_full <= 1'b1;
         seg_full <= 1'b1;
+        checked <= 1'b1;
+        checked_record <= run_record;
       end
 
       if (do_dup) begin

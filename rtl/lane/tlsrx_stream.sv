@@ -101,7 +101,8 @@ module tlsrx_stream (
     STATE_LOAD,
     STATE_JOIN_SECOND,
     STATE_JOIN_WRITE,
-    STATE_VERDICT
+    STATE_VERDICT,
+    STATE_ABANDON
   } state_t;
 
   function automatic logic [15:0] byte_range(input logic [3:0] low, input logic [4:0] length);
@@ -196,11 +197,17 @@ module tlsrx_stream (
   logic         prepared;
 
   // RUN
+  // After a refusal the run fields keep the refused record for its status beat at the segment end.
+  logic         refusal;
+  logic         abandon_held;
+  logic [5:0]   abandon_entry;
   logic [63:0]  run_record;
   logic [31:0]  run_record_seq;
   logic [14:0]  run_length;
   logic [39:0]  run_header;
   logic         run_key256;
+
+  assign refusal = kind == KIND_CLEAR && piece_pop;
 
   // JOIN
   logic         comb_busy;
@@ -328,8 +335,8 @@ module tlsrx_stream (
           act_run = 1'b1;
         end
         KIND_CLEAR: begin
-          status_out = clear_abandon;
-          act_clear = !clear_abandon || out_ready;
+          status_out = clear_abandon && !refusal;
+          act_clear = !status_out || out_ready;
         end
         KIND_JOIN: begin
           act_join = !comb_busy;
@@ -345,16 +352,24 @@ module tlsrx_stream (
   end
 
   assign out_valid = (state == STATE_IDLE && item_valid && beat_init && !need_save && !result_write
-                      && (kind == KIND_END || (kind == KIND_CLEAR && clear_abandon)));
-  assign out_beat = status_out
-                    ? {desc_record, 1'b0, desc_length, 40'b0, 8'd3, 1'b1, 1'b0, 1'b0, 4'b0, beat_entry,
-                       desc_record_seq, 16'b0, 16'b0}
-                    : {out_data, 1'b0, beat_sop, beat_eop, beat_bytes, beat_entry, beat_seq, plain, dup};
+                      && (kind == KIND_END || (kind == KIND_CLEAR && clear_abandon && !refusal)))
+                     || state == STATE_ABANDON;
+  always_comb begin
+    if (state == STATE_ABANDON) begin
+      out_beat = {run_record, 1'b0, run_length, 40'b0, 8'd3, 1'b1, 1'b0, 1'b0, 4'b0, abandon_entry,
+                  run_record_seq, 16'b0, 16'b0};
+    end else if (status_out) begin
+      out_beat = {desc_record, 1'b0, desc_length, 40'b0, 8'd3, 1'b1, 1'b0, 1'b0, 4'b0, beat_entry,
+                  desc_record_seq, 16'b0, 16'b0};
+    end else begin
+      out_beat = {out_data, 1'b0, beat_sop, beat_eop, beat_bytes, beat_entry, beat_seq, plain, dup};
+    end
+  end
 
   assign item_pop = ((act_piece || act_dup) && !piece_last) || act_end || act_run || act_clear || state == STATE_JOIN_WRITE
                     || state == STATE_VERDICT;
   assign beat_pop = act_end;
-  assign desc_pop = act_run || act_clear;
+  assign desc_pop = act_run || act_clear && !refusal;
   assign keystream_pop = act_piece && piece_pop;
 
   // HASH KEY READ
@@ -459,9 +474,24 @@ module tlsrx_stream (
       comb_busy <= 1'b0;
       comb_req_valid <= 1'b0;
       pend_wanted <= 1'b0;
+      abandon_held <= 1'b0;
     end else begin
       if (cfg_write) begin
         hash_key_valid <= 1'b0;
+      end
+
+      // Refused record
+      if (act_clear && refusal) begin
+        abandon_held <= clear_abandon;
+      end
+
+      if (act_end && beat_eop && abandon_held) begin
+        state <= STATE_ABANDON;
+      end
+
+      if (state == STATE_ABANDON && out_ready) begin
+        state <= STATE_IDLE;
+        abandon_held <= 1'b0;
       end
 
       // GHASH
@@ -605,7 +635,11 @@ module tlsrx_stream (
       dup <= dup | byte_range(piece_lo, piece_length);
     end
 
-    if (act_run) begin
+    if (act_end && abandon_held) begin
+      abandon_entry <= beat_entry;
+    end
+
+    if (act_run && !abandon_held) begin
       run_record <= desc_record;
       run_record_seq <= desc_record_seq;
       run_length <= desc_length;

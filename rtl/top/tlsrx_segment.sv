@@ -77,8 +77,10 @@ module tlsrx_segment
       c.full = 1'b0;
     end else if (valid_in && c.full) begin
       c.full = 1'b0;
+      // The lane has sent the code 3 of the record whose range it refused, so this clear carries none.
       if (c.state == OFFLOAD) begin
         opening = abandon;
+        opening.kind = KIND_CLEAR;
         c.state = SEARCH;
         c.reason = 2'd1;
         c.fragments = 1'b0;
