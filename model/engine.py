@@ -89,6 +89,7 @@ class Flow:
         self.state = IDLE
         self.key256 = False
         self.expected = 0
+        self.seen = False
         self.record_seq = 0
         self.record = 0
         self.header = b""
@@ -246,6 +247,7 @@ class Engine:
 
         if operation == SET_KEY:
             self.leave_offload_later(flow)
+            flow.seen = False
             flow.valid = True
             flow.state = IDLE
             flow.key256 = key256
@@ -333,16 +335,23 @@ class Engine:
         if flow.valid and flow.state == OFFLOAD and flow.full:
             self.leave_offload(flow, segment, TABLE_FULL)
 
+        seen = flow.seen
+        flow.seen = flow.valid
         if not flow.valid or flow.state == IDLE:
             flow.expected = end
             return segment
 
         if flow.state == ARMED:
             offset = seq_diff(flow.record_seq, seq)
-            if offset < 0:
+            if offset < 0 or seen and seq_diff(flow.expected, flow.record_seq) > 0:
+                # Bytes before the expected number are a retransmission and are not searched.
                 self.enter_search(flow, GAP)
-                flow.expected = seq
-                self.walk(flow, segment, 0)
+                behind = seq_diff(flow.expected, seq)
+                if behind <= 0:
+                    flow.expected = seq
+                    self.walk(flow, segment, 0)
+                elif behind < len(data):
+                    self.walk(flow, segment, behind)
             elif offset >= len(data):
                 flow.expected = end
             else:

@@ -864,10 +864,13 @@ def rearm():
     case = Case("rearm", [
         "Key change and re-arm under traffic: PASS, SET_KEY and ARM at a later record boundary after a",
         "KeyUpdate, a re-arm without PASS at a boundary and inside a record, a flow programmed",
-        "while other flows' segments are in flight, SET_KEY repeated under short records, and SET_KEY",
-        "right behind a segment whose records must finish under the old key, H and IV.",
+        "while other flows' segments are in flight, SET_KEY repeated under short records, SET_KEY",
+        "right behind a segment whose records must finish under the old key, H and IV, and ARM behind",
+        "the expected sequence number. Ingress fields are random while in_valid is low.",
     ])
     case.param("timeout", 400000)
+    case.param("idle_fields", 1)
+    fresh_commands(case)
 
     # KEY CHANGE
     # Records 3 on are under the new key and start again at record number 0, as after a KeyUpdate.
@@ -960,6 +963,7 @@ def rearm():
     case.barrier()
 
     key_changes(case)
+    armed_behind(case)
     case.end()
     return case
 
@@ -1650,6 +1654,58 @@ def tag_correct(cipher, static_iv, record, data):
     hash_key = gcm.hash_key(cipher)
     tag = gcm.tag_of(cipher, hash_key, j0, data[:tls.HEADER_BYTES], ciphertext)
     return tag == data[tag_start:]
+
+
+def armed_behind(case):
+    # ARM behind the expected sequence number: flows in IDLE, OFFLOAD and SEARCH receive records 0
+    # to 4 and a few bytes of record 5, ARM at record 2, and a copy of older bytes that starts before
+    # or beyond the armed byte. Then the stream goes on from the expected sequence number.
+    variants = [(state, start) for state in (engine.IDLE, engine.OFFLOAD, engine.SEARCH) for start in (1, 2)]
+    for k, (state, start) in enumerate(variants):
+        stream = Stream(case, 64 + 5 * k)
+        for _ in range(8):
+            stream.add_record(80)
+        if state == engine.SEARCH:
+            # Handshake headers are walked but never searched, so the flow stays in SEARCH.
+            for index in range(6):
+                stream.data[stream.offset(index)] = 22
+        stream.program()
+        if state == engine.OFFLOAD:
+            stream.arm()
+        elif state == engine.SEARCH:
+            case.arm(stream.flow, stream.at(-40), stream.number(0))
+        # In OFFLOAD the flow stops in record 5's header, so no record is in progress at the ARM.
+        received = stream.offset(5, 5 if state == engine.OFFLOAD else 7)
+        stream.send(0, stream.offset(3))
+        stream.send(stream.offset(3), received)
+        case.barrier()
+        stream.arm(2)
+        stream.send(stream.offset(start, 3), stream.offset(start + 3))
+        case.read_context(stream.flow)
+        stream.send(received, len(stream.data))
+    case.barrier()
+
+
+def fresh_commands(case):
+    # SET_KEY and ARM to flows whose contexts were never written, then traffic on the last of them.
+    # The streams draw from their own generator, so the rest of the case stays as it was.
+    shared = case.random
+    case.random = random.Random(f"{SEED}-{case.name}-fresh")
+    streams = [Stream(case, 129 + 2 * k) for k in range(64)]
+    first = streams[0]
+    first.add_record(100)
+    first.add_record(100)
+    case.stage(engine.KEY, first.key)
+    case.stage(engine.HASH, AES(first.key).encrypt(bytes(16)))
+    case.stage(engine.IV, first.static_iv)
+    for stream in streams:
+        case.command(stream.flow, engine.SET_KEY)
+        case.arm(stream.flow, first.at(0), first.number(0))
+    case.fence()
+    for start, stop in first.cuts([60]):
+        case.segment(streams[-1].flow, first.at(start), bytes(first.data[start:stop]))
+    case.barrier()
+    case.random = shared
 
 
 RUNS = {

@@ -190,11 +190,15 @@ module tlsrx_tb;
   string       cases_dir;
   int unsigned seed;
   int unsigned ingress_random;
+  int unsigned idle_random;
   int unsigned egress_random;
   int unsigned host_random;
   int          out_ready_pct;
   int          rsync_ready_pct;
   int          timeout_cycles;
+  bit          idle_fields;              // ingress fields random while in_valid is low
+  int          named_flows [$];
+  int          idle_flow;                // flow of the last COMMAND written
 
   // CASE STEPS
   int          step_kind [$];
@@ -468,6 +472,8 @@ module tlsrx_tb;
           add_step(STEP_PARAM, 2, decimal_value(words[2]), 0, line_number, section_items);
         end else if (words[1] == "timeout") begin
           timeout_cycles = decimal_value(words[2]);
+        end else if (words[1] == "idle_fields") begin
+          idle_fields = decimal_value(words[2]) != 0;
         end
       end else if (tag == "S") begin
         segment_flow.push_back(decimal_value(words[1]));
@@ -582,6 +588,11 @@ module tlsrx_tb;
     end
     section_end.push_back(step_kind.size() - 1);
     section_reset.push_back(0);
+    for (int flow = 0; flow < 256; flow++) begin
+      if (flow_named[flow]) begin
+        named_flows.push_back(flow);
+      end
+    end
   endtask
 
   function automatic void add_step(input int kind, input int unsigned a, input int unsigned b, input int flags,
@@ -796,7 +807,29 @@ module tlsrx_tb;
     end
     if (presented_lane < 0) begin
       in_valid = 1'b0;
+      if (idle_fields) begin
+        drive_idle_fields();
+      end
     end
+  endfunction
+
+  // Half the idle beats name the flow of the last command, and a quarter another flow of the case,
+  // so that they meet valid contexts.
+  function automatic void drive_idle_fields();
+    for (int word = 0; word < 4; word++) begin
+      in_data[32 * word +: 32] = next_random(idle_random);
+    end
+    in_sop = next_random(idle_random) % 2;
+    in_eop = next_random(idle_random) % 2;
+    in_bytes = 4'(next_random(idle_random));
+    in_flow = 8'(next_random(idle_random));
+    if (next_random(idle_random) % 2 == 0) begin
+      in_flow = 8'(idle_flow);
+    end else if (named_flows.size() > 0 && next_random(idle_random) % 2 == 0) begin
+      in_flow = 8'(named_flows[next_random(idle_random) % named_flows.size()]);
+    end
+    in_seq = next_random(idle_random);
+    in_len = 16'(next_random(idle_random));
   endfunction
 
   function automatic void segment_finished(input int ordinal);
@@ -1432,6 +1465,9 @@ module tlsrx_tb;
       return;
     end
     if (step_kind[step] == STEP_WRITE) begin
+      if (step_a[step][11:0] == ADDR_COMMAND[11:0]) begin
+        idle_flow = int'(step_b[step][7:0]);
+      end
       ahb_transfer(1'b1, step_a[step], step_b[step], 3'(step_size[step]), 3'b000, 1'b1, value, error, cycles);
       if (error != want_error) begin
         fail($sformatf("%s: write of %h to %h got %s", where, step_b[step], step_a[step], answer_name(error)));
@@ -2826,6 +2862,7 @@ module tlsrx_tb;
       seed = 1;
     end
     ingress_random = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    idle_random = 32'h7F4A_7C15 ^ (seed * 32'h0101_0101);
     egress_random = 32'h7F4A_7C15 ^ (seed * 32'h0001_0003);
     host_random = 32'h2545_F491 ^ (seed * 32'h0100_0001);
     if (ingress_random == 0 || egress_random == 0 || host_random == 0) begin

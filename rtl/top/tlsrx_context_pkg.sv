@@ -28,10 +28,10 @@ package tlsrx_context_pkg;
   // is the armed sequence number. In a record body record_end is start + 5 + length, which a lane
   // walker's own copy does not keep. With stash set, expected holds the low half of the record
   // number that a pending abandon reports. Ciphered tells that a fragment of the current record
-  // holds ciphertext. The spare bit fills the memory word.
+  // holds ciphertext. Seen tells that a segment arrived since SET_KEY, so expected holds its end.
   typedef struct packed {
     logic [63:0] record;
-    logic        spare;
+    logic        seen;
     logic        ciphered;
     logic [1:0]  record_type;
     logic        stash;

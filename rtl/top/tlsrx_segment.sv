@@ -32,6 +32,11 @@ module tlsrx_segment
   assign end_margin = context_in.record_end - segment_end;
   assign fits = !end_margin[31];
 
+  // ARMED: the expected number is already past the armed one
+  logic [31:0] armed_passed;
+
+  assign armed_passed = context_in.record_end - context_in.expected;
+
   // Duplicate bytes at the segment start, whole and as the count for the first beat
   logic [15:0] behind_left;
   logic [4:0]  behind_head;
@@ -101,13 +106,21 @@ module tlsrx_segment
     end_left = (to_end[31:17] != 15'd0) ? 17'h1FFFF : to_end[16:0];
 
     if (valid_in) begin
+      c.seen = 1'b1;
       case (c.state)
         ARMED: begin
-          if (to_end[31]) begin
+          // With stash set, expected holds a record number and is not compared.
+          if (to_end[31] || context_in.seen && !context_in.stash && armed_passed[31]) begin
             c.state = SEARCH;
             c.reason = 2'd0;
-            c.expected = segment_seq;
             c.record_length = 15'd0;
+            if (ahead || context_in.stash) begin
+              c.expected = segment_seq;
+            end else begin
+              dup_left = behind_left;
+              dup_head = behind_head;
+              in_order = 1'b1;
+            end
           end
         end
         OFFLOAD: begin

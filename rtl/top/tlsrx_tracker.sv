@@ -461,6 +461,7 @@ module tlsrx_tracker
 
   tlsrx_walker u_walker (
     .context_in       (walker_context),
+    .beat_valid_in    (walk_valid),
     .valid_in         (walker_context_valid),
     .fragment_in      (walker_fragment),
     .dup_left_in      (walker_dup_left),
@@ -854,6 +855,7 @@ module tlsrx_tracker
           end
         end
         c.state = IDLE;
+        c.seen = 1'b0;
         c.key256 = key256;
         c.fragments = 1'b0;
         c.ciphered = 1'b0;

@@ -3,6 +3,7 @@ module tlsrx_walker
   import tlsrx_context_pkg::*;
 (
   input  context_t      context_in,
+  input  logic          beat_valid_in,
   input  logic          valid_in,
   input  logic          fragment_in,
   input  logic [15:0]   dup_left_in,
@@ -412,7 +413,7 @@ module tlsrx_walker
   // A clear at the segment start leaves the flow outside OFFLOAD, so no run of the current record
   // follows it in the same beat.
   always_comb begin
-    assert (!(valid_in && opening.kind != 2'd0 && continuation_valid))
+    assert (!(beat_valid_in && valid_in && opening.kind != 2'd0 && continuation_valid))
       else $error("opening clear and current-record run in one beat");
   end
 
