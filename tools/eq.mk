@@ -100,7 +100,8 @@ eq-lane-bad: $(EQ_LANE)/in/ref.v $(EQ_LANE)/in/net.v $(EQ_LANE)/in/stages/hints.
 	  else echo "$(EQ_LANE_BAD): eqcheck exit $$status, where 1 was expected"; exit 1; fi
 
 # RELEASE 1.2
-# The tracker and the combine unit against their versions in release 1.2's commit. eqcheck takes
+# The combine unit against its version in release 1.2's commit. The tracker's function changes in
+# release 1.5, so it is no longer compared. eqcheck takes
 # no RTL as the candidate (REJECTED, candidate-unparsable: parameters on an instance), so each
 # version is synthesized alone with tools/synth.tcl, which keeps every register, and the two
 # netlists are compared. The golden's sources all come from the release commit.
@@ -109,17 +110,12 @@ EQ_RELEASE = $(EQ_DIR)/release
 EQ_RELEASE_BUDGET_S ?= 300
 EQ_RELEASE_LIBS = $(EQ_CELL_LIBS) $(addprefix $(EQ_LIB_DIR)/,fakeram_256x128.lib fakeram_256x64.lib)
 
-EQ_RELEASE_MODULES = tlsrx_tracker tlsrx_combine
-EQ_SOURCES_tlsrx_tracker = rtl/top/tlsrx_context_pkg.sv rtl/common/tlsrx_sram_256x128.sv \
-  rtl/common/tlsrx_sram_256x64.sv rtl/top/tlsrx_segment.sv rtl/top/tlsrx_walker.sv rtl/top/tlsrx_notice_apply.sv \
-  rtl/top/tlsrx_tracker.sv
+EQ_RELEASE_MODULES = tlsrx_combine
 EQ_SOURCES_tlsrx_combine = rtl/common/tlsrx_gf128_mul.sv rtl/common/tlsrx_gf128_square.sv \
   rtl/common/tlsrx_gf128_step.sv rtl/top/tlsrx_combine.sv
 
-# The tracker keeps its registers one to one. The combine unit's power_response is a copy of power
-# with the same next state and no reset, so there the registers are left free and the copy may
-# differ from power only before the first clock edge.
-EQ_CLAIM_tlsrx_tracker = 'mode: strict' 'registers: paired'
+# The combine unit's power_response is a copy of power with the same next state and no reset, so
+# the registers are left free and the copy may differ from power only before the first clock edge.
 EQ_CLAIM_tlsrx_combine = 'mode: settled' 'settle_ticks: 1'
 
 $(EQ_RELEASE)/source/commit.txt:
@@ -163,8 +159,6 @@ $(foreach module,$(EQ_RELEASE_MODULES),$(eval $(call eq_release_rules,$(module))
 
 .PHONY: eq-release eq-release-bad
 eq-release: $(foreach module,$(EQ_RELEASE_MODULES),$(EQ_RELEASE)/$(module)/in/release.v $(EQ_RELEASE)/$(module)/in/present.v)
-	$(call eq_release_job,$(EQ_RELEASE)/tlsrx_tracker,tlsrx_tracker,$(EQ_CLAIM_tlsrx_tracker))
-	$(call eq_run,$(EQ_RELEASE)/tlsrx_tracker,eqcheck.out)
 	$(call eq_release_job,$(EQ_RELEASE)/tlsrx_combine,tlsrx_combine,$(EQ_CLAIM_tlsrx_combine))
 	$(call eq_run,$(EQ_RELEASE)/tlsrx_combine,eqcheck.out)
 

@@ -61,3 +61,24 @@ saturation: $(SIM_CELLS)
 	  --threads $(SIM_THREADS) +test=tag_saturate +cases=tests/cases +period_ns=0.943 \
 	  > $(SATURATION_DIR)/sim.log 2>&1; status=$$?; tail -n 8 $(SATURATION_DIR)/sim.log; test $$status -eq 0
 	grep -q '^BENCH PASS' $(SATURATION_DIR)/sim.log && ! grep -q 'BENCH FAIL' $(SATURATION_DIR)/sim.log
+
+# RANDOM START
+# The walker's assertions read the lane context copies, which no reset clears. A four-state run
+# starts them at X, which hides an assertion that fires on an invalid ingress beat, so the rearm run,
+# whose ingress fields are random while in_valid is low, runs here from random two-state starts of
+# the engine as well.
+RANDOM_START_DIR = $(CHECK_DIR)/random_start
+RANDOM_STARTS = 1 2 3
+
+.PHONY: random-start
+random-start: $(SIM_CELLS)
+	@mkdir -p $(RANDOM_START_DIR)
+	printf '%s\n' $(SIM_CELLS) $(SIM_MACROS) $(TOP_SOURCES) tb/tlsrx_tb_ports.sv tb/tlsrx_tb.sv > $(RANDOM_START_DIR)/files.f
+	@for start in $(RANDOM_STARTS); do \
+	  log=$(RANDOM_START_DIR)/rearm_$$start.log; \
+	  timeout $(SIM_TIMEOUT) $(SIM) sim -f $(RANDOM_START_DIR)/files.f --top tlsrx_tb --seed $(SIM_SEED) \
+	    --threads $(SIM_THREADS) --two-state=random:$$start --two-state-module tlsrx \
+	    +test=rearm +cases=tests/cases +period_ns=0.943 > $$log 2>&1; status=$$?; \
+	  tail -n 3 $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log; then \
+	    echo "$$log: the run from random start $$start failed"; exit 1; fi; done
