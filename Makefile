@@ -81,8 +81,8 @@ endef
 # CONTINUOUS INTEGRATION
 # Three chains run side by side: each level's function run, and the builds with their checks.
 CI_DIR = build/ci
-CI_STEPS = signoff-top signoff-lane model checks-bad synth-lane place-lane equivalence-lane synth-top \
-  release-equivalence early-lane early-top
+CI_STEPS = signoff-top signoff-lane random-start model checks-bad synth-lane place-lane equivalence-lane \
+  synth-top release-equivalence early-lane early-top
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
 $(eval $(call step_rules,$(CI_DIR),ci-))
@@ -90,6 +90,7 @@ $(eval $(call step_rules,$(CI_DIR),ci-))
 ci:
 	$(call step_summary,$(CI_DIR),$(CI_STEPS),-j 3)
 
+$(CI_DIR)/status/random-start: | $(CI_DIR)/status/signoff-lane
 $(CI_DIR)/status/checks-bad: | $(CI_DIR)/status/model
 $(CI_DIR)/status/synth-lane: | $(CI_DIR)/status/checks-bad
 $(CI_DIR)/status/place-lane: | $(CI_DIR)/status/synth-lane
@@ -113,6 +114,9 @@ ci-signoff-top:
 
 ci-signoff-lane:
 	$(call signoff_verdict,signoff/tlsrx_lane.toml,$(CI_DIR)/so_lane,--only $(CI_FUNCTION) -j $(SIGNOFF_JOBS),PARTIAL OPEN)
+
+ci-random-start:
+	$(MAKE) random-start
 
 ci-checks-bad:
 	$(MAKE) checks-bad pnr-check-floorplan-test check-scan-enable-bad
@@ -149,7 +153,7 @@ ci-early-top:
 SIGNOFF_DIR = build/signoff
 SIGNOFF_WHOLE_JOBS = 12
 SIGNOFF_STEPS = synth-lane synth-top release-equivalence layout-lane layout-top verdict-lane verdict-top checks \
-  saturation
+  saturation random-start
 
 $(eval $(call step_rules,$(SIGNOFF_DIR),signoff-))
 
@@ -204,6 +208,10 @@ signoff-checks:
 # The bench's tag_saturate run, which is too long for the sign-off's bench runs.
 signoff-saturation:
 	$(MAKE) saturation
+
+# The rearm run from random two-state starts, which four-state runs cannot give.
+signoff-random-start:
+	$(MAKE) random-start
 
 # RECORD
 # The release bars compare each run's figures with runs/signoff.csv and cannot write it. After a
