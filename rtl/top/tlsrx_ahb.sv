@@ -54,21 +54,22 @@ module tlsrx_ahb (
   // ADDRESS PHASE
   // The address phase is registered as it comes and decoded in the first data cycle, which is
   // always a wait state. So every AHB input reaches a register through at most one gate. While a
-  // stale request is up, or a write deferred behind it is not yet performed, a transfer waits here
-  // undecoded.
+  // stale request is up, the staging registers are being cleared, or a write held behind them is
+  // not yet performed, a transfer waits here undecoded.
   logic         requested;
   logic         waiting;
   logic         pending;
   logic         holding;
   logic         stage_held;
-  logic         deferred_valid;
+  logic         write_valid;
+  logic         clear;
   logic [11:0]  address;
   logic         address_write;
   logic [2:0]   address_size;
   logic         start;
 
   assign start = hsel && htrans[1] && hready;
-  assign stage_held = request_stale || deferred_valid;
+  assign stage_held = request_stale || write_valid || clear;
   assign holding = pending && stage_held;
 
   always_ff @(posedge clk) begin
@@ -134,8 +135,7 @@ module tlsrx_ahb (
   // SLAVE STATE
   // While the synchronized reset is low, hreadyout is high at the port, so a transfer whose data
   // phase ends in reset, or that starts in the last reset cycle, completes with OKAY. Of these only
-  // a fabric-side write that starts in the last reset cycle is taken. While a stale request is up
-  // that write is deferred until the request has fallen and the staging registers are cleared.
+  // a fabric-side write that starts in the last reset cycle is taken.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= IDLE;
@@ -205,44 +205,39 @@ module tlsrx_ahb (
     end
   end
 
-  // DEFERRED WRITE
-  // Only the write taken in the last reset cycle can meet a stale request, since every later transfer
-  // waits for it.
-  logic         deferred_write;
-  logic [11:0]  deferred_address;
-  logic [31:0]  deferred_data;
-
-  assign deferred_write = deferred_valid && !request_stale;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      deferred_valid <= 1'b0;
-    end else if (fabric_write && request_stale) begin
-      deferred_valid <= 1'b1;
-    end else if (deferred_write) begin
-      deferred_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fabric_write && request_stale) begin
-      deferred_address <= address;
-      deferred_data <= hwdata;
-    end
-  end
-
-  // REGISTER FILE
-  // The staging registers hold still while a request is up, so a fabric reset clears them only once a
-  // stale request has fallen.
-  logic         clear;
+  // STAGING WRITE
+  // A fabric-side write reaches the registers in the cycle after its data phase. The write taken in
+  // the last reset cycle can meet a stale request, since every later transfer waits for it, and
+  // then stays here until the request has fallen and the staging registers are cleared. The clear
+  // is registered, so that it reaches the registers as an enable from a flip-flop, as the reset did.
   logic         stage_write;
   logic [11:0]  stage_address;
   logic [31:0]  stage_data;
 
-  assign clear = (!rst_n || request_stale) && !request_up;
-  assign stage_write = (fabric_write && !request_stale) || deferred_write;
-  assign stage_address = deferred_write ? deferred_address : address;
-  assign stage_data = deferred_write ? deferred_data : hwdata;
+  assign stage_write = write_valid && !request_stale && !clear;
+
+  always_ff @(posedge clk) begin
+    clear <= (!rst_n || request_stale) && !request_up;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else if (fabric_write) begin
+      write_valid <= 1'b1;
+    end else if (stage_write) begin
+      write_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fabric_write) begin
+      stage_address <= address;
+      stage_data <= hwdata;
+    end
+  end
+
+  // REGISTER FILE
   assign command_is_read = access_write && access_register == 3'd3 && access_data[11:8] == 4'd5;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_stage_iv
