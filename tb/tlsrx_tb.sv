@@ -2212,10 +2212,113 @@ module tlsrx_tb;
     $display("BENCH INFO stale acknowledge: 3 rounds checked");
   endtask
 
+  // As above, but the master goes on through the reset with back-to-back writes to IV0 to IV2, the
+  // last sampled on the second rising edge after the pin rises, while the READ still runs on the core
+  // side. That write must complete at once and take effect after the clear, and no earlier one may.
+  task automatic reset_edge_write();
+    int keyed;
+    int lane;
+    int busy;
+    int waiting;
+    int segment;
+    byte bytes[$];
+    bit read_done;
+    logic [31:0] value;
+    string where;
+    where = "write on the second edge behind a stale request";
+    keyed = pick_flow(1'b1, -1);
+    lane = (keyed + 1) % 4;
+    busy = spare_flow(lane, -1);
+    waiting = spare_flow(lane, busy);
+    if (keyed < 0 || waiting < 0) begin
+      fail({where, ": no spare flows"});
+      return;
+    end
+    for (int k = 0; k < 6000; k++) begin
+      bytes.push_back(8'(next_random(host_random)));
+    end
+    segment = segment_flow.size();
+    void'(add_segment(busy, flow_next_seq[busy], bytes, 1'b0));
+    expect_pass_through(segment);
+    while (!(lane_open[lane] && lane_beat[lane] > 4)) begin
+      @(posedge clk_core);
+    end
+    value = 32'h00EE_0000 | (next_random(host_random) & 32'hFFFF);
+    read_done = 1'b0;
+    fork
+      begin
+        bit error;
+        logic [31:0] unused;
+        int cycles;
+        ahb_transfer(1'b1, ADDR_COMMAND, (OP_READ << 8) | waiting, 3'b010, 3'b000, 1'b1, unused, error, cycles);
+        read_done = 1'b1;
+      end
+      begin
+        int count;
+        int after_rise;
+        wait (ahb_started);
+        repeat (8) @(posedge clk_fabric);
+        #(fabric_drive_ns);
+        avoid_edges();
+        rst_fabric_n = 1'b0;
+        wait (read_done);
+        ahb_busy = 1'b1;
+        fork
+          begin
+            #(RESET_MIN_NS);
+            avoid_edges();
+            rst_fabric_n = 1'b1;
+          end
+        join_none
+        count = 0;
+        after_rise = 0;
+        forever begin
+          @(posedge clk_fabric);
+          if (rst_fabric_n === 1'b1) begin
+            after_rise++;
+          end
+          #(fabric_drive_ns);
+          hwdata = (count > 0) ? ((after_rise == 2) ? value : 32'h0003_0000 | (count - 1)) : '0;
+          if (after_rise >= 2) begin
+            break;
+          end
+          hsel = 1'b1;
+          haddr = (after_rise == 1) ? ADDR_IV0 + 4 : ADDR_IV0 + 4 * (count % 3);
+          htrans = 2'b10;
+          hwrite = 1'b1;
+          hsize = 3'b010;
+          count++;
+        end
+        hsel = 1'b0;
+        htrans = 2'b00;
+        haddr = '0;
+        hwrite = 1'b0;
+        @(posedge clk_fabric);
+        if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+          fail({where, ": the transfer sampled on the second edge did not complete at once with OKAY"});
+        end
+        #(fabric_drive_ns);
+        hwdata = '0;
+        ahb_busy = 1'b0;
+      end
+    join
+    if (!lane_open[lane]) begin
+      fail({where, ": the segment ended before the reset"});
+    end
+    wait_core_side_up(where);
+    expect_read(ADDR_IV0 + 4, value, 32'hFFFF_FFFF, 1'b0, {where, ": IV1"});
+    expect_read(ADDR_IV0, 32'h0, 32'hFFFF_FFFF, 1'b0, {where, ": IV0"});
+    expect_read(ADDR_IV0 + 8, 32'h0, 32'hFFFF_FFFF, 1'b0, {where, ": IV2"});
+    fence();
+    wait_items(live_item.size());
+    $display("BENCH INFO write on the second edge behind a stale request: checked");
+  endtask
+
   task automatic reset_access_checks();
     reset_write_stream();
     reset_arm_handover();
     reset_stale_acknowledge();
+    reset_edge_write();
   endtask
 
   // TAG FAILURES
