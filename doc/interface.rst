@@ -92,8 +92,10 @@ as an error of the source.
 
 ``in_ready`` is low while the core reset is asserted, during the first 16 cycles after it is
 released, and while the tracker's context update queue is nearly full. ``in_lane_ready[i]`` is low
-while lane ``i`` lacks room for a beat, and while a segment of a flow that has fragments waits for
-its lane's notice (see Out-of-order segments).
+while lane ``i`` lacks room for a beat, while a segment of a flow that has fragments waits for its
+lane's notice (see Out-of-order segments), and while a command for a flow of lane ``i`` waits to be
+performed (see Commands). While lane ``i`` has no open segment, or its open
+segment can end with the next beat, ``in_lane_ready[i]`` is high in at most every other cycle.
 
 Throughput
 ~~~~~~~~~~
@@ -137,11 +139,12 @@ Egress
        first header byte.
    * - ``out_plain[15:0]``
      - out
-     - Byte ``i`` was ciphertext and is now plaintext. It is covered by the record's verdict.
+     - Byte ``i`` was ciphertext and is now plaintext. It is covered by the record's verdict. 0 on
+       status beats.
    * - ``out_dup[15:0]``
      - out
      - Byte ``i`` repeats bytes already received and was not authenticated here. The receiver
-       must discard it. It is passed unchanged.
+       must discard it. It is passed unchanged. 0 on status beats.
 
 Every ingress beat leaves as exactly one data beat with the same framing, flow and bytes, except
 that decrypted bytes are replaced. Bytes that are neither plain nor duplicate (record headers, tags,
@@ -170,11 +173,11 @@ Status word
      - code
      - 1: decrypted, tag correct. 2: decrypted, tag wrong. 3: abandoned.
 
-A flow that is offloaded gives one status beat for each record that it decrypts, after the data
-beat that holds the record's last byte has left. A record that was partly decrypted when the flow
-fell back to pass-through gives code 3 (its plaintext bytes were not authenticated). Records of a
-flow that is not offloaded give no status. Status beats of one flow may come in any order relative
-to each other and to the flow's later data beats.
+A flow that is offloaded gives one status beat for each record that it decrypts, after the data beat
+that holds the record's last byte and the data beat that completed the record have left. A record
+that was partly decrypted when the flow fell back to pass-through gives code 3 (its plaintext bytes
+were not authenticated). Records of a flow that is not offloaded give no status. Status beats of one
+flow may come in any order relative to each other and to the flow's later data beats.
 
 Resync requests
 ---------------
@@ -298,8 +301,9 @@ Registers
 Every access to a core-side register crosses to ``clk_core``. The slave inserts wait states until
 the core side has performed it. While the core side is in reset, such an access gets the ERROR
 response and nothing is performed. An access that is waiting when the core reset is asserted ends
-with the ERROR response and is not performed. Fabric-side registers answer after one wait state
-whatever the state of the core side.
+with the ERROR response, unless the core side performed it before the reset and its answer arrives
+first: it then ends with OKAY. Either way the reset clears its effect. Fabric-side registers answer
+after one wait state whatever the state of the core side, except after a fabric reset (see Resets).
 
 Commands
 ~~~~~~~~
@@ -329,13 +333,18 @@ Commands
        ``STATUS[1]`` set.
    * - 5
      - ``READ``
-     - Copies the flow's context into ``CTX0`` to ``CTX3``.
+     - Copies the flow's context into ``CTX0`` to ``CTX3``. A ``READ`` shows the context as the
+       commands performed before it left it, also before they take effect at the flow's next
+       segment.
 
 ``CTX0``: [2:0] state (0 ``IDLE``, 1 ``ARMED``, 2 ``OFFLOAD``, 3 ``SEARCH``, 4 ``CANDIDATE``,
-5 ``CONFIRMED``), [3] AES-256, [4] fragments open, [5] resync request pending, [31] context valid.
+5 ``CONFIRMED``), [3] AES-256, [4] received bytes lie beyond the expected sequence number,
+[5] resync request pending, [31] context valid.
 ``CTX1``: expected sequence number. ``CTX2``: sequence number of the current record's header (or of
 the candidate). ``CTX3``: low 32 bits of the current record number. For an invalid context only
-the valid bit and the state are defined.
+the valid bit and the state are defined. A ``READ`` includes a lane's report of the flow's last
+segment only once the report has entered the context update queue. Until then ``CTX1`` and
+``CTX0[4]`` are the tracker's own values.
 
 Writes to read-only registers get OKAY and are ignored. Reads of ``COMMAND`` and ``STATUS_CLEAR``
 return 0. A core reset clears ``STATUS``, ``RESYNC_DEFERRED`` and ``TAG_FAILURES``, and a fabric reset
@@ -374,7 +383,10 @@ between a TLS KeyUpdate and the new ``ARM`` fail their tag check and are left to
 The order of a command against traffic of the same flow is free: a command takes effect at the
 flow's next segment start after the core side has performed it, and segments already accepted
 finish under the old context. The core side performs a command only while its flow's lane has no
-open segment, so the access waits for as long as a segment of that lane stays open.
+open segment, so the access waits for as long as a segment of that lane stays open. A ``SET_KEY``
+then also waits until the lane has finished every segment accepted before it, with their tag checks
+and the joins those wait for, so its access also waits while ``out_ready`` holds the lane's output
+back.
 
 Flow states and framing
 -----------------------
@@ -383,12 +395,13 @@ Each flow has a context: state, expected sequence number, the current record's h
 and length, the record number and the key size. A core reset makes every context invalid, which
 reads as ``IDLE``.
 
-- ``IDLE``: every byte passes unchanged. The expected sequence number is the end of the flow's
-  last segment.
+- ``IDLE``: every byte passes unchanged. The expected sequence number is the highest end of the
+  flow's segments.
 - ``ARMED``: as ``IDLE`` until the in-order data reaches the armed sequence number. The record
   there is the armed record, and the flow is ``OFFLOAD`` from its header on. If a segment starts
-  beyond the armed sequence number, the flow goes to ``SEARCH`` (reason 1). ``CTX2`` holds the
-  armed sequence number.
+  beyond the armed sequence number, or the expected sequence number is already past it, the flow
+  goes to ``SEARCH`` (reason 1). Before the flow's first segment after ``SET_KEY`` the expected
+  sequence number is not compared. ``CTX2`` holds the armed sequence number.
 - ``OFFLOAD``: the engine walks the in-order data from record header to record header. Each header
   must be plausible (type 20 to 23, version 0x0303, length 17 to 16640), or the flow goes to
   ``SEARCH`` at that header (reason 3), and the search starts with that header's bytes. The bytes
@@ -396,11 +409,12 @@ reads as ``IDLE``.
 - ``SEARCH``: pass-through. The engine looks in the in-order data for a header of type 23, version
   0x0303 and length 17 to 16640. The first one found becomes the candidate: the flow goes to
   ``CANDIDATE`` and a resync request is sent with the candidate's sequence number.
-- ``CANDIDATE``: pass-through, following record lengths from the candidate. An implausible header
-  at a walked boundary, or a gap, sends the flow back to ``SEARCH``. A ``CONFIRM`` that matches the
-  candidate makes it ``CONFIRMED``, with the current record number set to the confirmed number plus
-  the records walked since the candidate. A walked header is plausible by the ``OFFLOAD`` rule, and
-  the walked count rises at each header's first byte.
+- ``CANDIDATE``: pass-through, following record lengths from the candidate. An implausible header at
+  a walked boundary sends the flow back to ``SEARCH``, and the search starts with that header's
+  bytes. A gap sends it back to ``SEARCH`` too. A ``CONFIRM`` that matches the candidate makes it
+  ``CONFIRMED``, with the current record number set to the confirmed number plus the records walked
+  since the candidate. A walked header is plausible by the ``OFFLOAD`` rule, and the walked count
+  rises at each header's first byte.
 - ``CONFIRMED``: pass-through, following record lengths, until the first record header whose first
   byte arrives after the ``CONFIRM``, where the flow returns to ``OFFLOAD``.
 
@@ -412,11 +426,12 @@ Segments and the expected sequence number
 -----------------------------------------
 
 In ``OFFLOAD`` the expected sequence number is the end of the contiguous data received, including
-fragments that the lane has joined. In the other states it is the end of the flow's newest segment,
-so after a gap a late copy of the missing data lies behind it although the receiver never had it.
-That is why such bytes are not marked. A segment is split at the expected sequence number. The part before it is a
-retransmission: it passes unchanged, and in ``OFFLOAD`` it is marked in ``out_dup``. The part
-from it on is new. In other states nothing is authenticated, so no byte is marked.
+fragments that the lane has joined. In the other states it is the highest end of the flow's
+segments, so an older copy does not move it back, and after a gap a late copy of the missing data
+lies behind it although the receiver never had it. That is why such bytes are not marked. A segment
+is split at the expected sequence number. The part before it is a retransmission: it passes
+unchanged, and in ``OFFLOAD`` it is marked in ``out_dup``. The part from it on is new. In other
+states nothing is authenticated, so no byte is marked.
 
 In ``OFFLOAD``, new data inside the current record is decrypted, also when it lies ahead of the
 expected sequence number (out of order). New data that lies ahead of the expected sequence number
@@ -448,7 +463,8 @@ the GHASH of its complete 16-byte blocks, its ragged head and tail bytes and its
 - A flow that would need a fifth fragment goes to ``SEARCH`` (reason 2) at its next segment. The
   range that needed it, and the rest of that segment, pass unchanged with neither mask bit set. A
   fragment that holds only tag bytes takes a slot too. A join holds both its slots until its result
-  returns, so whether a range needs a fifth fragment can depend on the combine unit's queue.
+  returns, so whether a range needs a fifth fragment can depend on the combine unit's queue. A
+  join's result returns at most 450 core cycles after its lane sends it.
 - Linked fragments count as contiguous for the expected sequence number whether or not their join
   has returned.
 - When one fragment covers the whole record and no join is outstanding, the lane hashes the length
@@ -467,12 +483,13 @@ the GHASH of its complete 16-byte blocks, its ragged head and tail bytes and its
 Resync queue
 ------------
 
-Requests wait in a queue of 8 while ``rsync_ready`` is low. A flow whose request finds the queue
-full keeps it pending in its context and sets ``STATUS[0]``, and ``RESYNC_DEFERRED`` counts it. The
-request is then sent at a later walked record header, with that header as the new candidate, once
-there is room. The pending candidate moves along with the walk, and ``RESYNC_DEFERRED`` counts
-each flow once when its request becomes pending. A ``CONFIRM`` that matches a pending candidate is
-applied.
+Requests wait in a queue of 8, the one presented on ``rsync_*`` among them, while ``rsync_ready`` is
+low. A flow whose request finds the queue full keeps it pending in its context and sets
+``STATUS[0]``, and ``RESYNC_DEFERRED`` counts it. The request is then sent at a later walked record
+header, with that header as the new candidate, once there is room. The pending candidate moves along
+with the walk, and ``RESYNC_DEFERRED`` counts each flow once when its request becomes pending. A
+flow that goes back to ``SEARCH`` drops its pending request, and a new candidate that finds the
+queue full is counted again. A ``CONFIRM`` that matches a pending candidate is applied.
 
 Resets
 ------
@@ -489,26 +506,31 @@ Resets
        (``IDLE``) and every fragment is freed. ``in_ready``, ``in_lane_ready``, ``out_valid`` and
        ``rsync_valid`` are low from the assertion until 16 core cycles after the release. The
        fabric side sees the reset within three fabric cycles. A core-side access then gets ERROR,
-       and one waiting ends with ERROR. Fabric-side registers keep their values.
+       and one waiting ends with ERROR unless its answer arrived first. Fabric-side registers keep
+       their values.
    * - ``rst_fabric_n`` alone
      - 20 ns
      - Clears the AHB-Lite slave and the staging registers. ``hreadyout`` is high and ``hresp``
-       OKAY during reset. A core-side operation already handed to the core side completes there;
-       otherwise none is performed. The core side keeps all flow state, ``STATUS`` and
+       OKAY during reset. A core-side operation already handed to the core side completes there
+       with the staged operands, and the staging registers are cleared once it has; otherwise none
+       is performed. The core side keeps all flow state, ``STATUS`` and
        ``TAG_FAILURES``, and traffic continues.
    * - both
      - 20 ns
      - Both of the above.
 
-The slave leaves its reset on the second rising edge of ``clk_fabric`` after ``rst_fabric_n``
-rises, through its synchronizer. A transfer whose address phase falls in the first fabric cycle
-after the pin rises completes at once with OKAY and no wait state: a write to a fabric-side
-register is performed, nothing else is, and a read returns no defined data. From the next cycle on,
-transfers are served as usual. The fabric side's view of the core reset is cleared by the fabric
-reset too, so after any fabric reset, alone or with the core reset, ``CORE_RESET`` reads 1 and
-core-side accesses get ERROR for two more fabric cycles. After a core reset, core-side accesses
-get ERROR until the fabric side sees the core side out of reset. The first core-side read that
-gets OKAY returns ``TAG_FAILURES`` as held after a fabric reset alone, and as 0 after a core reset.
+The slave leaves its reset on the second rising edge of ``clk_fabric`` after ``rst_fabric_n`` rises,
+through its synchronizer. A transfer whose address phase is sampled on that second rising edge
+completes at once with OKAY and no wait state: a write to a fabric-side register is performed,
+nothing else is, and a read returns no defined data. A transfer sampled on an earlier edge has no
+effect. From the next cycle on, transfers are served as usual. While an operation handed to the core
+side before the reset still runs there, a write taken on that edge takes effect once the operation
+has completed, and every later transfer waits until then. The fabric side's view of the core reset
+is cleared by the fabric reset too, so after any fabric reset, alone or with the core reset,
+``CORE_RESET`` reads 1 and core-side accesses get ERROR for two more fabric cycles. After a core
+reset, core-side accesses get ERROR until the fabric side sees the core side out of reset. The first
+core-side read that gets OKAY returns ``TAG_FAILURES`` as held after a fabric reset alone, and as 0
+after a core reset.
 
 20 ns is eight fabric cycles. It covers the synchronizers (three cycles of the destination clock)
 and the bridge handshake (request and acknowledge each cross one synchronizer). SRAM contents

@@ -213,7 +213,7 @@ The models had to fix the following points, which the specification must state.
   A clear keeps every fragment of such a record, joins in flight included, and the record still
   gets its status beat.
 - Once a flow needs a fifth fragment, its lane hashes nothing more of that flow until the clear.
-  New bytes pass unchanged, and covered bytes are still marked duplicate.
+  The range that needed it and the rest of that segment pass unchanged with neither mask bit set.
 - Outside offload no byte is marked duplicate. There the expected sequence number follows the
   newest data, so a late copy of a gap lies behind it although the receiver never had it.
 - A gap in ``CONFIRMED`` sends the flow to ``SEARCH``, as in ``CANDIDATE``.

@@ -110,9 +110,6 @@ Rules the model applies where the interface note is open
    * - ``out_dup`` outside ``OFFLOAD``
      - Only a flow in ``OFFLOAD`` marks bytes behind the expected sequence number as duplicates. Every
        byte of a flow in any other state has ``out_dup`` and ``out_plain`` low.
-   * - Expected sequence number
-     - Linked fragments count as contiguous whether or not their join has returned. In ``IDLE`` and
-       ``ARMED`` the expected sequence number is the end of the flow's last segment.
    * - Gap in a pass-through state
      - In ``SEARCH``, ``CANDIDATE`` and ``CONFIRMED`` a segment that starts beyond the expected
        sequence number sends the flow to ``SEARCH``, and the search starts afresh with that segment.
@@ -120,8 +117,6 @@ Rules the model applies where the interface note is open
    * - ``OFFLOAD`` with a header not yet parsed
      - A segment ahead of the expected sequence number while the current record's header is
        incomplete cannot be framed: ``SEARCH`` with reason 1.
-   * - Search after an implausible header
-     - The search covers the implausible header's bytes, so a header that starts inside it is found.
    * - Walked boundaries
      - In ``CANDIDATE`` a walked header is plausible by the ``OFFLOAD`` rule (type 20 to 23). The
        record count of a ``CONFIRM`` rises at the first byte of each walked header. ``CONFIRMED``
@@ -134,13 +129,6 @@ Rules the model applies where the interface note is open
        ``SET_KEY``) after at least one of its ciphertext bytes was decrypted and before all of it
        arrived. After a command, the status beat comes with the flow's next segment, before that
        segment's data beats. A record with no decrypted byte gets no status beat.
-   * - Fifth fragment
-     - The range that needs the fifth fragment, and the rest of its segment, pass unchanged with
-       ``out_plain`` and ``out_dup`` low. The flow goes to ``SEARCH`` with reason 2 at its next segment.
-   * - Deferred request
-     - ``RESYNC_DEFERRED`` counts a flow once when its request becomes pending, not again while it
-       waits. The pending candidate follows the walk, and the request leaves at the first plausible
-       walked header (or found candidate) with room in the queue.
    * - Writes to read-only registers
      - OKAY, and ignored. Reads of ``COMMAND`` and ``STATUS_CLEAR`` return 0 with OKAY.
    * - Core reset
@@ -169,7 +157,8 @@ with ``$fopen``, ``$fgets`` and ``$sscanf``.
    * - ``P name value``
      - Run parameter, applied when reached: ``out_ready_pct`` and ``rsync_ready_pct`` (chance in
        percent that the ready is high in a cycle, default 100), ``measure`` (1 when the run measures
-       throughput), ``timeout`` (watchdog in core cycles).
+       throughput), ``timeout`` (watchdog in core cycles), ``idle_fields`` (1 puts random values on
+       the ingress fields while ``in_valid`` is low).
    * - ``W addr data``
      - AHB-Lite write (hex) that must get OKAY. The testbench waits until it completes.
    * - ``WE addr data [size]``
@@ -328,12 +317,19 @@ other cycle only halves the lane's ready, which no data check sees.
      - A KeyUpdate on one flow (a record under the new key fails), ``PASS`` mid-record, ``SET_KEY`` and
        ``ARM`` at a later boundary. ``ARM`` without ``PASS`` at a boundary and mid-record on another
        flow. A flow programmed with ``W!`` while other flows' segments are in flight. ``PASS`` after a
-       record's header and a fragment of its tag alone. Last, 100 records of 40 bytes on flow 25 while
-       flow 29 of the same lane takes ``SET_KEY`` 300 times with ``W!``.
+       record's header and a fragment of its tag alone. Then 100 records of 40 bytes on flow 25 while
+       flow 29 of the same lane takes ``SET_KEY`` 300 times with ``W!``. Then ``SET_KEY`` right
+       behind the last beat of a segment of 40 short records, of a 1,516-byte record, with only H or
+       only the IV changed, and behind a record that waits for its join. Last, ``ARM`` behind the
+       expected sequence number on flows in ``IDLE``, ``OFFLOAD`` and ``SEARCH``, with a copy that
+       starts before and one that starts beyond the armed byte. The ingress fields are random while
+       ``in_valid`` is low, and 64 flows that were never written take ``SET_KEY`` and ``ARM``.
      - Records between ``PASS`` and the armed record pass unchanged without status, code 3 for the
        records cut short, record numbers after the re-arm, no status for the record whose fragment
        held only tag bytes. Code 1 and the plaintext of every short record while key writes meet its
-       tag check and keystream.
+       tag check and keystream. Code 1 under the old key, H and IV for every record accepted before
+       a ``SET_KEY``. ``SEARCH`` with reason 1 and nothing marked behind the expected sequence
+       number, ``CTX1`` read back.
      - R3
    * - ``short_segments``
      - Segments of 1 to 16 bytes rotating over 32 flows on four lanes, of one flow back to back, of
@@ -346,10 +342,20 @@ other cycle only halves the lane's ready, which no data check sees.
      - Offload on four flows, a reset at a quiet point, traffic before and after re-programming two of
        the flows with ``SET_KEY`` and ``ARM``.
      - Which registers keep their values, contexts invalid after a core reset (traffic passes
-       unchanged), offload kept after a fabric reset, offload again after re-programming. The
+       unchanged), offload kept after a fabric reset, offload again after re-programming. ``IV0`` to
+       ``IV2`` read 0 after the swept reset, ``CTX2`` and ``CTX3`` equal the staged words wherever the
+       ``ARM`` was performed, and the ``READ`` after the reset returns its flow's context. The
        testbench adds a reset sweep over one core-side access, and in ``reset_core`` a second one
-       over a write with a read right behind it (below).
+       over a write with a read right behind it (below). ``reset_fabric`` ends with back-to-back
+       ``IV`` writes through a fabric reset whose release is swept over eight phases, an ``ARM``
+       whose handover a fabric reset meets at 40 points, and a ``READ`` that waits behind a long
+       segment when a fabric reset comes, followed by a ``READ`` that must be performed.
      - R6
+
+The walker's assertions read the lanes' context copies, which no reset clears. In a four-state run
+they start at X, which hides an assertion that fires on an invalid ingress beat. ``make
+random-start`` therefore runs ``rearm`` from three random two-state starts of the engine as well, in
+``make ci`` and ``make signoff``.
 
 Rows R9 and R10 concern synthesis and the clock tree and have no run. The header-to-dispatch latency
 (R11) is not visible at the ports, so the case files carry no expectation for it. It is checked in
@@ -497,7 +503,7 @@ Two mutants of the top's control draw needed a scenario of their own:
   17.0 bits per cycle, below its floor of 17.8.
 
 Sign-off applies a mutant of the lane's own draw to all four lanes, because they share one netlist.
-Five of them needed a scenario of their own:
+Four of them needed a scenario of their own:
 
 - Slot 3's valid flag of fragment table entry 7 stuck at 0. A ``reorder`` scenario on flows of
   entries 7 and 10 sends a record's header alone, then three pieces ahead from the back, so the
@@ -512,18 +518,20 @@ Five of them needed a scenario of their own:
   it. The ``reorder`` scenario on flows 48 to 51 sends the header alone, two pieces ahead into slots
   0 and 1, then the first bytes into slot 2, which grow until they reach slot 0. The record numbers
   are 2 or 3 modulo 4. The join never happens, so the record gets no verdict.
-- The tag check's key size register inverted at its output, hold path included, so it toggles in
-  every cycle of a check. The AES request for the J0 block comes in a cycle where the toggled value is
-  right, unless a read of the key memory waits one cycle, and only a configuration write makes the
-  tag check's read wait. The last ``rearm`` scenario runs 100 records of 40 bytes on flow 25 while
-  flow 29 of the same lane takes ``SET_KEY`` 300 times. Some key writes fall on a tag check's read,
-  and that record gets code 2.
 - The keystream queue's bypass without its ``store_empty`` term drops a block pushed in a cycle
-  when the head is taken and another block waits in the store. The back-to-back short records of the
-  same ``rearm`` scenario bring the queue into that state, and a later beat of flow 25 is decrypted
+  when the head is taken and another block waits in the store. The ``rearm`` scenario that runs 100
+  records of 40 bytes on flow 25 while flow 29 of the same lane takes ``SET_KEY`` 300 times brings
+  the queue into that state, and a later beat of flow 25 is decrypted
   with the wrong keystream. No other run reaches it.
 
 Survivors that change no output:
+
+- The tag check's key size register inverted at its output, hold path included, so it toggles in
+  every cycle of a check (``u_tag.key256`` in the lane's draw). Every wait of the check before the
+  J0 request takes two cycles, so the AES request comes in a cycle where the toggled value is
+  right, unless a read of the key memory waits one cycle. Only a configuration write makes the tag
+  check's read wait, and a key write now waits until the tag check is idle, so no read waits. No
+  proof of this mutant has been run.
 
 - ``context_in.state == ARMED`` in the walker with state bit 2 stuck at 0 also matches ``CONFIRMED``,
   which already counts as walking, so ``walking`` is unchanged for all eight state codes.
@@ -666,11 +674,13 @@ bench outside sign-off on 26 December 2026, with and without the change, the mut
 ``in_lane_ready`` came in the same cycle in both. No bound of the specification can catch it, so it
 stays open.
 
-The mutants runs of 26 December 2026 on the present RTL and bench catch 27 of 30 and 20 of 20 at the
-top, and 30 of 30 and 18 of 20 at the lane. The survivors are the four listed above (walker, resync
-queue and AES slot at the top, ``desc_room`` at the lane) and the ``key_capture`` mutant. ``make
-mutant-proofs`` of 27 December 2026 proves the walker and the resync queue equal to the original at
-their own ports, and the AES slot as the lane reads it, all with the equivalence checker. For
+The mutants runs of 28 December 2026 on the present RTL and bench catch 27 of 30 and 20 of 20 at the
+top, and 29 of 30 and 18 of 20 at the lane. The survivors are the five listed above (walker, resync
+queue and AES slot at the top, the tag check's key size and ``desc_room`` at the lane) and the
+``key_capture`` mutant. ``make mutant-proofs`` of 27 December 2026, on release 1.4's RTL, proves
+the walker and the resync queue equal to the original at their own ports, and the AES slot as the
+lane reads it, all with the equivalence checker. It has not been run on release 1.5's RTL, whose
+walker and lane changed, and no proof covers the key size mutant. For
 ``desc_room`` it ends in a counterexample from power-up (sby), so that survivor is not proved and
 the target fails. The joins in flight, the back-to-back transfers and the bounds on the figures
 catch none of them. Each of those was seen to fail on a changed copy of the design or a changed case
@@ -770,13 +780,14 @@ The combine unit returns each join's result in its 128-bit ``power`` register, w
 the GF(2^128) multiplier and the unit's own next state. It now holds a copy, ``power_response``,
 with the same next state and, like ``power``, no reset. The copy alone drives ``rsp_result`` to the
 four lanes, so the layout can place it between the lanes and keep ``power`` beside the multiplier.
-The tracker's guarded assertion (above) is the only other change. Both changes are proved equal to
-release 1.2 (commit 5760eb6), and a project check counts the copies in the netlists.
+The tracker's guarded assertion (above) was the only other change up to release 1.4. The combine
+unit is proved equal to release 1.2 (commit 5760eb6), and a project check counts the copies in the
+netlists. Release 1.5 changes the tracker's function, so it is no longer compared.
 
 Proof against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eq-release`` proves the tracker and the combine unit each equal to its release 1.2 version.
+``make eq-release`` proves the combine unit equal to its release 1.2 version.
 The golden is built from the release commit's sources alone and the candidate from the present
 sources. The equivalence checker does not take RTL as its second design, so synthesis builds
 each version of the module on its own, with the top's script and register policy, and the checker
@@ -791,18 +802,13 @@ ends undecided or out of time fails.
      - Registers, release and present
      - Compared
      - Result
-   * - ``tlsrx_tracker``
-     - register by register, from power-up
-     - 3,539 and 3,539
-     - 675 outputs, 214 macro pins
-     - equivalent
    * - ``tlsrx_combine``
      - registers free, from the first clock edge after power-up
      - 823 and 951
      - 552 outputs, next states of all registers
      - equivalent
 
-The tracker's two netlists are byte-identical. In the combine unit ``power_response[i]`` maps to
+In the combine unit ``power_response[i]`` maps to
 ``power[i]`` for every bit. The checker takes no register map for a free-register proof and finds
 the correspondence itself. Run register by register on the same netlists, it ends undecided with
 the 128 bits of the present ``power`` left without a partner, each reported as merged with

@@ -69,7 +69,7 @@ reason = "the bridge's request and acknowledge, and the synchronized core reset 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.access_write*", "u_ahb.access_register*", "u_ahb.access_data*", "u_ahb.stage_*", "u_ahb.iv_words*", "u_config.response_*"]
-reason = "access fields and staged key, H and IV words hold still while the request is up, and responses while the acknowledge is up"
+reason = "access fields and staged key, H, IV and argument words hold still while the request is up, also through a fabric reset, and responses while the acknowledge is up"
 
 # STRUCTURE
 [[allow]]
