@@ -9,12 +9,12 @@ tlsrx,core_area_um2,317217
 tlsrx,die_area_um2,319655
 tlsrx,excepted_endpoints,9064
 tlsrx,exceptions,12
-tlsrx,hold_slack_ns,3.3e-05
+tlsrx,hold_slack_ns,0.006946
 tlsrx,max_delays_ns,12.6645
 tlsrx,period_ns,0.943
 tlsrx,power_mw,273.785
-tlsrx,setup_slack_ns,0.02006
-tlsrx,synth_cells,41561
+tlsrx,setup_slack_ns,0.042016
+tlsrx,synth_cells,39556
 tlsrx,timed_endpoints,51618
 tlsrx,wire_length_um,1.61353e+06
 tlsrx_lane,bench_aes128_bits_per_cycle,46.54
@@ -27,10 +27,10 @@ tlsrx_lane,core_area_um2,34720.8
 tlsrx_lane,die_area_um2,35580.4
 tlsrx_lane,excepted_endpoints,0
 tlsrx_lane,exceptions,2
-tlsrx_lane,hold_slack_ns,0.006807
+tlsrx_lane,hold_slack_ns,0.0078
 tlsrx_lane,period_ns,0.943
 tlsrx_lane,power_mw,60.1141
-tlsrx_lane,setup_slack_ns,0.068915
-tlsrx_lane,synth_cells,45907
+tlsrx_lane,setup_slack_ns,0.033191
+tlsrx_lane,synth_cells,45528
 tlsrx_lane,timed_endpoints,50632
 tlsrx_lane,wire_length_um,641681
