@@ -678,3 +678,93 @@ A dash means the figure was not recorded for that run.
      - 0
      - 565.38 x 565.38
      - spares_1_4.rst
+   * - lane-11
+     - lane 45,528 cells, release 1.5's RTL, flow of release 1.4
+     - routed, ECO, GDS, project checks, sign-off
+     - +26.3
+     - 0
+     - +7.0
+     - -
+     - -
+     - 266.76 x 133.38
+     - release_1_5.rst
+   * - top-15
+     - 41,723 cells, release 1.5's first merge, lane-11's views
+     - routed, ECO, GDS, project checks (clock slew 69.7 ps, 13,748.2 um2)
+     - +33.4
+     - 0
+     - +6.9
+     - -
+     - -
+     - 565.38 x 565.38
+     - release_1_5.rst
+   * - top-16
+     - 41,723 cells, leaf clock buffers moved to their loads
+     - routed, ECO, GDS, project checks (14,027.5 um2)
+     - +38.5
+     - 0
+     - +7.1
+     - -
+     - -
+     - 565.38 x 565.38
+     - release_1_5.rst
+   * - top-17
+     - 41,452 cells, staging writes from a write register
+     - routed, ECO, GDS, cell mix (12,805.4 um2)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 565.38 x 565.38
+     - release_1_5.rst
+   * - top-18
+     - 39,556 cells, registered staging clear, gated staging registers
+     - routed, ECO, GDS, project checks (clk_fabric 601.9 ps, 12,333.3 um2)
+     - +39.9
+     - 0
+     - +5.8
+     - -
+     - -
+     - 565.38 x 565.38
+     - release_1_5.rst
+   * - U1
+     - 41,740 cells, top-18 with the staging registers ungated
+     - routed, ECO, GDS, project checks (13,593.3 um2)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 565.38 x 565.38
+     - release_1_5.rst
+   * - U2
+     - 39,556 cells, top-18 with the write register ungated
+     - routed, ECO, GDS, project checks (as top-18)
+     - +39.9
+     - 0
+     - +5.8
+     - -
+     - -
+     - 565.38 x 565.38
+     - release_1_5.rst
+   * - top-19
+     - 39,556 cells, first four clk_fabric levels BUFx16f
+     - routed, ECO, GDS, project checks (clock slew 50.8 ps)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 565.38 x 565.38
+     - release_1_5.rst
+   * - top-20
+     - 39,556 cells, first three clk_fabric levels BUFx16f, flow 3893a6c, lane-11's views
+     - routed, ECO, GDS, project checks, sign-off
+     - +43.1
+     - 0
+     - +6.1
+     - -
+     - -
+     - 565.38 x 565.38
+     - release_1_5.rst
