@@ -137,8 +137,8 @@ Rules the model applies where the interface note is open
    * - Fabric reset
      - Clears ``CTX0`` to ``CTX3`` with the staging registers.
    * - ``CTX`` fields
-     - ``CTX2`` holds the armed sequence number in ``ARMED``. ``CTX1`` in ``IDLE`` and ``ARMED``,
-       ``CTX2`` in ``SEARCH``, ``CONFIRMED`` and while a request is pending, and ``CTX3`` outside
+     - ``CTX2`` holds the armed sequence number in ``ARMED``. ``CTX1`` in ``IDLE`` and ``ARMED``
+       before the flow's first segment after ``SET_KEY``, ``CTX2`` in ``SEARCH``, ``CONFIRMED`` and while a request is pending, and ``CTX3`` outside
        ``ARMED``, ``OFFLOAD`` and ``CONFIRMED`` are masked in the cases.
 
 Case files
@@ -321,15 +321,19 @@ other cycle only halves the lane's ready, which no data check sees.
        flow 29 of the same lane takes ``SET_KEY`` 300 times with ``W!``. Then ``SET_KEY`` right
        behind the last beat of a segment of 40 short records, of a 1,516-byte record, with only H or
        only the IV changed, and behind a record that waits for its join. Last, ``ARM`` behind the
-       expected sequence number on flows in ``IDLE``, ``OFFLOAD`` and ``SEARCH``, with a copy that
-       starts before and one that starts beyond the armed byte. The ingress fields are random while
-       ``in_valid`` is low, and 64 flows that were never written take ``SET_KEY`` and ``ARM``.
+       expected sequence number on flows in ``IDLE``, ``OFFLOAD`` (stopped in a header, or 2 bytes
+       into a record's ciphertext) and ``SEARCH``, with a copy that starts before and one that starts
+       beyond the armed byte. Then ``ARM`` inside a record in progress, for a record whose number
+       has another high word, alone, followed by ``PASS`` and ``ARM``, and followed by a second
+       ``ARM``, with a ``READ`` after each command. The ingress fields are random while ``in_valid``
+       is low, and 64 flows that were never written take ``SET_KEY`` and ``ARM``.
      - Records between ``PASS`` and the armed record pass unchanged without status, code 3 for the
        records cut short, record numbers after the re-arm, no status for the record whose fragment
        held only tag bytes. Code 1 and the plaintext of every short record while key writes meet its
        tag check and keystream. Code 1 under the old key, H and IV for every record accepted before
        a ``SET_KEY``. ``SEARCH`` with reason 1 and nothing marked behind the expected sequence
-       number, ``CTX1`` read back.
+       number, ``CTX1`` read back. The abandoned record's own number in its code 3, and ``CTX1``
+       the expected sequence number after ``ARM``, ``PASS`` and a second ``ARM``.
      - R3
    * - ``short_segments``
      - Segments of 1 to 16 bytes rotating over 32 flows on four lanes, of one flow back to back, of

@@ -310,9 +310,9 @@ class Engine:
         if not flow.valid:
             self.context_mask = [0x80000007, 0, 0, 0]
         elif state == IDLE:
-            self.context_mask = [0xFFFFFFFF, 0, 0, 0]
+            self.context_mask = [0xFFFFFFFF, self.expected_mask(flow), 0, 0]
         elif state == ARMED:
-            self.context_mask = [0xFFFFFFFF, 0, 0xFFFFFFFF, 0xFFFFFFFF]
+            self.context_mask = [0xFFFFFFFF, self.expected_mask(flow), 0xFFFFFFFF, 0xFFFFFFFF]
         elif state == OFFLOAD and flow.length is not None:
             self.context_mask = [0xFFFFFFFF] * 4
         elif state == CONFIRMED:
@@ -321,6 +321,12 @@ class Engine:
             self.context_mask = [0xFFFFFFFF, 0xFFFFFFFF, 0 if flow.pending else 0xFFFFFFFF, 0]
         else:
             self.context_mask = [0xFFFFFFFF, 0xFFFFFFFF, 0, 0]
+
+    @staticmethod
+    def expected_mask(flow):
+        # Before the flow's first segment after SET_KEY the expected sequence number belongs to no
+        # stream of the new key.
+        return 0xFFFFFFFF if flow.seen else 0
 
     # SEGMENTS
 

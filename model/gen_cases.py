@@ -866,7 +866,8 @@ def rearm():
         "KeyUpdate, a re-arm without PASS at a boundary and inside a record, a flow programmed",
         "while other flows' segments are in flight, SET_KEY repeated under short records, SET_KEY",
         "right behind a segment whose records must finish under the old key, H and IV, and ARM behind",
-        "the expected sequence number. Ingress fields are random while in_valid is low.",
+        "the expected sequence number, and ARM inside a record in progress for a record with another",
+        "high word. Ingress fields are random while in_valid is low.",
     ])
     case.param("timeout", 400000)
     case.param("idle_fields", 1)
@@ -964,6 +965,7 @@ def rearm():
 
     key_changes(case)
     armed_behind(case)
+    armed_in_record(case)
     case.end()
     return case
 
@@ -1660,8 +1662,12 @@ def armed_behind(case):
     # ARM behind the expected sequence number: flows in IDLE, OFFLOAD and SEARCH receive records 0
     # to 4 and a few bytes of record 5, ARM at record 2, and a copy of older bytes that starts before
     # or beyond the armed byte. Then the stream goes on from the expected sequence number.
-    variants = [(state, start) for state in (engine.IDLE, engine.OFFLOAD, engine.SEARCH) for start in (1, 2)]
-    for k, (state, start) in enumerate(variants):
+    # In OFFLOAD the flow stops in record 5's header, or 2 bytes into its ciphertext, so that record
+    # 5 is in progress at the ARM and is abandoned at the copy.
+    variants = [(state, start, 5 if state == engine.OFFLOAD else 7)
+                for state in (engine.IDLE, engine.OFFLOAD, engine.SEARCH) for start in (1, 2)]
+    variants += [(engine.OFFLOAD, 1, 7), (engine.OFFLOAD, 2, 7)]
+    for k, (state, start, into) in enumerate(variants):
         stream = Stream(case, 64 + 5 * k)
         for _ in range(8):
             stream.add_record(80)
@@ -1674,8 +1680,7 @@ def armed_behind(case):
             stream.arm()
         elif state == engine.SEARCH:
             case.arm(stream.flow, stream.at(-40), stream.number(0))
-        # In OFFLOAD the flow stops in record 5's header, so no record is in progress at the ARM.
-        received = stream.offset(5, 5 if state == engine.OFFLOAD else 7)
+        received = stream.offset(5, into)
         stream.send(0, stream.offset(3))
         stream.send(stream.offset(3), received)
         case.barrier()
@@ -1683,6 +1688,35 @@ def armed_behind(case):
         stream.send(stream.offset(start, 3), stream.offset(start + 3))
         case.read_context(stream.flow)
         stream.send(received, len(stream.data))
+    case.barrier()
+
+
+def armed_in_record(case):
+    # ARM of a flow inside a record whose ciphertext is partly decrypted, for a later record whose
+    # number has another high word. CTX1 keeps the expected sequence number, after a PASS or a
+    # second ARM too, and the abandoned record's code 3 carries its own number.
+    variants = ["read", "pass", "again", "read"]
+    for k, variant in enumerate(variants):
+        stream = Stream(case, 100 + k, record=0x12_0000_0000 | case.random.getrandbits(16))
+        for _ in range(3):
+            stream.add_record(200)
+        stream.add_record(200, number=0x7789_0000_0000 | case.random.getrandbits(16))
+        stream.add_record(200)
+        stream.program()
+        stream.arm()
+        stream.send(0, stream.offset(1, 60))
+        case.barrier()
+        stream.arm(3)
+        case.read_context(stream.flow)
+        if variant == "pass":
+            case.command(stream.flow, engine.PASS)
+            case.read_context(stream.flow)
+            stream.arm(4)
+        elif variant == "again":
+            stream.arm(4)
+            case.read_context(stream.flow)
+        stream.send(stream.offset(1, 60), len(stream.data))
+        case.read_context(stream.flow)
     case.barrier()
 
 

@@ -21,14 +21,16 @@ package tlsrx_context_pkg;
   localparam logic [2:0] OP_CONFIRM = 3'd4;
   localparam logic [2:0] OP_READ = 3'd5;
 
-  // Bits [127:0] are the context SRAM word and [191:128] the record number SRAM word.
-  // In the header phase record_end holds the header bytes seen so far and record_length[2:0] their
-  // count. In SEARCH the same fields hold the last four bytes and their count. In CANDIDATE the record
-  // number holds the candidate in [63:32] and the records walked since in [31:0]. In ARMED record_end
-  // is the armed sequence number. In a record body record_end is start + 5 + length, which a lane
-  // walker's own copy does not keep. With stash set, expected holds the low half of the record
-  // number that a pending abandon reports. Ciphered tells that a fragment of the current record
-  // holds ciphertext. Seen tells that a segment arrived since SET_KEY, so expected holds its end.
+  // Bits [127:0] are the context SRAM word and [191:128] the low half of the record number SRAM
+  // word, whose high half holds the number of a record whose abandon is stashed. In the header
+  // phase record_end holds the header bytes seen so far and record_length[2:0] their count. In
+  // SEARCH the same fields hold the last four bytes and their count. In CANDIDATE the record number
+  // holds the candidate in [63:32] and the records walked since in [31:0]. In ARMED record_end is
+  // the armed sequence number. In a record body record_end is start + 5 + length, which a lane
+  // walker's own copy does not keep. With stash set, a pending abandon reports the record number
+  // of the stash word, since record holds the armed record's number. Ciphered tells that a
+  // fragment of the current record holds ciphertext. Seen tells that a segment arrived since
+  // SET_KEY, so expected holds its end.
   typedef struct packed {
     logic [63:0] record;
     logic        seen;

@@ -3,6 +3,7 @@ module tlsrx_segment
   import tlsrx_context_pkg::*;
 (
   input  context_t     context_in,
+  input  logic [63:0]  abandon_in,
   input  logic         valid_in,
   input  logic [31:0]  segment_seq,
   input  logic [31:0]  segment_end,
@@ -67,7 +68,7 @@ module tlsrx_segment
     abandon = '0;
     abandon.kind = decrypted(c) ? KIND_ABANDON : KIND_CLEAR;
     abandon.length = c.record_length;
-    abandon.record = c.stash ? {c.record[63:32], c.expected} : c.record;
+    abandon.record = c.stash ? abandon_in : c.record;
     abandon.record_type = c.record_type;
     abandon.record_start = c.record_start;
     abandon.key256 = c.key256;
@@ -109,12 +110,11 @@ module tlsrx_segment
       c.seen = 1'b1;
       case (c.state)
         ARMED: begin
-          // With stash set, expected holds a record number and is not compared.
-          if (to_end[31] || context_in.seen && !context_in.stash && armed_passed[31]) begin
+          if (to_end[31] || context_in.seen && armed_passed[31]) begin
             c.state = SEARCH;
             c.reason = 2'd0;
             c.record_length = 15'd0;
-            if (ahead || context_in.stash) begin
+            if (ahead) begin
               c.expected = segment_seq;
             end else begin
               dup_left = behind_left;

@@ -145,8 +145,10 @@ module tlsrx_tracker
   logic [7:0]   port_address;
   context_t     port_write_data;
   logic [127:0] context_read;
-  logic [63:0]  record_read;
+  logic [127:0] record_read;
+  logic [63:0]  port_write_abandon;
   context_t     memory_context;
+  logic [63:0]  memory_abandon;
   logic [255:0] flow_valid;
   logic         set_valid;
   logic [7:0]   set_valid_flow;
@@ -160,16 +162,19 @@ module tlsrx_tracker
     .read_data  (context_read)
   );
 
-  tlsrx_sram_256x64 u_recnum_ram (
+  // The record number word: [63:0] the record number, [127:64] the number of the record whose
+  // abandon is stashed until the flow's next segment (valid with stash set).
+  tlsrx_sram_256x128 u_recnum_ram (
     .clk        (clk),
     .enable     (port_read || port_write),
     .write      (port_write),
     .address    (port_address),
-    .write_data (port_write_data[191:128]),
+    .write_data ({port_write_abandon, port_write_data[191:128]}),
     .read_data  (record_read)
   );
 
-  assign memory_context = {record_read, context_read};
+  assign memory_context = {record_read[63:0], context_read};
+  assign memory_abandon = record_read[127:64];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -304,6 +309,7 @@ module tlsrx_tracker
   logic [31:0]  split_end;
   logic         split_flow_valid;
   context_t     split_context;
+  logic [63:0]  split_abandon;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -325,6 +331,7 @@ module tlsrx_tracker
     if (lookup_sop) begin
       split_flow_valid <= lookup_flow_valid;
       split_context <= merged;
+      split_abandon <= memory_abandon;
     end
   end
 
@@ -341,6 +348,7 @@ module tlsrx_tracker
 
   tlsrx_segment u_segment (
     .context_in   (split_context),
+    .abandon_in   (split_abandon),
     .valid_in     (split_flow_valid),
     .segment_seq  (split_seq),
     .segment_end  (split_end),
@@ -800,10 +808,12 @@ module tlsrx_tracker
 
   commit_state_t commit_state;
   context_t      commit_word;
+  logic [63:0]   commit_abandon;
   logic          commit_valid_bit;
   context_t      head_noticed;
   context_t      head_commanded;
   context_t      head_merged;
+  logic [63:0]   head_abandon;
   logic          commit_write;
   logic          commit_read;
   logic          head_ignored;
@@ -815,6 +825,7 @@ module tlsrx_tracker
   always_ff @(posedge clk) begin
     if (commit_state == COMMIT_CAPTURE) begin
       commit_word <= memory_context;
+      commit_abandon <= memory_abandon;
       commit_valid_bit <= flow_valid[head.flow];
     end
   end
@@ -840,6 +851,7 @@ module tlsrx_tracker
     seq = command_seq;
     record = command_record;
     c = commit_word;
+    head_abandon = commit_abandon;
     head_ignored = 1'b0;
     in_progress = c.state == OFFLOAD && decrypted(c);
 
@@ -865,9 +877,10 @@ module tlsrx_tracker
       end
       OP_ARM: begin
         if (commit_valid_bit) begin
+          // The abandoned record's number moves to the stash word, since the armed one replaces it.
           if (in_progress && !(c.clear == KIND_ABANDON && c.stash)
               || c.clear == KIND_ABANDON && !c.stash) begin
-            c.expected = c.record[31:0];
+            head_abandon = c.record;
             c.stash = 1'b1;
             c.clear = KIND_ABANDON;
           end else if (c.clear != KIND_ABANDON) begin
@@ -942,6 +955,8 @@ module tlsrx_tracker
     queue_pop = 1'b0;
     command_committed = 1'b0;
     port_write_data = settle(lane_context[head.flow[1:0]]);
+    // A full entry's lane copy has no stash, so its stash word is left as it comes.
+    port_write_abandon = head_abandon;
     case (commit_state)
       COMMIT_IDLE: begin
         if (head.valid && !lookup) begin
