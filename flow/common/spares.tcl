@@ -104,6 +104,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A level that sets ::spare_port_points counts its signal ports as logic as well, since repairs
+# after placement put buffers beside them.
+set port_points 0
+if { [info exists ::spare_port_points] && $::spare_port_points } {
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set box [$bterm getBBox]
+    lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    incr port_points
+  }
+}
+
 # KEEP-OUTS
 # Macros with their halo, the placement blockages, and a strip along every pin edge: the level's
 # own ports and the pins of its hardened blocks. A level adds its own boxes in ::spare_keepouts.
@@ -601,7 +615,7 @@ set_dont_touch [get_nets spare_c*_low]
 global_connect
 utl::info FLW 988 [format "Placed %d spare clusters (%d added beside cells that the lattice left out of reach, %d\
   of them under soft blockages, %d dropped as not needed and %d added on clock corridors): %d gates, %d flip-flops and %d ties, clocks %s, for a radius of %.1f um\
-  around %d logic cells (%d counted off the macros) and %d pins." $index $added $soft [llength $dropped] \
+  around %d logic cells (%d counted off the macros), %d pins and %d ports." $index $added $soft [llength $dropped] \
   $corridor_clusters \
   [llength $gates] $flops [llength $ties] $clock_counts [expr {$radius / double($dbu)}] \
-  [expr {[llength $logic] - $pin_points}] $moved_cells $pin_points]
+  [expr {[llength $logic] - $pin_points - $port_points}] $moved_cells $pin_points $port_points]

@@ -18,8 +18,9 @@ export LANE_GDS ?= $(PROJECT_DIR)/build/tlsrx_lane/final.gds
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
-                    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+# Both context memories are fakeram_256x128: the record number memory's high half holds the
+# number of a record whose abandon waits for the flow's next segment.
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 # RVT is read only for clock gates that the RTL instantiates and the port driver that the
 # constraints name, and is barred below.
 export RVT_LIBS_SLOW = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
@@ -32,7 +33,6 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS) $(LANE_ABSTRACT_DIR)/tlsrx_lane_slow.lib
 export ADDITIONAL_GDS = $(LANE_GDS) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(LANE_ABSTRACT_DIR)/tlsrx_lane.lef
 # The platform's list without the HB hold buffers, as in the lane.
 override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* \

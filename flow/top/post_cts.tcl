@@ -64,5 +64,26 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 995 "$upsized buffers of the fabric clock's first levels upsized to BUFx16f."
 
+# FABRIC CLOCK PORT
+# The tree's root buffer stands beside the clk_fabric port, so that the port's net is a short stub
+# for the driver that the constraints put on the port. In trial top-21 the tree builder left it
+# 46 um down the vertical arm, and routed, that net gave the root's input 50.5 ps of slew.
+set fabric_port [$block findBTerm clk_fabric]
+set port_box [$fabric_port getBBox]
+set core [$block getCoreArea]
+foreach iterm [[$fabric_port getNet] getITerms] {
+  set inst [$iterm getInst]
+  if { ![string match clkbuf_* [$inst getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set x [expr {min(max($port_x - [$box dx] / 2, [$core xMin]), [$core xMax] - [$box dx])}]
+  set y [expr {[$core yMax] - [$box dy]}]
+  set distance [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($dbu)}]
+  $inst setLocation $x $y
+  utl::info FLW 996 [format "Clock buffer %s moved %.1f um to the clk_fabric port." [$inst getName] $distance]
+}
+
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] .. common post_cts.tcl]

@@ -31,4 +31,7 @@ foreach pin $lane_pins {
 set lane_bottoms [lmap pin $lane_pins { expr { [lindex $pin 1] > $centre_y ? [[lindex $pin 2] yMin] : [continue] } }]
 set die [$block getDieArea]
 set ::spare_clock_boxes [list [list [$die xMin] [tcl::mathfunc::min {*}$lane_bottoms] [$die xMax] [$die yMax] clk_fabric]]
+# The ports count as logic: the output ports' repair buffers at the east edge stood 35.1 to
+# 41.9 um from the nearest cluster after the ECO stage (release 1.5, top-20).
+set ::spare_port_points 1
 source [file join [file dirname [info script]] .. common spares.tcl]
