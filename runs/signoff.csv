@@ -9,12 +9,12 @@ tlsrx,core_area_um2,317217
 tlsrx,die_area_um2,319655
 tlsrx,excepted_endpoints,9064
 tlsrx,exceptions,12
-tlsrx,hold_slack_ns,0.006946
+tlsrx,hold_slack_ns,0.007799
 tlsrx,max_delays_ns,12.6645
 tlsrx,period_ns,0.943
 tlsrx,power_mw,273.785
-tlsrx,setup_slack_ns,0.042016
-tlsrx,synth_cells,39556
+tlsrx,setup_slack_ns,0.018896
+tlsrx,synth_cells,39860
 tlsrx,timed_endpoints,51618
 tlsrx,wire_length_um,1.61353e+06
 tlsrx_lane,bench_aes128_bits_per_cycle,46.54
