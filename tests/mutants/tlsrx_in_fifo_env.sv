@@ -41,7 +41,8 @@ module tlsrx_in_fifo_env
   output logic [3:0]   stream_bytes,
   output logic [31:0]  stream_seq,
   output logic [15:0]  stream_dup,
-  output logic [173:0] stream_desc
+  output logic [173:0] stream_desc,
+  output logic         empty
 );
 
   logic         write_valid;
