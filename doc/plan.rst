@@ -85,9 +85,10 @@ next cycle. Both are ``fakeram_256x128``, one word a flow: ``u_ctx_ram`` holds t
 and ``u_recnum_ram`` the record number in its low half and, in its high half, the number of a
 record whose abandon waits for the flow's next segment. An ``ARM`` inside a record in progress
 replaces the record number while that record's code 3 is still to be sent, and the context word
-has no room for the old number beside the expected sequence number (release 1.5 reported the
-armed record's high word in that code 3). With a ``fakeram_256x64`` for the record number, as the
-specification's estimate has it, the top counted 1 mW less. The lookup result is merged with the update queue (bypass) and the walker of that lane
+has no room for the old number beside the expected sequence number, so the high half keeps it. The
+specification's estimate has a ``fakeram_256x64`` for the record number; the wider memory counts
+1 mW more at the top.
+The lookup result is merged with the update queue (bypass) and the walker of that lane
 takes the context. The walker splits the beat at the expected sequence number and at record
 boundaries, parses record headers (also across beats and segments of the flow), and gives the
 dispatch one lane beat with up to two descriptors. A ``in_sop`` beat reaches its lane 5 cycles after

@@ -683,11 +683,12 @@ top, and 29 of 30 and 18 of 20 at the lane. The survivors are the five listed ab
 queue and AES slot at the top, the tag check's key size and ``desc_room`` at the lane) and the
 ``key_capture`` mutant. ``make mutant-proofs`` of 27 December 2026, on release 1.4's RTL, proves
 the walker and the resync queue equal to the original at their own ports, and the AES slot as the
-lane reads it, all with the equivalence checker. On release 1.5's RTL (28 December 2026) the walker,
-resync queue and AES slot legs pass again and the ``desc_room`` legs did not run, and no proof
-covers the key size mutant. For
-``desc_room`` it ends in a counterexample from power-up (sby), so that survivor is not proved and
-the target fails. The joins in flight, the back-to-back transfers and the bounds on the figures
+lane reads it, all with the equivalence checker. On release 1.6's RTL (28 December 2026) the walker,
+resync queue and AES slot legs pass again, 7 of 8 legs. For ``desc_room`` the equivalence checker
+ends undecided (769 s) and sby then finds a counterexample from power-up (30 s), so that survivor is
+not proved and the target fails; ``make mutant-proofs-bad`` fails each bad case's proof, 5 of 5
+legs. The input queue's environment (``tests/mutants/tlsrx_in_fifo_env.sv``) has the queue's
+``empty`` output among its ports. No proof covers the key size mutant. The joins in flight, the back-to-back transfers and the bounds on the figures
 catch none of them. Each of those was seen to fail on a changed copy of the design or a changed case
 instead (above).
 
