@@ -768,3 +768,24 @@ A dash means the figure was not recorded for that run.
      - -
      - 565.38 x 565.38
      - release_1_5.rst
+   * - top-21
+     - 39,860 cells, record number memory fakeram_256x128, spares cover the ports
+     - routed, ECO, GDS, project checks (clk_fabric slew 50.5 ps at the root's input)
+     - +36.9
+     - 0
+     - +6.5
+     - -
+     - 0
+     - 565.38 x 565.38
+     - release_1_6.rst
+   * - top-22
+     - 39,860 cells, clk_fabric root moved to its port, flow 862833d, lane-11's views
+     - routed, ECO, GDS, project checks, make signoff of a349601 (top FAIL: power and IR not run,
+       the limits' fakeram_256x64 is not in the layout; four-state reset check of the netlists fails)
+     - +14.1
+     - 0
+     - +5.7
+     - -
+     - 0
+     - 565.38 x 565.38
+     - release_1_6.rst
