@@ -36,7 +36,8 @@ module tlsrx_in_fifo_count
     .lane_ready (),
     .plan_valid (), .plan_entry (), .plan_sop (), .plan_eop (), .plan_bytes (), .plan_desc_count (),
     .plan_desc0_head (), .plan_desc1_head (), .plan_desc (), .stream_data (), .stream_entry (),
-    .stream_sop (), .stream_eop (), .stream_bytes (), .stream_seq (), .stream_dup (), .stream_desc ()
+    .stream_sop (), .stream_eop (), .stream_bytes (), .stream_seq (), .stream_dup (), .stream_desc (),
+    .empty ()
   );
 
   // RESET
