@@ -523,8 +523,9 @@ The slave leaves its reset on the second rising edge of ``clk_fabric`` after ``r
 through its synchronizer. A transfer whose address phase is sampled on that second rising edge
 completes at once with OKAY and no wait state: a write to a fabric-side register is performed,
 nothing else is, and a read returns no defined data. A transfer sampled on an earlier edge has no
-effect. From the next cycle on, transfers are served as usual. While an operation handed to the core
-side before the reset still runs there, a write taken on that edge takes effect once the operation
+effect. From the next cycle on, transfers are served as usual, except that the transfer after a
+write taken on that edge gets one more wait state. While an operation handed to the core side
+before the reset still runs there, a write taken on that edge takes effect once the operation
 has completed, and every later transfer waits until then. The fabric side's view of the core reset
 is cleared by the fabric reset too, so after any fabric reset, alone or with the core reset,
 ``CORE_RESET`` reads 1 and core-side accesses get ERROR for two more fabric cycles. After a core
