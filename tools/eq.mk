@@ -108,7 +108,7 @@ eq-lane-bad: $(EQ_LANE)/in/ref.v $(EQ_LANE)/in/net.v $(EQ_LANE)/in/stages/hints.
 EQ_RELEASE_COMMIT = 5760eb6
 EQ_RELEASE = $(EQ_DIR)/release
 EQ_RELEASE_BUDGET_S ?= 300
-EQ_RELEASE_LIBS = $(EQ_CELL_LIBS) $(addprefix $(EQ_LIB_DIR)/,fakeram_256x128.lib fakeram_256x64.lib)
+EQ_RELEASE_LIBS = $(EQ_CELL_LIBS) $(addprefix $(EQ_LIB_DIR)/,fakeram_256x128.lib)
 
 EQ_RELEASE_MODULES = tlsrx_combine
 EQ_SOURCES_tlsrx_combine = rtl/common/tlsrx_gf128_mul.sv rtl/common/tlsrx_gf128_square.sv \

@@ -13,7 +13,7 @@ foreach flavour {LVT SLVT RVT} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
   }
 }
-foreach macro {fakeram7_64x256 fakeram_256x128 fakeram7_256x32 fakeram_256x64} {
+foreach macro {fakeram7_64x256 fakeram_256x128 fakeram7_256x32} {
   read_liberty $lib_dir/$macro.lib
 }
 
