@@ -61,8 +61,7 @@
   "macros": [
     "fakeram7_64x256",
     "fakeram_256x128",
-    "fakeram7_256x32",
-    "fakeram_256x64"
+    "fakeram7_256x32"
   ],
   "platform": "asap7",
   "flow": {

@@ -317,8 +317,7 @@ The workload is the testbench's ``workload`` run, 16 AES-128 flows and then 16 A
 16 KB record each (Verification of tlsrx, section Runs). These figures are estimates. The activity
 comes from a simulation without cell delays, so glitch power is left out. Each SRAM counts with the
 power that its typical-only Liberty gives on the workload plus a stated power on top, which is
-4 mW for ``fakeram_256x128`` and ``fakeram7_64x256``, 3 mW for ``fakeram_256x64`` and 2 mW for
-``fakeram7_256x32``. In the lane the SRAMs count 39.89 mW of its 59.56 mW, 17.89 mW from their
+4 mW for ``fakeram_256x128`` and ``fakeram7_64x256`` and 2 mW for ``fakeram7_256x32``. In the lane the SRAMs count 39.89 mW of its 59.56 mW, 17.89 mW from their
 Liberty and 22.0 mW stated (lane-8's sign-off report), so about 6.6 mW per SRAM. The lane's power,
 the engine's and the static IR drop below rest on those figures, which no SRAM model of the kit
 confirms.

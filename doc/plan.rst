@@ -85,9 +85,7 @@ next cycle. Both are ``fakeram_256x128``, one word a flow: ``u_ctx_ram`` holds t
 and ``u_recnum_ram`` the record number in its low half and, in its high half, the number of a
 record whose abandon waits for the flow's next segment. An ``ARM`` inside a record in progress
 replaces the record number while that record's code 3 is still to be sent, and the context word
-has no room for the old number beside the expected sequence number, so the high half keeps it. The
-specification's estimate has a ``fakeram_256x64`` for the record number; the wider memory counts
-1 mW more at the top.
+has no room for the old number beside the expected sequence number, so the high half keeps it.
 The lookup result is merged with the update queue (bypass) and the walker of that lane
 takes the context. The walker splits the beat at the expected sequence number and at record
 boundaries, parses record headers (also across beats and segments of the flow), and gives the
@@ -596,8 +594,7 @@ centres (top-8's closure record).
 The 3% static IR drop is shared as 0.75% in the lane and 2.25% at the top, because the drops add.
 The lane's share is smaller because its grid reaches every cell within a few microns of an M6
 strap, while the top's M9 straps carry the current of all four lanes to the bumps. Each
-SRAM counts 4 mW (``fakeram_256x128`` and ``fakeram7_64x256``), 3 mW (``fakeram_256x64``) or 2 mW
-(``fakeram7_256x32``).
+SRAM counts 4 mW (``fakeram_256x128`` and ``fakeram7_64x256``) or 2 mW (``fakeram7_256x32``).
 
 Scan
 ----

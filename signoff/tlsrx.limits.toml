@@ -81,7 +81,6 @@ top_supply_layer = "M9"
 
 [power.macro_mw]
 fakeram_256x128 = 4.0
-fakeram_256x64 = 3.0
 
 [[goal]]
 figure = "bench_aes128_bits_per_cycle"

@@ -30,10 +30,6 @@ name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
 
 [[macro]]
-name = "fakeram_256x64"
-model = ["rtl/macros/fakeram_256x64.sv"]
-
-[[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
 

@@ -48,11 +48,6 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["rtl/macros/fakeram7_256x32.sv"]
 
-# The top's bench tests the lane where it stands, so the tracker's SRAM needs its model here too.
-[[macro]]
-name = "fakeram_256x64"
-model = ["rtl/macros/fakeram_256x64.sv"]
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

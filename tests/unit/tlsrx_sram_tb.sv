@@ -1,11 +1,11 @@
 module tlsrx_sram_tb;
 
   logic         clk = 1'b0;
-  logic [3:0]   enable = '0;
-  logic [3:0]   write = '0;
+  logic [2:0]   enable = '0;
+  logic [2:0]   write = '0;
   logic [7:0]   address = '0;
   logic [255:0] write_data = '0;
-  logic [3:0][255:0] read_data;
+  logic [2:0][255:0] read_data;
 
   always #5 clk = !clk;
 
@@ -29,41 +29,31 @@ module tlsrx_sram_tb;
     .read_data  (read_data[1][127:0])
   );
 
-  tlsrx_sram_256x64 u_sram_256x64 (
+  tlsrx_sram_256x32 u_sram_256x32 (
     .clk        (clk),
     .enable     (enable[2]),
     .write      (write[2]),
     .address    (address),
-    .write_data (write_data[63:0]),
-    .read_data  (read_data[2][63:0])
-  );
-
-  tlsrx_sram_256x32 u_sram_256x32 (
-    .clk        (clk),
-    .enable     (enable[3]),
-    .write      (write[3]),
-    .address    (address),
     .write_data (write_data[31:0]),
-    .read_data  (read_data[3][31:0])
+    .read_data  (read_data[2][31:0])
   );
 
   assign read_data[1][255:128] = '0;
-  assign read_data[2][255:64] = '0;
-  assign read_data[3][255:32] = '0;
+  assign read_data[2][255:32] = '0;
 
   // MODEL AND MONITOR
-  localparam int WIDTH [4] = '{256, 128, 64, 32};
-  localparam int DEPTH [4] = '{64, 256, 256, 256};
+  localparam int WIDTH [3] = '{256, 128, 32};
+  localparam int DEPTH [3] = '{64, 256, 256};
 
-  logic [255:0] model [4][256];
-  logic [255:0] expected [4];
-  logic [3:0]   expected_valid = '0;
+  logic [255:0] model [3][256];
+  logic [255:0] expected [3];
+  logic [2:0]   expected_valid = '0;
   int           errors = 0;
   int           reads = 0;
   int           holds = 0;
 
   always @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 3; k++) begin
       if (expected_valid[k]) begin
         if (read_data[k] !== expected[k]) begin
           errors++;
@@ -100,15 +90,15 @@ module tlsrx_sram_tb;
   initial begin
     for (int a = 0; a < 256; a++) begin
       @(negedge clk);
-      enable = 4'b1111;
-      write = 4'b1111;
+      enable = 3'b111;
+      write = 3'b111;
       address = 8'(a);
       write_data = {8{$urandom()}};
     end
     for (int i = 0; i < 4000; i++) begin
       @(negedge clk);
-      enable = 4'($urandom());
-      write = 4'($urandom());
+      enable = 3'($urandom());
+      write = 3'($urandom());
       address = 8'($urandom());
       write_data = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
     end

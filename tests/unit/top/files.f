@@ -1,7 +1,5 @@
 rtl/macros/fakeram_256x128.sv
-rtl/macros/fakeram_256x64.sv
 rtl/common/tlsrx_sram_256x128.sv
-rtl/common/tlsrx_sram_256x64.sv
 rtl/common/tlsrx_sync.sv
 rtl/common/tlsrx_reset_sync.sv
 -v build/checks/sim/cells/asap7_L.v
