@@ -341,10 +341,15 @@ class Engine:
         if flow.valid and flow.state == OFFLOAD and flow.full:
             self.leave_offload(flow, segment, TABLE_FULL)
 
+        # Before the flow's first segment after SET_KEY the expected sequence number belongs to no
+        # stream, so every byte of that segment is new. After it, an older copy does not move the
+        # expected number back.
         seen = flow.seen
         flow.seen = flow.valid
+        newer = not seen or seq_diff(end, flow.expected) > 0
         if not flow.valid or flow.state == IDLE:
-            flow.expected = end
+            if newer:
+                flow.expected = end
             return segment
 
         if flow.state == ARMED:
@@ -353,13 +358,14 @@ class Engine:
                 # Bytes before the expected number are a retransmission and are not searched.
                 self.enter_search(flow, GAP)
                 behind = seq_diff(flow.expected, seq)
-                if behind <= 0:
+                if behind <= 0 or not seen:
                     flow.expected = seq
                     self.walk(flow, segment, 0)
                 elif behind < len(data):
                     self.walk(flow, segment, behind)
             elif offset >= len(data):
-                flow.expected = end
+                if newer:
+                    flow.expected = end
             else:
                 flow.state = OFFLOAD
                 flow.expected = flow.record_seq

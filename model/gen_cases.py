@@ -735,7 +735,8 @@ def resync():
     case = Case("resync", [
         "Resync: a full request queue with a deferred request, loss of a record header with a slow",
         "host answer under traffic, a late answer for an old candidate, an implausible header,",
-        "a gap while walking a candidate.",
+        "a gap while walking a candidate, and new or re-keyed flows whose first byte was lost, in the",
+        "upper half of the sequence space.",
     ])
     case.param("timeout", 600000)
     case.param("rsync_ready_pct", 0)
@@ -853,6 +854,8 @@ def resync():
     walker.send(walker.offset(4, 100), len(walker.data))
 
     case.barrier()
+    lost_first_bytes(case)
+    case.barrier()
     case.read(engine.STATUS)
     case.write(engine.STATUS_CLEAR, 3)
     case.read(engine.STATUS)
@@ -866,8 +869,9 @@ def rearm():
         "KeyUpdate, a re-arm without PASS at a boundary and inside a record, a flow programmed",
         "while other flows' segments are in flight, SET_KEY repeated under short records, SET_KEY",
         "right behind a segment whose records must finish under the old key, H and IV, and ARM behind",
-        "the expected sequence number, and ARM inside a record in progress for a record with another",
-        "high word. Ingress fields are random while in_valid is low.",
+        "the expected sequence number, ARM inside a record in progress for a record with another",
+        "high word, and an older copy in IDLE and ARMED, which leaves the expected sequence number.",
+        "Ingress fields are random while in_valid is low.",
     ])
     case.param("timeout", 400000)
     case.param("idle_fields", 1)
@@ -966,6 +970,7 @@ def rearm():
     key_changes(case)
     armed_behind(case)
     armed_in_record(case)
+    older_copy(case)
     case.end()
     return case
 
@@ -1718,6 +1723,71 @@ def armed_in_record(case):
         stream.send(stream.offset(1, 60), len(stream.data))
         case.read_context(stream.flow)
     case.barrier()
+
+
+def older_copy(case):
+    # An older copy in IDLE, or in ARMED at a record far ahead: records 0 to 4 and 7 bytes of record
+    # 5, then 30 bytes from 3 bytes into record 1 again, READ, ARM at record 2 and one segment that
+    # copies the stream from 3 bytes into record 1 up to record 4's header. The copy leaves the
+    # expected sequence number at the end of record 5's 7 bytes, so the ARM finds it past the armed
+    # byte and the flow goes to SEARCH without searching the copy.
+    for k, state in enumerate((engine.IDLE, engine.IDLE, engine.ARMED, engine.ARMED)):
+        stream = Stream(case, 104 + k)
+        for _ in range(8):
+            stream.add_record(80)
+        stream.program()
+        if state == engine.ARMED:
+            case.arm(stream.flow, stream.at(len(stream.data) + 20000), stream.number(0) + 200)
+        received = stream.offset(5, 7)
+        stream.send(0, stream.offset(3))
+        stream.send(stream.offset(3), received)
+        stream.send(stream.offset(1, 3), stream.offset(1, 33))
+        case.read_context(stream.flow)
+        stream.arm(2)
+        stream.send(stream.offset(1, 3), stream.offset(4))
+        case.read_context(stream.flow)
+        stream.send(received, len(stream.data))
+    case.barrier()
+
+
+def lost_first_bytes(case):
+    # A flow keyed and armed at its stream's first record header, whose first byte is lost, in the
+    # upper half of the sequence space from 0. Eight flows are new, and two are keyed again after an
+    # earlier stream whose end lies beyond the new stream's start. Each is searched from its first
+    # segment on and finds record 1's header, with a resync request for it.
+    streams = []
+    for k in range(10):
+        seq = case.random.randrange(0x8000_0100, 0xFE00_0100)
+        stream = Stream(case, 48 + k, seq=seq)
+        for _ in range(9):
+            stream.add_record(case.random.randrange(40, 300))
+        streams.append(stream)
+    for stream in streams[8:]:
+        earlier = Stream(case, stream.flow, seq=seq_add(stream.seq, 2000))
+        earlier.add_record(200)
+        earlier.program()
+        earlier.arm()
+        case.fence()
+        earlier.send(0, len(earlier.data))
+    case.barrier()
+    for stream in streams:
+        stream.program()
+        stream.arm()
+    case.fence()
+    scripts = []
+    for stream in streams:
+        pieces = []
+        position = 1
+        stop = stream.offset(8, 5)
+        while position < stop:
+            size = case.random.randrange(1, 401)
+            pieces.append((position, min(position + size, stop)))
+            position += size
+        scripts.append(sends(stream, pieces))
+    interleave(scripts)
+    case.barrier()
+    for stream in streams:
+        case.read_context(stream.flow)
 
 
 def fresh_commands(case):

@@ -109,18 +109,32 @@ module tlsrx_segment
     if (valid_in) begin
       c.seen = 1'b1;
       case (c.state)
+        // Before the flow's first segment after SET_KEY the expected number belongs to no stream, so
+        // every byte of that segment is new. After it, the part of a segment before the expected
+        // number is a retransmission, and an older copy does not move the number back.
+        IDLE: begin
+          if (context_in.seen && !ahead) begin
+            dup_left = behind_left;
+            dup_head = behind_head;
+            in_order = 1'b1;
+          end
+        end
         ARMED: begin
           if (to_end[31] || context_in.seen && armed_passed[31]) begin
             c.state = SEARCH;
             c.reason = 2'd0;
             c.record_length = 15'd0;
-            if (ahead) begin
+            if (ahead || !context_in.seen) begin
               c.expected = segment_seq;
             end else begin
               dup_left = behind_left;
               dup_head = behind_head;
               in_order = 1'b1;
             end
+          end else if (context_in.seen && !ahead) begin
+            dup_left = behind_left;
+            dup_head = behind_head;
+            in_order = 1'b1;
           end
         end
         OFFLOAD: begin
