@@ -63,10 +63,13 @@ models note.
      - The core reset is synchronized into the fabric domain, and a core-side access gets the
        ERROR response while it is asserted. A request that is up at a fabric reset stays up, with
        the access and staging words it reads, until its acknowledge, and answers no access. The
-       transfers after the reset wait for it. The core side acknowledges without performing a
-       request that it finds up after its own reset.
+       transfers after the reset wait for it. A fabric reset that meets the core side in reset
+       clears the request, since nothing runs there, and so clears the value it took at power-up.
+       The core side acknowledges without performing a request that it finds up after its own
+       reset.
      - reset_core, reset_fabric (writes through a reset, the ``ARM`` handover swept across a
-       reset, the acknowledge of a command still running), reset_both, ahb
+       reset, the acknowledge of a command still running), reset_both (a request up at a both
+       reset, released core first), ahb, the four-state reset check of the netlists
    * - A 16 KB record costs 1,026 AES blocks, which leaves 0.2% margin for AES-256, and one extra
        AES pass per segment misses both targets. Keeping leftover keystream for 64 flows would
        take about 7,900 flip-flops.

@@ -1507,8 +1507,9 @@ module tlsrx_tb;
     end
   endtask
 
-  // Pins are asserted between clock edges, at a phase that moves from one reset to the next.
-  task automatic assert_reset(input int kind, input real length_ns);
+  // Pins are asserted between clock edges, at a phase that moves from one reset to the next. With a
+  // fabric lag, a both reset releases the core pin first and the fabric pin that much later.
+  task automatic assert_reset(input int kind, input real length_ns, input real fabric_lag_ns = 0.0);
     avoid_edges();
     if (kind == RESET_CORE || kind == RESET_BOTH) begin
       ingress_enable = 1'b0;
@@ -1534,6 +1535,10 @@ module tlsrx_tb;
     avoid_edges();
     if (kind == RESET_CORE || kind == RESET_BOTH) begin
       rst_core_n = 1'b1;
+    end
+    if (kind == RESET_BOTH && fabric_lag_ns > 0.0) begin
+      #(fabric_lag_ns);
+      avoid_edges();
     end
     if (kind == RESET_FABRIC || kind == RESET_BOTH) begin
       rst_fabric_n = 1'b1;
@@ -2314,6 +2319,65 @@ module tlsrx_tb;
     $display("BENCH INFO write on the second edge behind a stale request: checked");
   endtask
 
+  // A READ waits on the core side behind a long pass-through segment of its lane when both reset
+  // pins fall, so the bridge's request is up, as it may be at power-up. The core pin rises first and
+  // the fabric pin 3.8 ns later. The core reset ended the READ, so nothing runs on the core side, and
+  // a read of CORE_RESET four fabric cycles after the fabric release gets one wait state.
+  task automatic reset_both_request();
+    for (int round = 0; round < 3; round++) begin
+      string where;
+      int lane;
+      int busy;
+      int waiting;
+      int segment;
+      byte bytes[$];
+      bit error;
+      logic [31:0] value;
+      int cycles;
+      lane = round % 4;
+      busy = spare_flow(lane, -1);
+      waiting = spare_flow(lane, busy);
+      where = $sformatf("request up at a both reset, round %0d", round);
+      if (waiting < 0) begin
+        fail({where, ": no spare flows"});
+        return;
+      end
+      for (int k = 0; k < 4000 + next_random(host_random) % 4000; k++) begin
+        bytes.push_back(8'(next_random(host_random)));
+      end
+      segment = segment_flow.size();
+      void'(add_segment(busy, flow_next_seq[busy], bytes, 1'b0));
+      expect_pass_through(segment);
+      while (!(lane_open[lane] && lane_beat[lane] > 4)) begin
+        @(posedge clk_core);
+      end
+      fork
+        begin
+          ahb_transfer(1'b1, ADDR_COMMAND, (OP_READ << 8) | waiting, 3'b010, 3'b000, 1'b1, value, error, cycles);
+        end
+        begin
+          wait (ahb_started);
+          repeat (5 + next_random(host_random) % 20) @(posedge clk_fabric);
+          #(0.2);
+          assert_reset(RESET_BOTH, RESET_MIN_NS + (next_random(host_random) % 5000) / 1000.0, 3.8);
+        end
+      join
+      repeat (4) @(posedge clk_fabric);
+      ahb_transfer(1'b0, ADDR_CORE_RESET, '0, 3'b010, 3'b000, 1'b1, value, error, cycles);
+      if (error || cycles != 3) begin
+        miss($sformatf("%s: CORE_RESET read got %s after %0d data cycles, expected OKAY after one wait state",
+                       where, answer_name(error), cycles - 1));
+      end
+      wait_core_side_up(where);
+      expect_write(ADDR_COMMAND, (OP_READ << 8) | waiting, 1'b0, {where, ": READ after the reset"});
+      expect_read(ADDR_CTX0, 32'h0, 32'h8000_0000, 1'b0, {where, ": CTX0 cleared by the reset"});
+      ingress_enable = 1'b1;
+      fence();
+      wait_items(live_item.size());
+    end
+    $display("BENCH INFO request up at a both reset: 3 rounds checked");
+  endtask
+
   task automatic reset_access_checks();
     reset_write_stream();
     reset_arm_handover();
@@ -3051,6 +3115,9 @@ module tlsrx_tb;
       end
       if (kind == RESET_FABRIC) begin
         reset_access_checks();
+      end
+      if (kind == RESET_BOTH) begin
+        reset_both_request();
       end
       liveness("after the sweep");
     end

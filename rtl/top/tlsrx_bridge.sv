@@ -64,11 +64,22 @@ module tlsrx_bridge (
 
   assign core_in_reset = !core_running;
 
+  // The core reset as the fabric reset sees it: two flops that no reset clears, so they follow the
+  // synchronized core reset while the fabric side is in reset as well.
+  logic core_up_first;
+  logic core_up;
+
+  always_ff @(posedge clk_fabric) begin
+    core_up_first <= rst_core_n;
+    core_up <= core_up_first;
+  end
+
   // FABRIC HANDSHAKE
   // A new request waits for the acknowledge of the previous one to fall, also after a fabric reset.
   // A request that is up at a fabric reset stays up as a stale request until its acknowledge, since
-  // the core side may be performing it. The synchronized core state is trusted two cycles after the
-  // release.
+  // the core side may be performing it. While the core side is in reset too, no operation runs
+  // there, so the fabric reset clears the request: this also clears whatever value the request
+  // flip-flop took at power-up. The synchronized core state is trusted two cycles after the release.
   assign access_error = access_valid && core_in_reset;
   assign access_done = state == REQUESTING && acknowledge_fabric && !core_in_reset;
   assign request_up = request_fabric;
@@ -78,7 +89,7 @@ module tlsrx_bridge (
     if (!rst_fabric_n) begin
       state <= IDLE;
       fabric_settle <= 2'd0;
-      if (request_fabric) begin
+      if (request_fabric && core_up) begin
         stale <= 1'b1;
       end else begin
         stale <= 1'b0;
