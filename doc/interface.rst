@@ -471,7 +471,8 @@ the GHASH of its complete 16-byte blocks, its ragged head and tail bytes and its
   block, checks the tag and sends the status beat.
 - After each segment of a flow that has fragments, the lane reports the flow's new contiguous end.
   The expected sequence number is the larger of the tracker's own value and that end, so a report
-  never moves it back.
+  never moves it back. A report that enters the context update queue after a command has taken the
+  flow out of ``OFFLOAD`` is dropped, and the expected sequence number keeps the tracker's own value.
 - ``in_lane_ready[i]`` falls in the cycle after the last beat of a segment of lane ``i`` is
   accepted. It stays low until that segment has been walked and, if its flow had fragments, until
   the lane's report has entered the context update queue. So a segment that starts at the new end
