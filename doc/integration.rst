@@ -445,8 +445,8 @@ on each clock.
 and acknowledge and the synchronized core reset, each into a two-flop synchronizer, and access and
 response words that the handshake holds still. A request that is up at a fabric reset stays up until
 its acknowledge, so the access fields and staging words also hold still through that reset. Only a
-fabric reset that meets the core side in reset clears the request, which two flip-flops without a
-reset tell the fabric side. The constraints bound each crossing wire to one core period and check
+fabric reset that meets the core side in reset clears the request, which a second synchronizer of
+the core reset, one without a reset of its own, tells the fabric side. The constraints bound each crossing wire to one core period and check
 no hold on it.
 
 Port budgets

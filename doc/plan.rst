@@ -33,7 +33,9 @@ Conventions in the RTL
 - Every unit has ``clk`` and ``rst_n``. Functional flip-flops use a synchronous active-low reset,
   because ASAP7's scan flip-flops have no asynchronous reset, and only control state is reset.
 - Only ``tlsrx_sync`` and ``tlsrx_reset_sync`` hold asynchronous-reset flip-flops. They stay off the
-  scan chains. In test mode the synchronized reset follows the reset pin.
+  scan chains. In test mode the synchronized reset follows the reset pin. ``tlsrx_sync_noreset`` is
+  a two-flop synchronizer without a reset, for a signal that must be followed while its receiving
+  domain is in reset; its flip-flops are scan flip-flops.
 - SRAMs sit behind ``tlsrx_sram_<depth>x<width>``, clock gates behind ``tlsrx_clock_gate``.
 - Pipelining rule at 943 ps: about 650 ps of logic after a flip-flop (about 20 LVT gates) and about
   500 ps after an SRAM read (the macros give data 218 ps after the clock).

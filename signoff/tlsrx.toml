@@ -49,7 +49,7 @@ reason = "the layout swaps the flops for scan flops and stitches the chains; the
 scheme = "reset"
 from = ["rst_core_n", "rst_fabric_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, asserted at once and released through two-flop reset synchronizers"
+reason = "asynchronous reset pins, asserted at once and released through two-flop reset synchronizers; the synchronized core reset also reaches the fabric side through two-flop synchronizers, one of them without a reset so that a fabric reset can tell whether the core side is in reset"
 
 [[crossing]]
 scheme = "other"

@@ -62,17 +62,17 @@ module tlsrx_bridge (
     .q     (request_core)
   );
 
-  assign core_in_reset = !core_running;
-
-  // The core reset as the fabric reset sees it: two flops that no reset clears, so they follow the
-  // synchronized core reset while the fabric side is in reset as well.
-  logic core_up_first;
+  // The core reset as the fabric reset sees it: a synchronizer that no reset clears, so it follows
+  // the synchronized core reset while the fabric side is in reset as well.
   logic core_up;
 
-  always_ff @(posedge clk_fabric) begin
-    core_up_first <= rst_core_n;
-    core_up <= core_up_first;
-  end
+  tlsrx_sync_noreset u_core_up_sync (
+    .clk (clk_fabric),
+    .d   (rst_core_n),
+    .q   (core_up)
+  );
+
+  assign core_in_reset = !core_running;
 
   // FABRIC HANDSHAKE
   // A new request waits for the acknowledge of the previous one to fall, also after a fabric reset.

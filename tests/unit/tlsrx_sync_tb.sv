@@ -7,12 +7,19 @@ module tlsrx_sync_tb;
   logic rst_in_n = 1'b0;
   logic test_mode = 1'b0;
   logic rst_out_n;
+  logic free_q;
 
   tlsrx_sync u_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (d),
     .q     (q)
+  );
+
+  tlsrx_sync_noreset u_sync_noreset (
+    .clk (clk),
+    .d   (d),
+    .q   (free_q)
   );
 
   tlsrx_reset_sync u_reset_sync (
@@ -48,7 +55,7 @@ module tlsrx_sync_tb;
     errors = 0;
     for (int i = 0; i < 200; i++) begin
       @(negedge clk);
-      if (q !== history[0]) begin
+      if (q !== history[0] || free_q !== history[0]) begin
         errors++;
       end
       history = {history[6:0], d};
@@ -59,6 +66,17 @@ module tlsrx_sync_tb;
     repeat (3) @(negedge clk);
     #2 rst_n = 1'b0;
     #1 check("sync reset clears the output without a clock edge", q === 1'b0);
+
+    // SYNCHRONIZER WITHOUT RESET
+    // It goes on following its input while the other synchronizer is held in reset.
+    d = 1'b0;
+    repeat (2) @(negedge clk);
+    check("free sync follows a low input during the other's reset", free_q === 1'b0 && q === 1'b0);
+    d = 1'b1;
+    @(negedge clk);
+    check("free sync holds the old value one edge after a change", free_q === 1'b0);
+    @(negedge clk);
+    check("free sync follows a high input two edges after a change", free_q === 1'b1 && q === 1'b0);
 
     // RESET SYNCHRONIZER
     rst_in_n = 1'b0;

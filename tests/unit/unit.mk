@@ -5,7 +5,7 @@ UNIT_DIGITS ?= 8 16 32
 UNIT_RTL_GF := rtl/common/tlsrx_gf128_step.sv rtl/common/tlsrx_gf128_mul.sv rtl/common/tlsrx_gf128_square.sv
 UNIT_RTL_AES := rtl/lane/tlsrx_aes_sbox.sv rtl/lane/tlsrx_aes.sv
 UNIT_RTL_SRAM := $(wildcard rtl/macros/*.sv) $(wildcard rtl/common/tlsrx_sram_*.sv)
-UNIT_RTL_SYNC := rtl/common/tlsrx_sync.sv rtl/common/tlsrx_reset_sync.sv
+UNIT_RTL_SYNC := rtl/common/tlsrx_sync.sv rtl/common/tlsrx_sync_noreset.sv rtl/common/tlsrx_reset_sync.sv
 
 UNIT_VERILATOR := verilator --binary --timing -Wno-MULTIDRIVEN -Wno-INITIALDLY -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --build-jobs $(UNIT_JOBS) -j $(UNIT_JOBS)
 

@@ -1,6 +1,7 @@
 rtl/macros/fakeram_256x128.sv
 rtl/common/tlsrx_sram_256x128.sv
 rtl/common/tlsrx_sync.sv
+rtl/common/tlsrx_sync_noreset.sv
 rtl/common/tlsrx_reset_sync.sv
 -v build/checks/sim/cells/asap7_L.v
 rtl/common/tlsrx_gf128_step.sv
