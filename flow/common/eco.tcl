@@ -309,6 +309,163 @@ foreach eco_mode {func shift} {
   }
 }
 
+# TRUNK WIRES OFF THEIR LAYERS
+# The detailed router can leave a short jog of a trunk net below the trunk layers, away from the
+# net's pins: on top-24, 0.19 um of M5 on a tree net between two M6 tracks, 1.35 um from the pins of
+# two load buffers stacked in neighbouring rows. The clock check allows such a wire only as a pin
+# access stub, at most 2 um long and within 0.5 um of one of the net's own pins, and that rule is
+# applied here too. Routed again alone, the net took the same jog (top-26), since the router's way
+# into the two pins set it. So the load whose pin lies nearest the stray wire moves 2 um along its
+# row, away from the other pins there, and is legalized with every other cell locked; the nets on
+# its pins lose their wires and are routed again. A net still off its layers after three tries is
+# reported and left to the clock check.
+proc stray_trunk_nets { names layers } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(0.5 * $dbu)}]
+  set stub [expr {round(2.0 * $dbu)}]
+  set stray {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net == "NULL" || [$net getWire] == "NULL" } {
+      continue
+    }
+    set boxes {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    set off 0
+    set at {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while { [$paths getNextPath $path] } {
+      while { [$paths getNextShape $path_shape] } {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if { [$shape isVia] || [[$shape getTechLayer] getName] in $layers } {
+          continue
+        }
+        set long [expr {max([$shape getDX], [$shape getDY]) - min([$shape getDX], [$shape getDY])}]
+        set near 0
+        foreach box $boxes {
+          lassign $box x1 y1 x2 y2
+          if { [$shape xMin] <= $x2 && [$shape xMax] >= $x1 && [$shape yMin] <= $y2 && [$shape yMax] >= $y1 } {
+            set near 1
+            break
+          }
+        }
+        if { $long > $stub || !$near } {
+          incr off $long
+          set at [list [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+        }
+      }
+    }
+    if { $off > 0 } {
+      utl::info FLW 997 [format "Trunk net %s has %.2f um off %s at (%.2f, %.2f)." $name [expr {$off / double($dbu)}] \
+        [join $layers -] {*}[lmap value $at { expr {$value / double($dbu)} }]]
+      lappend stray [list $name {*}$at]
+    }
+  }
+  return $stray
+}
+
+# The load of the net whose pin is nearest the stray wire, and the side away from the net's other
+# pins.
+proc stray_load_move { name x y } {
+  set block [ord::get_db_block]
+  set best {}
+  set best_distance inf
+  set centre_x 0
+  set count 0
+  foreach iterm [[$block findNet $name] getITerms] {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr centre_x $pin_x
+    incr count
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set distance [expr {hypot($pin_x - $x, $pin_y - $y)}]
+    if { $distance < $best_distance } {
+      set best_distance $distance
+      set best [$iterm getInst]
+    }
+  }
+  lassign [$best getLocation] inst_x inst_y
+  set step [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+  set side [expr {$inst_x >= $centre_x / $count ? 1 : -1}]
+  return [list $best [expr {$inst_x + $side * $step}] $inst_y]
+}
+
+for { set try 1 } { $try <= 3 } { incr try } {
+  set stray [stray_trunk_nets $trunk_nets $trunk_layer_names]
+  if { [llength $stray] == 0 } {
+    break
+  }
+  remove_fillers
+  global_route -start_incremental
+  set redo [dict create]
+  foreach entry $stray {
+    dict set redo [lindex $entry 0] 1
+  }
+  if { $try > 1 } {
+    set locked {}
+    set moved {}
+    foreach entry $stray {
+      lassign [stray_load_move {*}$entry] inst x y
+      $inst setPlacementStatus PLACED
+      $inst setLocation $x $y
+      lappend moved $inst
+      utl::info FLW 998 "[$inst getName] moved 2 um off the stray wire of [lindex $entry 0]."
+    }
+    foreach inst [$block getInsts] {
+      if { $inst ni $moved && [$inst getPlacementStatus] == "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement
+    foreach inst $moved {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial] } {
+          dict set redo [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  foreach name [dict keys $redo] {
+    set net [$block findNet $name]
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_trunk_drc.rpt -verbose 1
+  set violations 0
+  if { [file exists $::env(REPORTS_DIR)/eco_trunk_drc.rpt] } {
+    set report [open $::env(REPORTS_DIR)/eco_trunk_drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $report]]
+    close $report
+  }
+  if { $violations > 0 } {
+    write_db $::env(RESULTS_DIR)/6_1_fill_failed.odb
+    utl::error FLW 999 "Routing the trunk nets again left $violations violations; see eco_trunk_drc.rpt and 6_1_fill_failed.odb."
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  extract_wires
+  report_violations "After routing [dict size $redo] nets again ($try)"
+}
+set stray [stray_trunk_nets $trunk_nets $trunk_layer_names]
+utl::info FLW 997 "[llength $stray] trunk nets left off [join $trunk_layer_names -]."
+
 # RESULT
 write_result
 report_violations "After the ECO"
