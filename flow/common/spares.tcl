@@ -118,6 +118,16 @@ if { [info exists ::spare_port_points] && $::spare_port_points } {
   }
 }
 
+# A level may name further points to cover in ::spare_extra_points, in database units, where its
+# clock trees run through ground that holds no logic.
+set extra_points 0
+if { [info exists ::spare_extra_points] } {
+  foreach point $::spare_extra_points {
+    lappend logic [spare_off_macros {*}$point $macro_boxes $dbu]
+    incr extra_points
+  }
+}
+
 # KEEP-OUTS
 # Macros with their halo, the placement blockages, and a strip along every pin edge: the level's
 # own ports and the pins of its hardened blocks. A level adds its own boxes in ::spare_keepouts.
@@ -615,7 +625,7 @@ set_dont_touch [get_nets spare_c*_low]
 global_connect
 utl::info FLW 988 [format "Placed %d spare clusters (%d added beside cells that the lattice left out of reach, %d\
   of them under soft blockages, %d dropped as not needed and %d added on clock corridors): %d gates, %d flip-flops and %d ties, clocks %s, for a radius of %.1f um\
-  around %d logic cells (%d counted off the macros), %d pins and %d ports." $index $added $soft [llength $dropped] \
+  around %d logic cells (%d counted off the macros), %d pins, %d ports and %d further points." $index $added $soft [llength $dropped] \
   $corridor_clusters \
   [llength $gates] $flops [llength $ties] $clock_counts [expr {$radius / double($dbu)}] \
-  [expr {[llength $logic] - $pin_points - $port_points}] $moved_cells $pin_points $port_points]
+  [expr {[llength $logic] - $pin_points - $port_points - $extra_points}] $moved_cells $pin_points $port_points $extra_points]

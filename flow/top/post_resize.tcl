@@ -34,4 +34,17 @@ set ::spare_clock_boxes [list [list [$die xMin] [tcl::mathfunc::min {*}$lane_bot
 # The ports count as logic: the output ports' repair buffers at the east edge stood 35.1 to
 # 41.9 um from the nearest cluster after the ECO stage (release 1.5, top-20).
 set ::spare_port_points 1
+# The clock trees run along the arm's edges beside the lanes, on the way to the edge channels: the
+# fabric tree's buffers stood 2 to 4 um below the north lanes' edge on top-22 and top-24. Where the
+# arm holds no logic there, under the east end of the north-east lane, one of them stood 51.4 um
+# and the next 36.7 um from the nearest cluster centre (top-24). Points every half radius along
+# both edges, 1 um into the arm and across the whole die, count as logic.
+set lane_tops [lmap pin $lane_pins { expr { [lindex $pin 1] < $centre_y ? [[lindex $pin 2] yMax] : [continue] } }]
+set edge_step [expr {round(($::env(SPARE_RADIUS) - $::env(SPARE_RADIUS_MARGIN)) * $dbu / 2.0)}]
+set ::spare_extra_points {}
+foreach edge_y [list [expr {[tcl::mathfunc::min {*}$lane_bottoms] - $dbu}] [expr {[tcl::mathfunc::max {*}$lane_tops] + $dbu}]] {
+  for { set x [expr {[$die xMin] + $edge_step / 2}] } { $x < [$die xMax] } { incr x $edge_step } {
+    lappend ::spare_extra_points [list $x $edge_y]
+  }
+}
 source [file join [file dirname [info script]] .. common spares.tcl]
