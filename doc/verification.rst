@@ -308,10 +308,15 @@ other cycle only halves the lane's ready, which no data check sees.
      - ``rsync_ready`` held low while nine flows lose a record header, then released. A lost header with
        the host's answer two records late under traffic on three other flows. A planted false
        candidate whose walk fails, with the answer for it arriving after the new candidate. An
-       implausible header in ``OFFLOAD``. A gap while a candidate is walked.
+       implausible header in ``OFFLOAD``. A gap while a candidate is walked. Last, ten flows armed
+       at the first record header of a stream in the upper half of the sequence space and sent from
+       its second byte on, in segments of 1 to 400 bytes: eight new flows, and two keyed again
+       behind their earlier stream's end.
      - Eight requests queued, the ninth deferred (``STATUS[0]``, ``RESYNC_DEFERRED``, ``CTX0[5]``) and
        sent at a later header, ignored answers setting ``STATUS[1]``, the record number after
-       ``CONFIRM`` with walked records, offload again at the next boundary.
+       ``CONFIRM`` with walked records, offload again at the next boundary. ``SEARCH`` from the
+       first segment after ``SET_KEY`` and a resync request at record 1's header for every flow
+       that lost its first byte.
      - R4
    * - ``rearm``
      - A KeyUpdate on one flow (a record under the new key fails), ``PASS`` mid-record, ``SET_KEY`` and
@@ -325,7 +330,9 @@ other cycle only halves the lane's ready, which no data check sees.
        into a record's ciphertext) and ``SEARCH``, with a copy that starts before and one that starts
        beyond the armed byte. Then ``ARM`` inside a record in progress, for a record whose number
        has another high word, alone, followed by ``PASS`` and ``ARM``, and followed by a second
-       ``ARM``, with a ``READ`` after each command. The ingress fields are random while ``in_valid``
+       ``ARM``, with a ``READ`` after each command. An older copy of 30 bytes in ``IDLE`` and in
+       ``ARMED`` at a record far ahead, a ``READ``, ``ARM`` at record 2 and a copy of records 1 to
+       3. The ingress fields are random while ``in_valid``
        is low, and 64 flows that were never written take ``SET_KEY`` and ``ARM``.
      - Records between ``PASS`` and the armed record pass unchanged without status, code 3 for the
        records cut short, record numbers after the re-arm, no status for the record whose fragment
@@ -333,7 +340,9 @@ other cycle only halves the lane's ready, which no data check sees.
        tag check and keystream. Code 1 under the old key, H and IV for every record accepted before
        a ``SET_KEY``. ``SEARCH`` with reason 1 and nothing marked behind the expected sequence
        number, ``CTX1`` read back. The abandoned record's own number in its code 3, and ``CTX1``
-       the expected sequence number after ``ARM``, ``PASS`` and a second ``ARM``.
+       the expected sequence number after ``ARM``, ``PASS`` and a second ``ARM``. After an older
+       copy, ``CTX1`` still the end of the newest bytes, and the later copy passed unchanged in
+       ``SEARCH`` with reason 1.
      - R3
    * - ``short_segments``
      - Segments of 1 to 16 bytes rotating over 32 flows on four lanes, of one flow back to back, of
@@ -354,6 +363,10 @@ other cycle only halves the lane's ready, which no data check sees.
        ``IV`` writes through a fabric reset whose release is swept over eight phases, an ``ARM``
        whose handover a fabric reset meets at 40 points, and a ``READ`` that waits behind a long
        segment when a fabric reset comes, followed by a ``READ`` that must be performed.
+       ``reset_both`` ends with three rounds of a ``READ`` held on the core side behind a long
+       pass-through segment when both resets fall, the core reset released first and the fabric
+       reset 3.8 ns later; the ``CORE_RESET`` read four fabric cycles after the release must get one
+       wait state.
      - R6
 
 The walker's assertions read the lanes' context copies, which no reset clears. In a four-state run
