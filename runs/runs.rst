@@ -789,3 +789,69 @@ A dash means the figure was not recorded for that run.
      - 0
      - 565.38 x 565.38
      - release_1_6.rst
+   * - top-23
+     - 39,704 cells, release 1.7's mends with the bridge's core-reset flip-flops written in place
+       (commit d0811cf), lane-11's views
+     - routed, ECO, GDS (superseded by the wrapper before any project check)
+     - +45.3
+     - 0
+     - +5.9
+     - -
+     - 0
+     - 565.38 x 565.38
+     - release_1_7.rst
+   * - top-24
+     - 39,704 cells, the flip-flops behind tlsrx_sync_noreset (commit 04c3e5b)
+     - routed, ECO, GDS, project checks (trunk-layer rule: 0.19 um of M5 on
+       clknet_4_4_0_clock_registers_west; spare check: two clk_fabric tree buffers 51.39 and
+       36.72 um from the nearest cluster centre)
+     - +17.9
+     - 0
+     - +5.5
+     - -
+     - 0
+     - 565.38 x 565.38
+     - release_1_7.rst
+   * - top-25
+     - top-24 with spare corridors along both L-shaped ways
+     - routed, ECO, GDS, project checks (clk_fabric insertion 617.8 ps over 590; 12,573.5 um2 of
+       cells over the goal)
+     - +19.5
+     - 0
+     - +5.5
+     - -
+     - 0
+     - 565.38 x 565.38
+     - release_1_7.rst
+   * - top-26
+     - top-24 with one L-shaped corridor (the same 74 clusters as top-24)
+     - routed; ECO stopped when the trunk net routed again took the same jog
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 565.38 x 565.38
+     - release_1_7.rst
+   * - top-27
+     - top-24's placement; the ECO moves the trunk net's nearest load 2 um
+     - routed, ECO, GDS, clock and spare checks (trunk-layer rule passes; spare check fails as on
+       top-24)
+     - +17.9
+     - 0
+     - +5.5
+     - -
+     - 0
+     - 565.38 x 565.38
+     - release_1_7.rst
+   * - top-28
+     - 39,704 cells, spare points along the arm's lane edges (commit 78d28d0), lane-11's views
+     - routed, ECO, GDS, project checks, lane release-bar run, top record runs of the moved
+       figures (SIGNOFF PARTIAL, 12 checks pass)
+     - +40.2
+     - 0
+     - +6.7
+     - -
+     - 0
+     - 565.38 x 565.38
+     - release_1_7.rst

@@ -4,19 +4,19 @@ tlsrx,bench_aes256_bits_per_cycle,34.13
 tlsrx,bench_cycles,114706
 tlsrx,bench_notified_bits_per_cycle,18.74
 tlsrx,bench_single_lane_bits_per_cycle,11.63
-tlsrx,cell_area_um2,12412.9
+tlsrx,cell_area_um2,12451.2
 tlsrx,core_area_um2,317217
 tlsrx,die_area_um2,319655
-tlsrx,excepted_endpoints,9064
+tlsrx,excepted_endpoints,9068
 tlsrx,exceptions,12
-tlsrx,hold_slack_ns,0.007799
+tlsrx,hold_slack_ns,0.007406
 tlsrx,max_delays_ns,12.6645
 tlsrx,period_ns,0.943
-tlsrx,power_mw,273.785
-tlsrx,setup_slack_ns,0.018896
-tlsrx,synth_cells,39860
-tlsrx,timed_endpoints,51618
-tlsrx,wire_length_um,1.61353e+06
+tlsrx,power_mw,273.211
+tlsrx,setup_slack_ns,0.037301
+tlsrx,synth_cells,39704
+tlsrx,timed_endpoints,52784
+tlsrx,wire_length_um,1.61158e+06
 tlsrx_lane,bench_aes128_bits_per_cycle,46.54
 tlsrx_lane,bench_aes256_bits_per_cycle,34.13
 tlsrx_lane,bench_cycles,114706
