@@ -146,3 +146,23 @@ In the layout's build of 30 December 2026, with the sign-off command 1.6d:
   SIGNOFF PARTIAL, as ``--only`` runs do; the other checks of the top run whole in ``make
   signoff`` below. The renewed top rows of ``runs/signoff.csv`` are these figures; the lane's rows
   did not change.
+
+``make signoff`` of commit edd9b2f, which holds the renewed ``runs/signoff.csv``, in a clean clone
+with an empty build folder and the locked limits beside it (30 December 2026): 10 of 10 steps pass
+in 6,779 s. Synthesis and the layout of both levels took 12 minutes, and both levels' GDS came out
+byte for byte as in the layout's own build above.
+
+- Lane, the release bars: SIGNOFF PASS, 29 checks, in 1,658 s; record 19 of 19; setup +33.2 ps,
+  hold +7.8 ps, data slew at most 69.5 ps against 80, IR drop 0.47% against 0.75%, 60.10 mW;
+  mutants 29 of 30 and 18 of 20 (survivors ``u_tag.key256``, ``key_capture``, ``desc_room``);
+  coverage 100% of lines and 99.4% of branches.
+- Top, the release bars: SIGNOFF PASS, 30 checks, in 4,135 s; record 20 of 20 within 2% of the
+  renewed figures; 48 of 48 slack items, setup +37.3 ps, hold +7.4 ps; data slew at most 73.1 ps
+  against 80; IR drop 1.06% on VDD and VSS against 2.25%; 273.21 mW against the goal of 275.0 mW
+  and 12,451 um2 of cells against 12,500, all 5 goals met; mutants 27 of 30 and 20 of 20
+  (survivors: the walker's ``ARMED`` compare bit 2, the AES slot's phase compare and the resync
+  queue's count bit 2); coverage 99.87% of lines and 98.75% of branches; DRC on 650 of the die's
+  3,249 windows, as the sign-off draws them; LVS with the SRAMs taken as their LEF pins.
+- Project checks: every check passes with the figures of top-28 above, the four-state reset check
+  of the RTL and of the synthesized netlists among them (no output unknown after reset).
+- Saturation run and ``make random-start``: pass.

@@ -846,8 +846,8 @@ A dash means the figure was not recorded for that run.
      - release_1_7.rst
    * - top-28
      - 39,704 cells, spare points along the arm's lane edges (commit 78d28d0), lane-11's views
-     - routed, ECO, GDS, project checks, lane release-bar run, top record runs of the moved
-       figures (SIGNOFF PARTIAL, 12 checks pass)
+     - routed, ECO, GDS, project checks, top record runs of the moved figures; ``make signoff``
+       of commit edd9b2f in a clean clone: lane and top SIGNOFF PASS, 10 of 10 steps
      - +40.2
      - 0
      - +6.7
