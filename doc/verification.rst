@@ -692,19 +692,20 @@ bench outside sign-off on 26 December 2026, with and without the change, the mut
 stays open.
 
 The mutants runs of 30 December 2026 on release 1.7's RTL and bench (the sign-off runs of ``make
-signoff``) catch 27 of 30 and 20 of 20 at the top, and 29 of 30 and 18 of 20 at the lane. The survivors are the five listed above (walker, resync
-queue and AES slot at the top, the tag check's key size and ``desc_room`` at the lane) and the
-``key_capture`` mutant. ``make mutant-proofs`` of 27 December 2026, on release 1.4's RTL, proves
-the walker and the resync queue equal to the original at their own ports, and the AES slot as the
-lane reads it, all with the equivalence checker. On release 1.6's RTL (28 December 2026) the walker,
-resync queue and AES slot legs pass again, 7 of 8 legs; the proof units read none of the files
-that release 1.7 changed, and the proofs were not run again on it. For ``desc_room`` the equivalence checker
-ends undecided (769 s) and sby then finds a counterexample from power-up (30 s), so that survivor is
-not proved and the target fails; ``make mutant-proofs-bad`` fails each bad case's proof, 5 of 5
-legs. The input queue's environment (``tests/mutants/tlsrx_in_fifo_env.sv``) has the queue's
-``empty`` output among its ports. No proof covers the key size mutant. The joins in flight, the back-to-back transfers and the bounds on the figures
-catch none of them. Each of those was seen to fail on a changed copy of the design or a changed case
-instead (above).
+signoff``) catch 27 of 30 and 20 of 20 at the top, and 29 of 30 and 18 of 20 at the lane. The
+survivors are the five listed above (walker, resync queue and AES slot at the top, the tag check's
+key size and ``desc_room`` at the lane) and the ``key_capture`` mutant. ``make mutant-proofs`` of 27
+December 2026, on release 1.4's RTL, proves the walker and the resync queue equal to the original at
+their own ports, and the AES slot as the lane reads it, all with the equivalence checker. On release
+1.6's RTL (28 December 2026) the walker, resync queue and AES slot legs pass again, 7 of 8 legs; the
+proof units read none of the files that release 1.7 changed, and the proofs were not run again on
+it. For ``desc_room`` the equivalence checker ends undecided (769 s) and sby then finds a
+counterexample from power-up (30 s), so that survivor is not proved and the target fails; ``make
+mutant-proofs-bad`` fails each bad case's proof, 5 of 5 legs. The input queue's environment
+(``tests/mutants/tlsrx_in_fifo_env.sv``) has the queue's ``empty`` output among its ports. No proof
+covers the key size mutant. The joins in flight, the back-to-back transfers and the bounds on the
+figures catch none of them. Each of those was seen to fail on a changed copy of the design or a
+changed case instead (above).
 
 Release 1.1: tag failures
 -------------------------

@@ -117,14 +117,14 @@ byte for byte as lane-11's again, and the top gave top-28's figures (flow setup 
 +6.7 ps, 76 clusters) and a picture equal byte for byte to the first one, which stands as
 ``doc/layout_top.png``.
 
-Project checks on top-28 (``make checks`` and ``make check-scan-enable`` in that build, 30
-December 2026, which gave the same figures as the first run on 29 December): the clock checks of both levels pass (top ``clk_core`` 518.5 to 577.6 ps at SS,
-skew 59.1 ps, lane skew 46.9 ps, slew 49.6 ps; ``clk_fabric`` 525.6 to 569.5 ps, slew 40.4 ps;
-trunk 6,647.2 um on M6 and 7,944.3 um on M7 with 185.4 um of pin access off them), the cell mix
-(12,451.2 um2, SLVT 16.5%), flat timing (+26.3 ps setup at SS, +7.5 ps hold at FF), both spare
-checks (top: 76 clusters, largest reach 32.98 um against 35, spares 219.4 um2), the four-state
-reset checks of the RTL and of the synthesized netlists (no output unknown after reset), the
-register copies and the scan-enable checks.
+Project checks on top-28 (``make checks`` and ``make check-scan-enable`` in that build, 30 December
+2026, which gave the same figures as the first run on 29 December): the clock checks of both levels
+pass (top ``clk_core`` 518.5 to 577.6 ps at SS, skew 59.1 ps, lane skew 46.9 ps, slew 49.6 ps;
+``clk_fabric`` 525.6 to 569.5 ps, slew 40.4 ps; trunk 6,647.2 um on M6 and 7,944.3 um on M7 with
+185.4 um of pin access off them), the cell mix (12,451.2 um2, SLVT 16.5%), flat timing (+26.3 ps
+setup at SS, +7.5 ps hold at FF), both spare checks (top: 76 clusters, largest reach 32.98 um
+against 35, spares 219.4 um2), the four-state reset checks of the RTL and of the synthesized
+netlists (no output unknown after reset), the register copies and the scan-enable checks.
 
 Sign-off
 --------
